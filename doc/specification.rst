@@ -1,0 +1,732 @@
+==========================
+Zambezi-BPU specification
+==========================
+
+1 Design overview
+=================
+
+Zambezi-BPU is the conditional-branch direction predictor of one core. It is
+an ahead-pipelined, path-based perceptron predictor. It accepts one fetch
+block per core cycle and returns a direction and a low-confidence flag for each
+of the block's two branch slots. Weights are 8-bit signed, and a direction is
+the sign of a sum that is built ahead along the predicted path, as in the
+path-based predictor of "Power Analysis of a Path-Based Perceptron Branch
+Predictor", section 3 (Predictor Configurations). A redirect restores the sums
+from a checkpoint, and retired branches train the weights.
+
+The block is one flat level named ``bpu`` in ASAP7. The core clock runs at
+900 MHz and the control registers sit on a 250 MHz fabric clock. The block is a
+5:1 strip between instruction fetch (north) and decode (south). At the planned
+history length it holds about 48,000 standard cells and 13 SRAM macros.
+Figures that have not yet come from a run are marked as estimates.
+
+The main parameters are listed below.
+
+=========================  ==============  =========================================
+Parameter                  Value           Note
+=========================  ==============  =========================================
+``HISTORY``                35              path length, 31 to 39 accepted
+``BANKS``                  9               ``(HISTORY + 4) / 4``, weight macros
+Weight rows                128             7-bit row hash
+Weight width               8 bits          two's complement, -128 to +127
+Partial sum width          12 bits         saturating, -2048 to +2047
+Direction sum width        14 bits         exact, never saturated
+Tags                       64              blocks in flight
+Response queue             6 entries
+Training queue             2 requests
+Checkpoint macros          4               840 bits per tag at ``HISTORY`` 35
+=========================  ==============  =========================================
+
+2 Algorithm
+===========
+
+2.1 Weights and row hash
+------------------------
+
+The weight table has 128 rows. A row is selected by a 7-bit hash of the 48-bit
+fetch-block address ``a``::
+
+    row = a[10:4] ^ a[17:11] ^ a[24:18] ^ a[31:25] ^ a[38:32] ^ a[45:39] ^ {5'b0, a[47:46]}
+
+A row holds ``W[t][d]`` for target slot ``t`` (0 or 1) and path distance ``d``
+(0 to ``HISTORY``). ``W[t][0]`` is the bias of the branch in slot ``t`` of the
+block. For ``d`` of 1 or more, ``W[t][d]`` is what each conditional branch of
+the block adds to a later branch ``d`` positions further along the path, when
+that later branch sits in slot ``t``.
+
+2.2 Sum vectors
+---------------
+
+Each slot has its own vector ``V_t[k]``, ``k`` = 1 to ``HISTORY``, of 12-bit
+partial sums. ``V_t[k]`` is the partial sum of the conditional branch ``k``
+positions ahead on the path, should that branch sit in slot ``t``. The path
+advances only by conditional branches on the predicted path. Both vectors are
+zero after a core reset.
+
+2.3 Directions and low confidence
+---------------------------------
+
+The slot mask ``M`` of a block has bit ``t`` set when slot ``t`` holds a
+conditional branch. With ``W`` the block's row, the two direction sums are
+formed exactly at 14 bits.
+
+=========================  ============================================
+Condition                  Sum
+=========================  ============================================
+always                     ``y0 = V_0[1] + W[0][0]``
+``M[0]`` = 1               ``y1 = V_1[2] + W[1][0] - W[1][1]``
+``M[0]`` = 0               ``y1 = V_1[1] + W[1][0]``
+=========================  ============================================
+
+Slot 1 matters only when slot 0 is predicted not taken, so its sum assumes a
+not-taken slot 0 one position earlier on the path. Both sums are formed in
+parallel and ``d1`` never waits for ``d0``. The directions and flags follow
+from the sums and the threshold register.
+
+=========================  ==========================================================
+Output                     Rule
+=========================  ==========================================================
+``d0``                     ``M[0]`` and ``y0 >= 0``
+``lc0``                    ``M[0]`` and ``|y0| <= THRESHOLD``
+on path 1                  ``M[1]`` and not (``M[0]`` and ``d0``)
+``d1``                     on path 1 and ``y1 >= 0``
+``lc1``                    on path 1 and ``|y1| <= THRESHOLD``
+=========================  ==========================================================
+
+A slot 1 behind a taken slot 0 is therefore reported as not taken and not
+low-confidence. When ``CTRL.PREDICT_EN`` is 0, all four outputs are 0 and the
+update below uses these zero directions.
+
+2.4 Vector update
+-----------------
+
+After its directions are formed, a block updates both vectors with its own row,
+signed by its directions, and advances them by ``c``. ``c`` is the number of
+conditional branches in the block up to and including the first one predicted
+taken, and ``s`` is +1 for taken and -1 for not taken. The cases are listed
+below.
+
+==============  ========  =====  =============================================
+``M``           ``d0``    ``c``  Branches
+==============  ========  =====  =============================================
+00              0         0      none, vectors unchanged
+01              any       1      X = slot 0, ``sX`` from ``d0``
+10              0         1      X = slot 1, ``sX`` from ``d1``
+11              1         1      X = slot 0, slot 1 is off the path
+11              0         2      A = slot 0 (not taken), B = slot 1, ``sB`` from ``d1``
+==============  ========  =====  =============================================
+
+In the update, ``V_t[k]`` beyond ``HISTORY`` and ``W[t][HISTORY+1]`` are zero.
+For ``k`` = 1 to ``HISTORY`` and both ``t``, the vectors are updated as
+follows.
+
+=====  =====================================================
+``c``  Update
+=====  =====================================================
+0      ``V_t[k]`` unchanged
+1      ``V_t[k] = sat(V_t[k+1] + sX * W[t][k])``
+2      ``V_t[k] = sat(V_t[k+2] - W[t][k+1] + sB * W[t][k])``
+=====  =====================================================
+
+Each result is formed exactly and saturated once to [-2048, 2047]. A repair
+applies the same rule to the checkpointed vectors, with the redirect's
+corrected slot mask and directions in place of the predicted ones.
+
+2.5 Training
+------------
+
+Training follows the path-based rule. The retire path history holds the last
+``HISTORY`` retired conditional branches as (row, outcome) pairs, newest first.
+After a core reset every entry is (row 0, not taken).
+
+The executed branches of a retired block are the set bits of its retire slot
+mask, except that slot 1 is ignored when slot 0 is set and taken. They are
+processed in slot order. A branch Y in slot ``t`` with outcome ``o`` in row
+``r`` is trained when ``CTRL.TRAIN_EN`` is 1 and the block's response reported
+it mispredicted (``o`` differs from the reported direction) or low-confidence.
+A redirect never changes what was reported. A training request carries ``t``,
+``o``, ``r`` and a copy of the history as it stood before Y. Y is then pushed
+into the history, whether it was trained or not.
+
+A request moves every weight on Y's path by one step.
+
+=========================  ==========================  ===============================
+Weight                     Row                         Step
+=========================  ==========================  ===============================
+``W[t][0]``                ``r``                       +1 when ``o`` is taken, else -1
+``W[t][j]``, j = 1..H      row of history entry ``j``  +1 when that entry's outcome equals ``o``, else -1
+=========================  ==========================  ===============================
+
+Weights saturate at -128 and +127.
+
+2.6 Saturation
+--------------
+
+Three widths are used. Partial sums saturate at 12 bits after each exact
+update. The direction sums ``y0`` and ``y1`` are exact at 14 bits and are never
+saturated, because ``|y|`` is at most 2,303. Weights saturate at 8 bits after
+each training step.
+
+3 Pipeline
+==========
+
+3.1 Fetch stages
+----------------
+
+Cycle 0 is the cycle of the fetch handshake. The fetch pipeline has five
+stages.
+
+=======  =====  ====================================================================
+Stage    Cycle  Work
+=======  =====  ====================================================================
+F0       0      fetch port registered at the end of the cycle, tag allocated
+F1       1      row hash, row sent to the read-address select beside every bank, macro read
+F2       2      macro data registered beside each slice, weight pair terms formed
+F3       3      bias adds and signs, sign broadcast, candidate select, vectors and response registered, old vectors written to the checkpoint, tag-table entry written
+F4       4 on   response held at the head of the response queue until accepted
+=======  =====  ====================================================================
+
+The response of a block accepted in cycle 0 is visible in cycle 4 when the
+queue is empty, within the 4-cycle limit of the requirements. Blocks update
+the vectors in acceptance order. The tag-table entry holds the block's row, its
+reported directions and its low-confidence flags.
+
+3.2 F3 loop
+-----------
+
+F3 is the one-cycle loop of the design. The path from the vector registers
+through the bias add, the sign, the broadcast of the sign to every element and
+the candidate select back to the vector registers must close in one core
+cycle. To keep the sign as late as possible, every element forms four
+candidates in parallel with the bias add, using the pair terms registered in
+F2.
+
+===================  ==========================================
+Selected when        Candidate
+===================  ==========================================
+c = 1, s = +1        ``V[k+1] + W[k]``
+c = 1, s = -1        ``V[k+1] - W[k]``
+c = 2, sB = +1       ``V[k+2] + (W[k] - W[k+1])``
+c = 2, sB = -1       ``V[k+2] - (W[k] + W[k+1])``
+c = 0 or no block    ``V[k]``
+===================  ==========================================
+
+Each candidate is saturated before the select. The late directions ``d0`` and
+``d1``, with the slot mask, pick one candidate or hold. In a repair, a restore
+mux puts the checkpointed vector in front of the candidate adders and the
+redirect's directions drive the select.
+
+3.3 Tags and fetch_ready
+------------------------
+
+The first block after a core reset gets tag 0 and tags then count up modulo
+64. After an acted redirect on tag T, the next block accepted gets T+1. A tag
+is in flight from acceptance until its block retires or is flushed, so at most
+64 blocks are in flight and a tag is never reused early.
+
+``fetch_ready`` is a flop, ANDed with the synchronized core reset. It rises
+only when a free tag and a place in the six-entry response queue are both
+certain for the next cycle, and the exact rule is given in the Zambezi-BPU
+interface, section 4.2 (fetch_ready). At full rate with ``fetch_resp_ready``
+high it stays high.
+
+3.4 Repair
+----------
+
+A redirect handshake in cycle 0 is registered and checked in cycle 1
+against the tag table. It is acted on only when its block is in flight and
+already delivered, as given in the Zambezi-BPU interface, section 5.1 (Acted
+and dropped redirects), and any other redirect is dropped and counted. The
+repair of an acted redirect on tag T runs as follows.
+
+=====  ==================================================================
+Cycle  Repair
+=====  ==================================================================
+0      redirect handshake
+1      check, younger blocks flushed, checkpoint read at T, weight read at T's row
+2      checkpoint entry and weight row registered, as in F2
+3      vectors = update of checkpoint[T] with T's row and the corrected mask and directions
+4      the first block accepted after the redirect (cycle 1) is in F3
+5      that block's response is visible
+=====  ==================================================================
+
+A fetch block accepted in cycle 0 is younger than T and is flushed with the
+others. Predictions resume 5 cycles after the redirect, within the limit of
+the requirements. The checkpoint entry of T and its reported directions are not
+changed by the repair. The response port pauses for the cycle after every
+redirect handshake while the redirect is checked.
+
+3.5 Retire and training requests
+--------------------------------
+
+Retire is in order. A retire handshake in cycle 0 is registered and applied
+in cycle 1 if it names the oldest block in flight (Zambezi-BPU interface,
+section 6.1). Applying a retire frees the tag, updates the retire path history
+and makes the training requests of section 2.5, which enter the training queue
+at the end of cycle 1. The queue holds two requests. A request that finds it
+full is dropped and counted, so retire never stalls for training.
+
+3.6 Training slots
+------------------
+
+The oldest request reads in four read slots ``q`` = 0 to 3, in order, one per
+granted cycle. The next request starts in the cycle after the previous one's
+slot 3. In slot ``q``, every bank ``m`` reads the row of distance
+``d = 4m + q``. Distance 0 uses the request's own row and distance ``d`` of 1
+or more uses history entry ``d``. Two cycles after the read, the bank writes
+byte ``2q + t`` of that row with ``sat(old + step)`` under the byte mask.
+Distances beyond ``HISTORY`` are not written.
+
+Because a byte is read again at the earliest four granted slots later, every
+read-modify-write sees the result of the one before it.
+
+3.7 Read-slot arbitration
+-------------------------
+
+Each bank has one read port, shared by fetch, repair and training. Every bank
+decodes the grant beside its own macro, in this order of priority:
+
+1. the repair read,
+2. the fetch block in F1,
+3. the training slot.
+
+In the base revision training is therefore granted only in cycles with no
+fetch block in F1 and no repair read, and fetch never stalls. In the ECO
+revision, after 16 consecutive cycles in which a waiting request is denied,
+``fetch_ready`` drops for one cycle and training takes the next read slot. A
+forced slot yields to a repair and to the first fetch block after it, and
+``fetch_ready`` then drops once more, so the 5-cycle resume still holds.
+
+3.8 Weight clear
+----------------
+
+After every core reset release, every row of every weight bank is written to
+zero through its write port, all banks in parallel, in 128 cycles.
+``fetch_ready`` rises only after the last clear write. The checkpoint macros
+are never read before they are written, so they are not cleared.
+
+4 Memories
+==========
+
+The macros are the platform's own. Each one sits behind a wrapper
+(``bpu_weight_ram``, ``bpu_ckpt_ram``) and has a project-written simulation
+model. The macro set is listed below.
+
+============  ======  ======================  ===============  ==========================================
+Role          Count   Macro                   Size (um)        Port use
+============  ======  ======================  ===============  ==========================================
+Weight bank   9       fakeregfile_128x64      8.36 x 33.60     read: fetch, repair, training. write: training, clear
+Checkpoint    4       fakeram7_64x256         33.25 x 46.80    write every block in F3, read on repair
+============  ======  ======================  ===============  ==========================================
+
+4.1 Weight banks
+----------------
+
+Both clocks of a weight macro are the core clock. Bank ``m`` holds distances
+``4m`` to ``4m+3`` of both target slots. Its 64-bit word is laid out as
+follows.
+
+==============  ==================  ========================
+Byte            Bits                Content
+==============  ==================  ========================
+``b = 2q + t``  ``8b+7`` to ``8b``  ``W[t][4m+q]``
+==============  ==================  ========================
+
+Bytes with a distance beyond ``HISTORY`` are written zero by the clear and are
+never trained. A training write sets exactly the eight mask bits of its byte.
+A read in the cycle of a write to the same row returns the old row, and a read
+in a later cycle returns the new one.
+
+4.2 Checkpoint
+--------------
+
+The checkpoint holds both vectors of every tag, written in F3 before the
+block's update, so it holds 2 x ``HISTORY`` x 12 bits (840 bits at 35) per
+tag. The macro is single-ported, with one entry per tag. Each macro holds
+``D = ceil(HISTORY / 4)`` distances in order, so that it sits beside its own
+slices. Macro ``i`` holds distances ``iD + 1`` to ``min((i+1)D, HISTORY)``.
+
+=====  ==============  =================================
+Macro  Distances       Bits used
+=====  ==============  =================================
+0      1 to 9          216
+1      10 to 18        216
+2      19 to 27        216
+3      28 to 35        192
+=====  ==============  =================================
+
+For the ``j``-th distance ``k`` of a macro, bits ``24j+11`` to ``24j`` hold
+``V_0[k]`` and bits ``24j+23`` to ``24j+12`` hold ``V_1[k]``. The upper bits are
+written zero. At ``HISTORY`` 39, ``D`` is 10 and 240 bits are used.
+
+4.3 Macro timing
+----------------
+
+The macro timing views are typical-only, so they carry a 10% derate, and any
+figure that rests on them is an estimate. Read data appears after the clock
+edge that captured the address and holds until the next read.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Their periods and uncertainties
+are listed below.
+
+=======  ======  ==================  ==================  ==================
+Clock    Pin     Period (func)       Period (shift)      Setup / hold (ps)
+=======  ======  ==================  ==================  ==================
+core     clk     1,111 ps            10 ns               33 / 8
+fabric   hclk    4 ns                10 ns               120 / 8
+=======  ======  ==================  ==================  ==================
+
+Setup is checked at SS, 0.63 V, 100 C with OCV, and hold at both SS and FF.
+There is no generated or divided clock.
+
+5.2 Resets
+----------
+
+The core reset ``rst_n`` is active low. It is asserted asynchronously and
+released through a two-flop reset synchronizer (``bpu_reset_sync``). Every
+other core flop resets synchronously on the synchronized reset, so that it can
+be a scan flop, since the kit's scan flops have no reset pin. The ready outputs
+of the core ports are their flops ANDed with the synchronized reset, so they
+fall in the cycle in which ``rst_n`` falls.
+
+The fabric reset ``hresetn`` is released synchronously to ``hclk``, as
+AHB-Lite requires, and is used directly as the synchronous reset of every
+fabric flop. An access in the first cycle after its release is taken.
+
+Every clock gate is enabled while its domain is in reset, so gated registers
+reset too. While a domain is in reset, its ports accept nothing.
+
+A core reset alone clears the predictor state: vectors, tags, the response
+queue, the tag table, the retire path history, the training queue and the
+counters. The control registers on the fabric side keep their values, and the
+core copy of them is reloaded through the crossing after the release. Until
+then it holds the register defaults. The weight clear follows the release.
+
+A fabric reset alone returns the control registers to their defaults. The
+core takes the defaults through the same crossing, no later than 16 ``hclk``
+cycles after the release. The predictor state and the counters, which live in
+the core domain, are not touched.
+
+5.3 Clock-domain crossings
+--------------------------
+
+Values cross between the domains through a toggle mailbox. The sender loads a
+data register and toggles its request when the request equals the synchronized
+acknowledge. The receiver loads its copy when the synchronized request differs
+from its acknowledge, and then sets the acknowledge to the request. Every
+synchronizer is a ``bpu_sync`` instance. The control registers cross toward the
+core, and the counters and the core-ready status cross toward the fabric, both
+continuously. A value is at most 16 ``hclk`` cycles old on the other side while
+``clk`` is at least as fast as ``hclk``.
+
+5.4 Modes
+---------
+
+The block has two modes, listed below.
+
+=======  =========  ===========  ===================  ==========================================
+Mode     scan_en    test_mode    Clocks               Purpose
+=======  =========  ===========  ===================  ==========================================
+func     0          0            1,111 ps and 4 ns    normal operation
+shift    1          1            both 10 ns           scan shift, clock gates forced on
+=======  =========  ===========  ===================  ==========================================
+
+In ``shift``, ``scan_en`` enables every clock gate and ``test_mode`` bypasses
+the core reset synchronizer.
+
+6 Units
+=======
+
+The RTL has one module per file. Each SRAM, clock gate and synchronizer sits
+behind its own wrapper. The units are listed below.
+
+=======================  ===================================================================
+Unit                     Content
+=======================  ===================================================================
+bpu                      top, one flat level
+bpu_fetch                F0 and F1, row hash, tag allocation, ``fetch_ready``
+bpu_weight_bank          one per weight macro: wrapper, read-address select, F2 registers, write data and mask
+bpu_sum_slice            the elements of both vectors beside one bank
+bpu_direction            bias adds, signs, low confidence, select broadcast drivers
+bpu_response             response queue and its valid/ready
+bpu_checkpoint           the four checkpoint macros and their control
+bpu_tag_table            per-tag row, slot mask, directions and flags
+bpu_repair               redirect check and repair sequencing
+bpu_retire               retire path history and training requests
+bpu_train                training queue and read-modify-write sequencing
+bpu_csr                  AHB-Lite slave on ``hclk``
+bpu_counters             core-side counters, control copy and crossings
+bpu_weight_ram           weight macro wrapper
+bpu_ckpt_ram             checkpoint macro wrapper
+bpu_clock_gate           kit ICG wrapper
+bpu_sync                 two-flop synchronizer
+bpu_reset_sync           core reset synchronizer
+=======================  ===================================================================
+
+7 Floorplan
+===========
+
+7.1 Outline and areas
+---------------------
+
+The outline is a 5:1 strip of about 380 x 76 um (estimate, section 11). The
+first synthesis refines it, and it is fixed at RTL freeze. Fetch is to the
+north and decode to the south. The strip is divided along its length.
+
+=====================  ================  =============================================
+Area                   x (um, estimate)  Content
+=====================  ================  =============================================
+West control area      0 to 70           fabric domain, test control, fetch, tag table, response, repair, retire, training
+Bay 0                  70 to 160         banks 0 to 2, checkpoint 0, direction logic
+Bay 1                  160 to 233        banks 3 and 4, checkpoint 1
+Bay 2                  233 to 306        banks 5 and 6, checkpoint 2
+Bay 3                  306 to 380        banks 7 and 8, checkpoint 3
+=====================  ================  =============================================
+
+East of the control area the sum array runs in distance order, with bank 0
+(the biases) and the direction logic at its west end. There is one bay per
+checkpoint macro, and each bay holds the banks whose distances that macro
+checkpoints.
+
+7.2 Macro rows and orientation
+------------------------------
+
+In each bay the weight macros stand in a row at the north edge and the
+checkpoint macro at the south edge, east of them. The two heights (33.6 and
+46.8 um) exceed the strip height together, so the two rows are offset in x.
+The space below each weight macro (about 42 um) and above each checkpoint
+macro (about 29 um) holds slice logic.
+
+Every macro has its signal pins on M4 along one edge. Weight macros are placed
+MY, so their pin edge faces east toward their own channel and slice.
+Checkpoint macros are placed R0, so their pin edge faces west toward the
+slices of their bay. No other orientation is used.
+
+7.3 Channels
+------------
+
+Each macro pin edge has a channel of about 8 um (estimate) for the
+read-address select, the F2 data registers and the hold buffers on the select
+branches. The macro halo is 2 um.
+
+7.4 Pins
+--------
+
+Pins are placed by edge.
+
+===============  ====================================  ======================================
+Edge             Pins                                  Position
+===============  ====================================  ======================================
+North            fetch request and response            over the west control area, on M5
+North            ``clk``, ``rst_n``                    centre of the north edge, on M5
+South            redirect, retire                      over the west control area, on M5
+West             AHB-Lite, test                        full height, on M4
+West             ``hclk``, ``hresetn``                 centre of the west edge, on M4
+East             none
+===============  ====================================  ======================================
+
+7.5 Long nets and M6 trunks
+---------------------------
+
+Three nets run along the strip: the sign and select broadcast (about 300 um,
+in the F3 loop), the row broadcast (F1) and the training bus. Over a macro,
+M1 to M4 are blocked and M5 and M7 are vertical, so M6 is the only horizontal
+layer left. These trunks get reserved M6 tracks and their repeaters stand in
+the channels between macros. M7 carries the north-south drops and the supply
+straps.
+
+7.6 ECO provisions
+------------------
+
+The ECO changes the read-address select decode beside every weight bank and
+the ``fetch_ready`` path. The base layout keeps room for it in three ways:
+
+* a region of about 4 x 4 um beside each bank's decode and beside the
+  ``fetch_ready`` flop is held at 50% placement density,
+* a clock-tree leaf near each region keeps spare fanout, so that new flops
+  join an existing leaf,
+* a core scan chain passes through each region, so that new flops join an
+  existing chain.
+
+8 Power grid
+============
+
+The grid uses M1 to M7. M8 and M9 are left to the top, which brings its power
+on them. The layers are listed below.
+
+=====  ==========  ===========  ==================  ===========================================
+Layer  Direction   Width (um)   Pitch (um)          Role
+=====  ==========  ===========  ==================  ===========================================
+M1     follow      0.018        0.54                cell rails
+M2     follow      0.018        0.54                cell rails
+M5     vertical    0.12         2.16                straps, as in the platform
+M6     horizontal  0.288        4.32                straps, as in the platform
+M7     vertical    0.544        8.64 per net        straps, the block's supply pins
+=====  ==========  ===========  ==================  ===========================================
+
+M7 straps run the full height of the block, over the macros, with the VSS
+strap 4.32 um east of each VDD strap. The macros connect through their M4
+supply pins to the M5 and M6 straps above them. There is no core ring, since
+the supply enters from above.
+
+Static IR drop is budgeted at 1% of the supply (6.3 mV at 0.63 V) per rail
+inside the block, from the feed points to the cell rails. The remaining 2% of
+the 3% limit belongs to the top. The analysis takes 1.2 mW per weight macro
+and 2.5 mW per checkpoint macro. It feeds each net only at the points where
+the top's M8 straps would cross the block's M7 straps of that net, not along
+every M7 strap. The assumed M8 pitch and the resulting feed points are given
+in the integration notes.
+
+9 Test
+======
+
+The design is fully scanned, and every chain stays within one clock domain.
+The chains are listed below.
+
+==========  ======  =================================================
+Chains      Clock   Content
+==========  ======  =================================================
+0 to 14     clk     core flops, balanced in length
+15          hclk    fabric flops
+==========  ======  =================================================
+
+The two flops of the core reset synchronizer have an asynchronous reset and
+stay out of the chains. Every clock gate is the kit ICG behind
+``bpu_clock_gate``, with ``scan_en`` on its test enable. At most 35% of the
+cells are SLVT.
+
+10 Timing budgets
+=================
+
+10.1 Internal paths
+-------------------
+
+The two tightest paths are the F3 loop and the repair read. The estimate below
+uses RVT scan flops at SS, 0.63 V, 100 C. LVT and SLVT cells are kept for these
+paths, within the 35% SLVT limit.
+
+===========================  ===================  ====================
+Item                         F3 loop (ps)         Repair read (ps)
+===========================  ===================  ====================
+Clock to Q                   97                   97
+Logic                        345                  330
+Long wire with repeaters     305                  250
+Select and mux               105                  50
+Hold delay at the macro pin                       130
+Setup                        40                   50
+Uncertainty                  33                   33
+5% derate and skew           85                   80
+Total                        1,010                1,020
+===========================  ===================  ====================
+
+In the F3 loop the logic is the bias add, the sign, the mask and ``d0``
+gating and the redirect direction mux. The wire is the sign broadcast over
+about 340 um with its local tree, and the mux is the candidate select with the
+restore mux. In the repair read the logic is the 64-entry tag-table lookup,
+the wire is the row broadcast to the nine banks and the mux is the
+read-address select.
+
+The two paths leave about 100 ps and 90 ps of the 1,111 ps period, so the
+macro clock pins
+hang on the register clock tree, not on an earlier branch, and the hold delay
+goes on the local select branches.
+
+10.2 Port budgets
+-----------------
+
+A port budget is the part of the period used outside the block, referenced to
+the mean clock arrival at the port registers in ``func``. Every input goes
+straight to a register and every output comes from one. The budgets are listed
+below.
+
+===========================  ==========  ===============  ====================
+Ports                        Clock       Outside (ps)     Inside (ps)
+===========================  ==========  ===============  ====================
+fetch, in and out            clk         500              611
+redirect and retire, in      clk         610              501
+their ready outputs          clk         610              501
+AHB-Lite, in and out         hclk        1,600            2,400
+===========================  ==========  ===============  ====================
+
+11 Sizes and margins
+====================
+
+11.1 Cell estimate and history length
+-------------------------------------
+
+The logic is estimated at 51,000 to 60,000 cells at ``HISTORY`` 35, and each
+step of ``HISTORY`` moves it by about 1,400 cells. The estimate across the
+accepted range is given below.
+
+===========  ======  ========  ==========================
+``HISTORY``  Banks   Macros    Cells (estimate)
+===========  ======  ========  ==========================
+31           8       12        45,400 to 54,400
+35           9       13        51,000 to 60,000
+39           10      14        56,600 to 65,600
+===========  ======  ========  ==========================
+
+The first synthesis runs at ``HISTORY`` 35. ``HISTORY`` is then set to the
+value from 31 to 39 whose count, moved by 1,400 cells a step, comes nearest to
+the 48,000 cells of the requirements. At the estimate above this rule gives 31
+to 33, with 12 or 13 macros. The outline is then derived again from the count
+at 52% utilization.
+
+11.2 Outline
+------------
+
+The core area is taken at 52% utilization of cells and macros together.
+
+==========================  ==============================================
+Quantity                    Value
+==========================  ==============================================
+Cells                       48,000 x 0.13 um2 = 6,240 um2 (estimate)
+Weight macros               9 x 280.9 um2 = 2,528 um2
+Checkpoint macros           4 x 1,556.1 um2 = 6,224 um2
+Cells and macros            14,992 um2
+Core at 52%                 28,832 um2
+Core at 5:1                 379.7 x 75.9 um
+==========================  ==============================================
+
+11.3 Strip fit
+--------------
+
+The macros take 208.2 um of the 310 um east of the control area (9 x 8.36 um
+and 4 x 33.25 um). The 101.8 um left gives each of the 13 pin edges a channel
+of about 7.8 um. With one channel per pin edge, the bays are about 89.5 um
+(three banks) and 73.4 um (two banks) wide, 309.6 um in all. The weight and
+checkpoint rows need 80.4 um of height together against 75.9 um, which is why
+they are offset in x.
+
+Over a weight macro about 450 M6 tracks remain after the straps. The trunks
+need about 110 of them (estimate): the sign and select broadcast, the row
+broadcast and the training bus (nine rows, byte select, step and write
+enables).
+
+11.4 Pins per edge
+------------------
+
+The pin count of each edge is derived from the port list.
+
+=======  ==================================================  ======  ===========  =============
+Edge     Groups                                              Pins    Length (um)  um per pin
+=======  ==================================================  ======  ===========  =============
+North    fetch request 52, fetch response 12, clocks 2       66      70 + centre  1.1
+South    redirect 12, retire 12                              24      70           2.9
+West     AHB-Lite 86, test 34, clock and reset 2             122     75.9         0.62
+East     none                                                0
+=======  ==================================================  ======  ===========  =============
+
+The densest edge, west, uses one pin in about 13 M4 tracks.
+
+12 Sizing record
+================
+
+The first synthesis sets ``HISTORY``, and the measured cell counts, macro
+count and outline are recorded here with the run that gave them.
