@@ -61,13 +61,14 @@ ahb_hready            in    1      hclk    1.6 ns in    bus ready
 ahb_hrdata            out   32     hclk    1.6 ns out   read data
 ahb_hreadyout         out   1      hclk    1.6 ns out   always 1, zero wait states
 ahb_hresp             out   1      hclk    1.6 ns out   always 0 (OKAY)
-scan_en               in    1              2.5 ns in    shift enable, 0 in ``func``
-test_mode             in    1                           1 in ``shift``, 0 in ``func``, held static
-scan_in               in    16     both    2.5 ns in    chains 0 to 14 on ``clk``, chain 15 on ``hclk``
-scan_out              out   16     both    2.5 ns out   chains 0 to 14 on ``clk``, chain 15 on ``hclk``
+scan_en               in    1              static       shift enable, 1 in ``shift``, 0 in ``func``
+test_mode             in    1              static       1 in ``shift``, 0 in ``func``
+scan_in               in    16     both    3 ns in      chains 0 to 14 on ``clk``, chain 15 on ``hclk``
+scan_out              out   16     both    3 ns out     chains 0 to 14 on ``clk``, chain 15 on ``hclk``
 ====================  ====  =====  ======  ===========  ================================================
 
-The scan budgets apply in ``shift`` at the 10 ns shift period. Every output is
+The scan budgets apply in ``shift``, at 30% of the 10 ns shift period.
+``scan_en`` and ``test_mode`` are held constant in each mode. Every output is
 driven from a flop. The three core ready outputs and ``fetch_resp_valid`` are
 flops ANDed with the synchronized core reset.
 
@@ -311,8 +312,8 @@ below. Where the order is free, the testbench must accept either outcome.
    * - AHB access to a core-side value during a core reset
      - Completes with zero wait states and OKAY. A counter or ``STATUS`` read
        returns either its value from before the reset or its reset value. A
-       write to ``CTRL`` or ``THRESHOLD`` is kept and reaches the core within
-       16 ``hclk`` cycles after the core reset is released.
+       write to ``CTRL`` or ``THRESHOLD`` is kept and reaches the core before
+       the weight clear that follows the core reset ends.
    * - AHB write followed at once by a read of the same register
      - The read returns the new value.
 
@@ -335,9 +336,9 @@ the following:
 * the core copy of the control registers, to the register defaults.
 
 The AHB-Lite registers keep their values, and the fabric port keeps working.
-After the release the core copy is reloaded within 16 ``hclk`` cycles, which
-in ``func`` is before the weight clear ends. The weight banks are then cleared
-in 128 cycles and ``fetch_ready`` rises. ``STATUS.CORE_READY`` reads 1 within
+After the release the weight banks are cleared in 128 cycles and then
+``fetch_ready`` rises. The core copy of the registers is reloaded before the
+clear ends, so the first block uses the values in the registers. ``STATUS.CORE_READY`` reads 1 within
 16 ``hclk`` cycles after that. A testbench waits for the ready outputs rather
 than counting cycles from the release.
 
@@ -417,8 +418,8 @@ A transfer is taken at a rising edge of ``hclk`` when ``ahb_hsel``,
 taken and IDLE and BUSY are not. Its data phase is the next cycle, with zero
 wait states and an OKAY response, also at unmapped offsets. The register is
 selected by ``ahb_haddr[11:2]``. A write honours the byte lanes given by
-``ahb_hsize`` (0 byte, 1 halfword, 2 word) and ``ahb_haddr[1:0]``. Sizes above
-a word must not be used.
+``ahb_hsize`` (0 byte, 1 halfword, 2 word) and ``ahb_haddr[1:0]``. A size
+above a word is taken as a word.
 
 ``CTRL`` and ``THRESHOLD`` reach the core within 16 ``hclk`` cycles of a
 write. ``STATUS`` and the counters show the core's value at most 16 ``hclk``

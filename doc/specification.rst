@@ -404,9 +404,10 @@ reset too. While a domain is in reset, its ports accept nothing.
 
 A core reset alone clears the predictor state: vectors, tags, the response
 queue, the tag table, the retire path history, the training queue and the
-counters. The control registers on the fabric side keep their values, and the
-core copy of them is reloaded through the crossing after the release. Until
-then it holds the register defaults. The weight clear follows the release.
+counters. The control registers on the fabric side keep their values. The
+core copy of them returns to the register defaults and is reloaded through the
+crossing after the release, before the weight clear that follows the release
+ends.
 
 A fabric reset alone returns the control registers to their defaults. The
 core takes the defaults through the same crossing, no later than 16 ``hclk``
@@ -513,7 +514,7 @@ slices of their bay. No other orientation is used.
 
 Each macro pin edge has a channel of about 8 um (estimate) for the
 read-address select, the F2 data registers and the hold buffers on the select
-branches. The macro halo is 2 um.
+branches. The macro halo is 1.08 um.
 
 7.4 Pins
 --------
