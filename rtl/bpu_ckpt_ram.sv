@@ -1,5 +1,6 @@
 // ============================================================================
-// bpu_ckpt_ram.sv : Checkpoint SRAM wrapper
+// bpu_ckpt_ram.sv
+// Checkpoint SRAM wrapper
 // ============================================================================
 
 module bpu_ckpt_ram (

@@ -1,5 +1,6 @@
 // ============================================================================
-// bpu_weight_ram.sv : Weight bank register file wrapper
+// bpu_weight_ram.sv
+// Weight bank register file wrapper
 // ============================================================================
 
 module bpu_weight_ram (
