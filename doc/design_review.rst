@@ -1,0 +1,154 @@
+===========================
+Zambezi-BPU design review
+===========================
+
+1 Review
+========
+
+The plan of Zambezi-BPU was reviewed before any design work, by reviewers
+outside the design who were given only the requirements and the plan. They
+worked concrete cases through it step by step, first in normal operation,
+then at limits, on errors and across mode changes, and last against the
+budgets. A fault was
+reported only with a case that shows it. Every finding was fixed in the plan
+before the RTL was written, and the fixes are part of the Zambezi-BPU
+specification and interface. A later change to the architecture is reviewed
+in the same way and added here.
+
+2 Findings
+==========
+
+The findings are listed below with the test or run that covers each one.
+Bench runs are named by their test, and the reference model's own tests are
+``model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A block has branches in both slots and slot 0 is predicted taken. The
+       vectors advanced by two, so slot 1, which never executes, joined the
+       path. Every later prediction then read its weights one distance off,
+       while training used the true distances.
+     - ``c`` counts the branches up to and including the first one predicted
+       taken. A slot 1 behind a taken slot 0 is reported not taken and not
+       low-confidence. The slot 1 sum assumes a not-taken slot 0, which also
+       removes the chain from ``d0`` to ``d1``. A repair follows the same
+       rule.
+     - ``model/test_model.py``, against a per-branch path predictor.
+       ``test=redirect``, mask 11 with slot 0 predicted taken, then corrected
+       to not taken.
+   * - R2
+     - serious
+     - Retire is held off by a long cache miss while fetch runs.
+       ``fetch_ready`` counted only response places, so the 65th block reused
+       tag 0 and overwrote the checkpoint and tag-table entry of the oldest
+       block still in flight.
+     - ``fetch_ready`` also needs a free tag. A tag is in flight from
+       acceptance until retire or flush, so at most 64 blocks are in flight.
+     - ``test=tagwrap``, retire held off beyond 64 blocks. ``fetch_ready``
+       must fall at 64 and no response may carry the tag of a block in
+       flight.
+   * - R3
+     - serious
+     - A redirect to tag 10 flushes tags 11 to 14. In the next cycle a
+       redirect names tag 13, which was delivered and not retired, so it was
+       accepted. The repair restored the checkpoint of a flushed path and took
+       the read slot of a new block.
+     - A redirect is acted on only when its block is in flight and was
+       delivered before the redirect's handshake cycle. Any other redirect is
+       dropped and counted.
+     - ``test=redirect``, redirects to a flushed tag, a retired tag, an
+       undelivered tag and the oldest and youngest delivered tags, and
+       back-to-back redirects.
+   * - R4
+     - serious
+     - ``rst_n`` falls 300 ps into a cycle. The ready flops reset
+       synchronously and stayed high until the next edge, so a fetch was
+       accepted while the core was in reset. Separately, clock-gated vector
+       registers kept stale sums through a reset while their gate enable was
+       low.
+     - The core ready outputs are their flops ANDed with the synchronized
+       reset, so they fall with ``rst_n``. Every clock gate is enabled while
+       its domain is in reset.
+     - ``test=reset_core``, ``rst_n`` asserted mid-cycle in mid-traffic, no
+       transfer until release, and the first prediction from zero sums. The
+       four-state reset simulation, no control output unknown after reset.
+   * - R5
+     - serious
+     - ``hresetn`` passed through a two-flop synchronizer. AHB-Lite releases
+       the reset synchronously and the master may start a transfer in the
+       next cycle. That write was taken by registers still in reset and was
+       lost, with an OKAY response.
+     - ``hresetn`` is the synchronous reset of every fabric flop directly,
+       and only ``rst_n`` has a synchronizer.
+     - ``test=reset_fabric``, a write in the first cycle after the release,
+       then read back.
+   * - R6
+     - serious
+     - In the ECO revision, training has been denied long enough that
+       ``fetch_ready`` drops, and a redirect arrives in the same cycle. If the
+       repair takes the freed slot, training waits another 16 cycles. If
+       training takes it, predictions resume after 6 cycles, over the limit
+       of 5.
+     - A forced training slot yields to a repair and to the first fetch block
+       after it, and ``fetch_ready`` then drops once more for training.
+     - ``test=starvation`` on the ECO revision, a forced slot meeting a
+       redirect. Predictions resume within 5 cycles and training is served.
+   * - R7
+     - minor
+     - A fetch is accepted in the same cycle as a redirect. Its read slot and
+       its direction stage collide with the repair, so it must be flushed
+       although its handshake completed. The plan left this unstated.
+     - Stated. Such a fetch block is flushed and gets no response.
+     - ``test=redirect``, fetch and redirect in one cycle, with the redirect
+       acted on and dropped.
+   * - R8
+     - minor
+     - The plan routed the east-west trunks on M6 and M7, but M7 is
+       vertical. Over a macro only M6 is horizontal, with about 450 tracks
+       left over a weight bank after the straps.
+     - The trunks get reserved M6 tracks, with their repeaters in the
+       channels between macros. M7 carries the north-south drops and the
+       supply straps.
+     - The first placement run, global-route congestion map and layer usage
+       over the macros. The route run, layer usage.
+   * - R9
+     - minor
+     - The F3 loop estimate mixed SLVT clock-to-Q with RVT setup and left out
+       the redirect direction mux, the restore mux and the vertical drop. In
+       RVT the loop is about 1,010 ps of 1,111 ps.
+     - The budget is restated in RVT with those terms. The loop cells may use
+       LVT and SLVT within the 35% SLVT limit.
+     - The placement run, worst paths through the F3 loop at SS. The route
+       run, the same paths with extracted parasitics.
+   * - R10
+     - minor
+     - The repair read (tag-table lookup, row broadcast to nine banks, hold
+       delay at the read address) had no budget and is about 1,020 ps in RVT.
+       A macro clock tree 90 ps earlier than the flops breaks it.
+     - The path is added to the budget. The macro clock pins hang on the
+       register clock tree, and the hold delay goes on the local select
+       branches.
+     - The placement and clock-tree runs, the repair read path and the macro
+       clock latency against the flops. The route run, the same path with
+       extracted parasitics.
+
+3 Budgets rechecked
+===================
+
+The review also recomputed the outline (about 28,830 um2, 379.7 x 75.9 um at
+52% utilization and 5:1), the strip fit (208 um of macro width with a channel
+at every pin edge in 310 um), the pins per edge, the macro read and write
+paths, the port budgets and the cell count (51,000 to 60,000 cells at
+``HISTORY`` 35, about 1,400 cells a step). It found them within budget, with
+no fault to report. The static IR drop depends on the block's M7 strap pitch
+and the top's M8 pitch, which are stated in the specification and the
+integration notes.
