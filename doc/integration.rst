@@ -137,9 +137,9 @@ top's crossings as feed points.
 6.3 IR-drop budget
 ------------------
 
-The requirement of 3% static IR drop per rail covers the path from the top's
-supply to the cells, and the drops of the two levels add. It is shared out as
-follows.
+The specification's limit of 3% static IR drop per rail covers the path from
+the top's supply to the cells, and the drops of the two levels add. It is
+shared out as follows.
 
 ===========  ===========  ====================  ============================================
 Level        Share        At 0.63 V             Path

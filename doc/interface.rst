@@ -86,7 +86,8 @@ ready are both high. The rules below hold on every valid/ready port.
   request may be changed or withdrawn while its ready is low.
 * Input data is sampled only at a transfer.
 * Once ``fetch_resp_valid`` is high, it stays high with the same response
-  until the transfer, except after a redirect (section 5.3).
+  until the transfer, except after a redirect (section 5.3) and in a core
+  reset.
 * While the core is in reset, ``fetch_ready``, ``fetch_resp_valid``,
   ``redirect_ready`` and ``retire_ready`` are low. They fall in the cycle in
   which ``rst_n`` falls, without waiting for a clock edge.
@@ -264,9 +265,10 @@ below. Where the order is free, the testbench must accept either outcome.
        the youngest, only the undelivered blocks are flushed.
    * - Response queue held full by ``fetch_resp_ready`` low, meeting a
        redirect
-     - Acted: every queued response is flushed and never delivered, and the
-       queue is empty from cycle 2. Dropped: the queued responses stay and
-       the head is presented again from cycle 2.
+     - If the redirect is acted on, every queued response is flushed and
+       never delivered, and the queue is empty from cycle 2. If it is
+       dropped, the queued responses stay and the head is presented again
+       from cycle 2.
    * - Back-to-back redirects
      - Allowed. Each is checked against the state left by those before it,
        so a redirect naming a block flushed by the one before is dropped. An

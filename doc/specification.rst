@@ -17,8 +17,10 @@ from a checkpoint, and retired branches train the weights.
 The block is one flat level named ``bpu`` in ASAP7. The core clock runs at
 900 MHz and the control registers sit on a 250 MHz fabric clock. The block is a
 5:1 strip between instruction fetch (north) and decode (south). At the planned
-history length it holds about 48,000 standard cells and 13 SRAM macros.
-Figures that have not yet come from a run are marked as estimates.
+history length it holds about 48,000 standard cells and 13 SRAM macros. A
+direction is due at most 4 cycles after its fetch address, and predictions
+resume at most 5 cycles after a redirect. Figures that have not yet come from
+a run are marked as estimates.
 
 The main parameters are listed below.
 
@@ -148,13 +150,14 @@ A redirect never changes what was reported. A training request carries ``t``,
 ``o``, ``r`` and a copy of the history as it stood before Y. Y is then pushed
 into the history, whether it was trained or not.
 
-A request moves every weight on Y's path by one step.
+A request moves every weight on Y's path by one step, for ``j`` = 1 to
+``HISTORY``.
 
 =========================  ==========================  ===============================
 Weight                     Row                         Step
 =========================  ==========================  ===============================
 ``W[t][0]``                ``r``                       +1 when ``o`` is taken, else -1
-``W[t][j]``, j = 1..H      row of history entry ``j``  +1 when that entry's outcome equals ``o``, else -1
+``W[t][j]``                row of history entry ``j``  +1 when that entry's outcome equals ``o``, else -1
 =========================  ==========================  ===============================
 
 Weights saturate at -128 and +127.
@@ -187,7 +190,7 @@ F4       4 on   response held at the head of the response queue until accepted
 =======  =====  ====================================================================
 
 The response of a block accepted in cycle 0 is visible in cycle 4 when the
-queue is empty, within the 4-cycle limit of the requirements. Blocks update
+queue is empty, within the 4-cycle limit. Blocks update
 the vectors in acceptance order. The tag-table entry holds the block's row, its
 reported directions and its low-confidence flags.
 
@@ -251,8 +254,8 @@ Cycle  Repair
 =====  ==================================================================
 
 A fetch block accepted in cycle 0 is younger than T and is flushed with the
-others. Predictions resume 5 cycles after the redirect, within the limit of
-the requirements. The checkpoint entry of T and its reported directions are not
+others. Predictions resume 5 cycles after the redirect, within the 5-cycle
+limit. The checkpoint entry of T and its reported directions are not
 changed by the repair. The response port pauses for the cycle after every
 redirect handshake while the redirect is checked.
 
@@ -315,8 +318,8 @@ model. The macro set is listed below.
 ============  ======  ======================  ===============  ==========================================
 Role          Count   Macro                   Size (um)        Port use
 ============  ======  ======================  ===============  ==========================================
-Weight bank   9       fakeregfile_128x64      8.36 x 33.60     read: fetch, repair, training. write: training, clear
-Checkpoint    4       fakeram7_64x256         33.25 x 46.80    write every block in F3, read on repair
+Weight bank   9       fakeregfile_128x64      8.36 x 33.60     reads for fetch, repair and training, writes for training and the clear
+Checkpoint    4       fakeram7_64x256         33.25 x 46.80    one write per block in F3, one read per repair
 ============  ======  ======================  ===============  ==========================================
 
 4.1 Weight banks
@@ -634,9 +637,8 @@ the wire is the row broadcast to the nine banks and the mux is the
 read-address select.
 
 The two paths leave about 100 ps and 90 ps of the 1,111 ps period, so the
-macro clock pins
-hang on the register clock tree, not on an earlier branch, and the hold delay
-goes on the local select branches.
+macro clock pins hang on the register clock tree, not on an earlier branch,
+and the hold delay goes on the local select branches.
 
 10.2 Port budgets
 -----------------
@@ -675,7 +677,7 @@ accepted range is given below.
 
 The first synthesis runs at ``HISTORY`` 35. ``HISTORY`` is then set to the
 value from 31 to 39 whose count, moved by 1,400 cells a step, comes nearest to
-the 48,000 cells of the requirements. At the estimate above this rule gives 31
+the 48,000-cell target of section 1. At the estimate above this rule gives 31
 to 33, with 12 or 13 macros. The outline is then derived again from the count
 at 52% utilization.
 
