@@ -1,0 +1,158 @@
+// ============================================================================
+// bpu_tag_table.sv : Per-tag block record and in-flight window
+// ============================================================================
+
+module bpu_tag_table (
+  input  logic       clk,
+  input  logic       core_rst_n,
+  input  logic       scan_en,
+
+  // F3 block
+  input  logic       f3_valid,
+  input  logic [5:0] f3_tag,
+  input  logic [6:0] f3_row,
+  input  logic [1:0] f3_taken,
+  input  logic [1:0] f3_low_conf,
+
+  // Window events
+  input  logic       deliver_q,
+  input  logic       retire_hit,
+  input  logic       flush,
+  input  logic [5:0] flush_tag,
+  output logic [5:0] oldest_tag,
+  output logic [6:0] delivered_count,
+
+  // Repair lookup
+  input  logic [5:0] repair_tag,
+  output logic [6:0] repair_row,
+
+  // Retire lookup
+  output logic [6:0] oldest_row,
+  output logic [1:0] oldest_taken,
+  output logic [1:0] oldest_low_conf
+);
+
+  localparam int ENTRIES = 64;
+  localparam int GROUPS  = 8;
+  localparam int GROUP_SIZE = ENTRIES / GROUPS;
+
+  // ==========================================================================
+  // Write register
+  // ==========================================================================
+
+  // An entry is first read two cycles after its response is delivered, so
+  // the write can wait one cycle behind F3.
+  logic       write_valid_q;
+  logic [5:0] write_tag_q;
+  logic [6:0] write_row_q;
+  logic [1:0] write_taken_q;
+  logic [1:0] write_low_conf_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      write_valid_q <= 1'b0;
+    end
+    else begin
+      write_valid_q <= f3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (f3_valid) begin
+      write_tag_q      <= f3_tag;
+      write_row_q      <= f3_row;
+      write_taken_q    <= f3_taken;
+      write_low_conf_q <= f3_low_conf;
+    end
+  end
+
+  // ==========================================================================
+  // Entries, clock gated per group of eight
+  // ==========================================================================
+
+  logic [6:0] row      [ENTRIES];
+  logic [1:0] taken    [ENTRIES];
+  logic [1:0] low_conf [ENTRIES];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    logic group_enable;
+    logic group_clk;
+
+    assign group_enable = (write_valid_q & (write_tag_q[5:3] == 3'(g))) | ~core_rst_n;
+
+    bpu_clock_gate gate (
+      .clk         (clk),
+      .enable      (group_enable),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    for (genvar e = 0; e < GROUP_SIZE; e++) begin : entry
+      logic [6:0] row_q;
+      logic [1:0] taken_q;
+      logic [1:0] low_conf_q;
+
+      always_ff @(posedge group_clk) begin
+        if (write_valid_q && write_tag_q[2:0] == 3'(e)) begin
+          row_q      <= write_row_q;
+          taken_q    <= write_taken_q;
+          low_conf_q <= write_low_conf_q;
+        end
+      end
+
+      assign row[GROUP_SIZE*g+e]      = row_q;
+      assign taken[GROUP_SIZE*g+e]    = taken_q;
+      assign low_conf[GROUP_SIZE*g+e] = low_conf_q;
+    end
+  end
+
+  // ==========================================================================
+  // In-flight window
+  // ==========================================================================
+
+  // Tags are allocated in order and retired in order, and responses are
+  // delivered in order, so the blocks in flight are a run of tags from the
+  // oldest, and the delivered ones are its first delivered_count tags.
+  // delivered_count counts deliveries made before the previous cycle, which
+  // is what the redirect and retire checks compare against.
+  logic [5:0] oldest_q;
+  logic [6:0] delivered_q;
+  logic [5:0] flush_distance;
+
+  assign flush_distance = flush_tag - oldest_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      oldest_q <= '0;
+    end
+    else if (retire_hit) begin
+      oldest_q <= oldest_q + 6'd1;
+    end
+  end
+
+  // A delivery recorded during an acted check belongs to a flushed block
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      delivered_q <= '0;
+    end
+    else if (flush) begin
+      delivered_q <= {1'b0, flush_distance} + 7'd1 - {6'd0, retire_hit};
+    end
+    else begin
+      delivered_q <= delivered_q + {6'd0, deliver_q} - {6'd0, retire_hit};
+    end
+  end
+
+  assign oldest_tag      = oldest_q;
+  assign delivered_count = delivered_q;
+
+  // ==========================================================================
+  // Lookups
+  // ==========================================================================
+
+  assign repair_row      = row[repair_tag];
+  assign oldest_row      = row[oldest_q];
+  assign oldest_taken    = taken[oldest_q];
+  assign oldest_low_conf = low_conf[oldest_q];
+
+endmodule
