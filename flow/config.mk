@@ -1,0 +1,106 @@
+# ==================================================================
+# config.mk  ORFS design settings for the bpu strip
+# ==================================================================
+
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
+
+export BPU_ROOT       := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export BPU_FLOW        = $(BPU_ROOT)/flow
+export BPU_SDC         = $(BPU_ROOT)/constraints/bpu.sdc
+
+export DESIGN_NAME     = bpu
+export PLATFORM        = asap7
+
+BPU_RTL_FILES         ?= $(sort $(wildcard $(BPU_ROOT)/rtl/*.sv))
+export VERILOG_FILES   = $(BPU_RTL_FILES)
+export SDC_FILE        = $(BPU_SDC)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# The first flavour gives the flops, ties and clock buffers
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+# Both corners are repaired; the macros have one typical view, read at both
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+export SKIP_REPORT_METRICS   = 0
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_HIERARCHICAL    = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# No stock adder map: ABC maps the sums for delay
+export ADDER_MAP_FILE        =
+export SYNTH_ARGS            = -noabc
+export ABC_AREA              = 0
+
+export POST_SYNTH_TCL        = $(BPU_FLOW)/synth_hooks.tcl
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# Outline from the synthesized area (flow/outline.tcl); both may be
+# fixed here at RTL freeze, which then skips the estimate.
+export BPU_DIE_AREA          =
+export BPU_CORE_AREA         =
+export BPU_UTILIZATION       = 0.52
+export BPU_ASPECT            = 5.0
+export BPU_CORE_MARGIN       = 1.08
+
+export PRE_FLOORPLAN_TCL     = $(BPU_FLOW)/scan_replace.tcl
+export FOOTPRINT_TCL         = $(BPU_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL   = $(BPU_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X     = 1.08
+export MACRO_ROWS_HALO_Y     = 1.08
+export PDN_TCL               = $(BPU_FLOW)/pdn.tcl
+export POST_PDN_TCL          = $(BPU_FLOW)/floorplan_checks.tcl
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BPU_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(BPU_FLOW)/place_checks.tcl
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+export PRE_CTS_TCL            = $(BPU_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(BPU_FLOW)/cts_post.tcl
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# ------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------
+
+# The register files ship no layout
+export GDS_ALLOW_EMPTY        = fake.*
