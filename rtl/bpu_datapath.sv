@@ -162,7 +162,7 @@ module bpu_datapath #(
       .core_rst_n   (core_rst_n),
       .scan_en      (scan_en),
       .update       (update),
-      .restore      (f3_repair),
+      .rd_repair    (rd_repair),
       .sel_hold     (sel_hold),
       .sel_one_add  (sel_one_add),
       .sel_one_sub  (sel_one_sub),

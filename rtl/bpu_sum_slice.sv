@@ -12,7 +12,7 @@ module bpu_sum_slice #(
   input  logic                  scan_en,
 
   input  logic                  update,
-  input  logic                  restore,
+  input  logic                  rd_repair,
   input  logic                  sel_hold,
   input  logic                  sel_one_add,
   input  logic                  sel_one_sub,
@@ -51,6 +51,28 @@ module bpu_sum_slice #(
   );
 
   // --------------------------------------------------------------------------
+  // Restore select
+  // --------------------------------------------------------------------------
+
+  // The restore mux is driven from this local copy of the repair pipeline, to
+  // keep a strip-long 840-load net out of the candidate paths. The read slot
+  // of a repair leaves no fetch to reach F3 two cycles later, so the copy is
+  // high exactly in the repair F3 cycle.
+  logic repair_f2;
+  logic restore;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      repair_f2 <= 1'b0;
+      restore   <= 1'b0;
+    end
+    else begin
+      repair_f2 <= rd_repair;
+      restore   <= repair_f2;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Operand windows
   // --------------------------------------------------------------------------
 
@@ -86,8 +108,13 @@ module bpu_sum_slice #(
         logic signed [11:0] shift_two;
         logic signed [7:0]  weight_this;
         logic signed [7:0]  weight_next;
-        logic signed [8:0]  pair_difference;
-        logic signed [8:0]  pair_sum;
+        logic [12:0]        far_term;
+        logic [12:0]        this_term;
+        logic [12:0]        next_term;
+        logic [12:0]        partial_add;
+        logic [12:0]        carry_add;
+        logic [12:0]        partial_sub;
+        logic [12:0]        carry_sub;
         logic signed [12:0] one_add;
         logic signed [12:0] one_sub;
         logic signed [12:0] two_add;
@@ -103,12 +130,21 @@ module bpu_sum_slice #(
         assign shift_two       = window_source[i + 2][t];
         assign weight_this     = window_weight[i][t];
         assign weight_next     = window_weight[i + 1][t];
-        assign pair_difference = weight_this - weight_next;
-        assign pair_sum        = weight_this + weight_next;
         assign one_add         = shift_one + weight_this;
         assign one_sub         = shift_one - weight_this;
-        assign two_add         = shift_two + pair_difference;
-        assign two_sub         = shift_two - pair_sum;
+
+        // Weight pair terms in carry-save form, so the F2 weights pass one
+        // carry chain on the way to a candidate, not two. The +1 and +2 of
+        // the inverted weights go into the free carry bit and the final add.
+        assign far_term    = 13'(shift_two);
+        assign this_term   = 13'(weight_this);
+        assign next_term   = ~13'(weight_next);
+        assign partial_add = far_term ^ this_term ^ next_term;
+        assign carry_add   = (far_term & this_term) | (far_term & next_term) | (this_term & next_term);
+        assign partial_sub = far_term ^ ~this_term ^ next_term;
+        assign carry_sub   = (far_term & ~this_term) | (far_term & next_term) | (~this_term & next_term);
+        assign two_add     = partial_add + {carry_add[11:0], 1'b1};
+        assign two_sub     = partial_sub - ~{carry_sub[11:0], 1'b1};
 
         // Late select
         assign next_value = ({12{sel_hold}}    & source[i][t])
