@@ -170,26 +170,27 @@ module bpu_tb;
   // ==========================================================================
   // Monitor and reference model, one step per core cycle
   // ==========================================================================
-  bit     reset_fell;
-  int     cycles_since_accept;
-  int     program_pc;
-  int     program_size;
-  int     drive_program_index;
-  logic [1:0] drive_truth_mask;
-  logic [1:0] drive_truth_taken;
-  real    history_time  [256];
-  longint history_value [256][COUNTERS];
-  int     history_head;
-  real    ready_time;
-  real    reset_time;
-  real    release_time;
-  longint counter_before_reset [COUNTERS];
-  int     program_visits [256];
+  bit         reset_fell           = 1'b0;
+  int         cycles_since_accept  = 0;
+  int         program_pc           = 0;
+  int         program_size         = 0;
+  int         drive_program_index  = -1;
+  logic [1:0] drive_truth_mask     = 2'b00;
+  logic [1:0] drive_truth_taken    = 2'b00;
+  real        history_time  [256];
+  longint     history_value [256][COUNTERS];
+  int         history_head         = 0;
+  real        ready_time           = 0.0;
+  real        reset_time           = 0.0;
+  real        release_time         = 0.0;
+  longint     counter_before_reset [COUNTERS];
+  int         program_visits [256];
 
   always @(negedge rst_n) begin
-    reset_fell  = 1'b1;
-    reset_time  = $realtime;
-    for (int i = 0; i < COUNTERS; i++) counter_before_reset[i] = model.counter[i];
+    reset_fell = 1'b1;
+    reset_time = $realtime;
+    if (model != null)
+      for (int i = 0; i < COUNTERS; i++) counter_before_reset[i] = model.counter[i];
     #0.01;
     if (fetch_ready)      fail("fetch_ready still high just after rst_n fell");
     if (redirect_ready)   fail("redirect_ready still high just after rst_n fell");
@@ -364,8 +365,11 @@ module bpu_tb;
     end
     if (chance_per_mille(retire_bad)) begin
       block_record young = (model.inflight.size() > 0) ? model.inflight[model.inflight.size() - 1] : null;
+      int          kind  = $urandom_range(2);
       retire_valid     = 1'b1;
-      retire_tag       = (young != null && chance(50)) ? 6'(young.tag) : 6'($urandom());
+      if (kind == 0 && young != null) retire_tag = 6'(young.tag);
+      else if (kind == 1 && model.expect_head != null) retire_tag = 6'(model.expect_head.tag);
+      else retire_tag = 6'($urandom());
       retire_slot_mask = 2'($urandom());
       retire_taken     = 2'($urandom());
       return;
@@ -487,6 +491,7 @@ module bpu_tb;
     bit          ready  = 1'b1;
     bit          taken;
     bit          done;
+    bit          after_release;
     logic [31:0] read_data;
   endclass
 
@@ -497,9 +502,11 @@ module bpu_tb;
   logic [31:0] threshold_register = 32'h60;
   real         threshold_settle   = -1.0;
   real         ctrl_settle        = -1.0;
-  bit          fabric_seen_reset;
-  int          ahb_reads_checked;
-  bit          ahb_background;
+  bit          fabric_seen_reset     = 1'b0;
+  int          fabric_reset_cycles   = 0;
+  bit          fabric_reset_previous = 1'b0;
+  int          ahb_reads_checked     = 0;
+  bit          ahb_background        = 1'b0;
 
   function automatic logic [31:0] lane_mask(logic [11:0] address, logic [2:0] size);
     logic [3:0]  lanes;
@@ -540,7 +547,7 @@ module bpu_tb;
     else if (word == THRESHOLD_ADDRESS) expect_word = threshold_register;
     else if (word == STATUS_ADDRESS) begin
       if (model.clear_done && rst_n && $realtime - ready_time > 100.0) expect_word = 32'h1;
-      else if (!rst_n && $realtime - reset_time > 100.0) expect_word = 32'h0;
+      else if (!model.clear_done && $realtime - reset_time > 100.0 && reset_time > 0.0) expect_word = 32'h0;
       else begin
         exact = 1'b0;
         if ((data & 32'hFFFF_FFFE & mask) != 0) fail($sformatf("STATUS reads %h, bits above 0 must be 0", data));
@@ -621,18 +628,32 @@ module bpu_tb;
     end
   end
 
+  // The master also drives hresetn, so that a queued transfer follows its release in the next cycle
   initial begin
     forever begin
       @(negedge hclk);
       ahb_hwdata = (ahb_data_phase != null && ahb_data_phase.write) ? ahb_data_phase.data : $urandom();
-      if (ahb_queue.size() > 0) begin
-        ahb_address_phase = ahb_queue.pop_front();
-        ahb_hsel          = ahb_address_phase.select;
-        ahb_htrans        = ahb_address_phase.trans;
-        ahb_haddr         = ahb_address_phase.address;
-        ahb_hwrite        = ahb_address_phase.write;
-        ahb_hsize         = ahb_address_phase.size;
-        ahb_hready        = ahb_address_phase.ready;
+      hresetn    = (fabric_reset_cycles == 0);
+      if (fabric_reset_cycles > 0) fabric_reset_cycles--;
+
+      if (!hresetn) begin
+        // Register writes offered during the reset must not be taken
+        ahb_hsel   = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr  = {9'b0, 1'($urandom()), 2'b00};
+        ahb_hwrite = 1'b1;
+        ahb_hsize  = 3'd2;
+        ahb_hready = 1'b1;
+      end
+      else if (ahb_queue.size() > 0) begin
+        ahb_address_phase               = ahb_queue.pop_front();
+        ahb_address_phase.after_release = !fabric_reset_previous;
+        ahb_hsel                        = ahb_address_phase.select;
+        ahb_htrans                      = ahb_address_phase.trans;
+        ahb_haddr                       = ahb_address_phase.address;
+        ahb_hwrite                      = ahb_address_phase.write;
+        ahb_hsize                       = ahb_address_phase.size;
+        ahb_hready                      = ahb_address_phase.ready;
       end
       else begin
         // Idle cycles carry noise that must never be taken
@@ -643,6 +664,7 @@ module bpu_tb;
         ahb_hsize  = 3'd2;
         ahb_hready = 1'b1;
       end
+      fabric_reset_previous = hresetn;
     end
   end
 
@@ -724,10 +746,9 @@ module bpu_tb;
   endtask
 
   task automatic power_on();
-    rst_n   = 1'b0;
-    hresetn = 1'b0;
-    hcycles(4);
-    hresetn = 1'b1;
+    rst_n               = 1'b0;
+    fabric_reset_cycles = 4;
+    hcycles(6);
     cycles(3);
     #(clk_period * 0.3);
     rst_n = 1'b1;
@@ -1096,6 +1117,30 @@ module bpu_tb;
     cycles(1);
     redirect_valid = 1'b0;
     expect_redirect(1'b0, "tag delivered in the redirect cycle");
+
+    // Retire of the oldest tag in the cycle of its delivery is ignored
+    drain();
+    fetch_one(pool_address[3], 2'b10, b);
+    resp_mode        = RESP_MANUAL;
+    fetch_resp_ready = 1'b0;
+    while (!fetch_resp_valid) cycles(1);
+    fetch_resp_ready = 1'b1;
+    retire_mode      = RETIRE_MANUAL;
+    retire_valid     = 1'b1;
+    retire_tag       = fetch_resp_tag;
+    retire_slot_mask = 2'b10;
+    retire_taken     = 2'b10;
+    cycles(1);
+    retire_valid = 1'b0;
+    cycles(1);
+    if (!model.last_retire_ignored) fail("case retire in the delivery cycle: the model applied the retire");
+    resp_mode = RESP_ALWAYS;
+    cycles(4);
+    redirect_one(b.tag, 2'b10, 2'b00);
+    expect_redirect(1'b1, "tag whose early retire was ignored");
+    retire_one(b.tag, 2'b10, 2'b00);
+    cycles(1);
+    if (!model.last_retire_applied) fail("case retire after delivery: the model ignored the retire");
 
     // Back-to-back acted redirects, the second one older
     for (int i = 0; i < 6; i++) fetch_one(pool_address[i], 2'b11, b);
@@ -1639,6 +1684,9 @@ module bpu_tb;
           ahb_read(COUNTER_ADDRESS, data);
           ahb_read(COUNTER_ADDRESS + 12'h0C, data);
           ahb_read(STATUS_ADDRESS, data);
+          hcycles(18);
+          ahb_read(STATUS_ADDRESS, data);
+          if (data != 0) fail("STATUS.CORE_READY set while the core is in reset or clearing its weights");
         end
       join_none
       @(posedge clk);
@@ -1652,7 +1700,7 @@ module bpu_tb;
       retire_tag      = 6'd0;
       redirect_valid  = 1'b1;
       redirect_tag    = 6'd0;
-      cycles(14);
+      cycles(pass == 0 ? 14 : 120);
       #(clk_period * 0.1);
       rst_n = 1'b1;
       if (model.vectors_zero() != 1'b1) fail("model: vectors not cleared by the core reset");
@@ -1713,17 +1761,14 @@ module bpu_tb;
     // Fabric reset with core traffic running, then a write in the first cycle after it
     ahb_background = 1'b0;
     while (ahb_queue.size() > 0 || ahb_data_phase != null) hcycles(1);
-    hresetn = 1'b0;
-    ahb_queue.push_back(ahb_make(1'b1, THRESHOLD_ADDRESS, 32'h123));
-    ahb_queue.push_back(ahb_make(1'b1, CTRL_ADDRESS, 32'h0));
-    hcycles(6);
-    if (ahb_queue.size() != 0) fail("fabric reset: master queue not empty");
+    fabric_reset_cycles = 6;
+    hcycles(2);
     write = ahb_make(1'b1, THRESHOLD_ADDRESS, 32'h0A5);
     read  = ahb_make(1'b0, THRESHOLD_ADDRESS);
     ahb_queue.push_back(write);
     ahb_queue.push_back(read);
-    hresetn = 1'b1;
     ahb_wait(read);
+    if (!write.after_release) fail("fabric reset case: the write did not follow the release at once");
     if (!write.taken) fail("fabric reset: write in the first cycle after release not taken");
     if (read.read_data != 32'h0A5) fail($sformatf("fabric reset: THRESHOLD reads %h after the first write", read.read_data));
     ahb_check(CTRL_ADDRESS, 32'h3, "CTRL after fabric reset");
@@ -1733,12 +1778,12 @@ module bpu_tb;
     // Second fabric reset brings CTRL back to its default
     set_control(1'b1, 1'b0);
     ahb_check(CTRL_ADDRESS, 32'h1, "CTRL before the second fabric reset");
-    hresetn = 1'b0;
-    hcycles(3);
+    fabric_reset_cycles = 3;
+    hcycles(1);
     write = ahb_make(1'b1, CTRL_ADDRESS, 32'h3);
     ahb_queue.push_back(write);
-    hresetn = 1'b1;
     ahb_wait(write);
+    if (!write.after_release) fail("fabric reset case: the CTRL write did not follow the release at once");
     if (!write.taken) fail("fabric reset: CTRL write in the first cycle after release not taken");
     ahb_read(CTRL_ADDRESS, data);
     if (data != 32'h3) fail($sformatf("fabric reset: CTRL reads %h", data));
@@ -1838,9 +1883,12 @@ module bpu_tb;
     void'($value$plusargs("revision=%s", revision));
     void'($urandom(seed));
     model        = new();
-    history_head = 0;
-    for (int i = 0; i < 256; i++) history_time[i] = -1.0e9;
-    program_size = 0;
+    for (int i = 0; i < 256; i++) begin
+      history_time[i]   = -1.0e9;
+      program_visits[i] = 0;
+      for (int j = 0; j < COUNTERS; j++) history_value[i][j] = 0;
+    end
+    for (int j = 0; j < COUNTERS; j++) counter_before_reset[j] = 0;
     $display("INFO test %s seed %0d clk period %0.3f ns revision %s", test_name, seed, clk_period, revision);
 
     run_clocks();
