@@ -46,7 +46,7 @@ HASH := $(PYTHON) scripts/stage_hash.py --config $(CONFIG)
 NETLIST_ID   := $(shell $(HASH) --section Design --section Synthesis --setting 'DONT_USE=$(DONT_USE)' $(RTL))
 SYNTH_ID     := $(shell $(HASH) --previous '$(NETLIST_ID)' $(SDC) flow/setup.tcl flow/checks.tcl flow/synth_hooks.tcl)
 FLOORPLAN_ID := $(shell $(HASH) --previous '$(SYNTH_ID)' --section Floorplan flow/outline.tcl flow/scan_replace.tcl \
-                  flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/floorplan_checks.tcl)
+                  flow/pins.tcl flow/floorplan.tcl flow/eco_space.tcl flow/pdn.tcl flow/floorplan_checks.tcl)
 PLACE_ID     := $(shell $(HASH) --previous '$(FLOORPLAN_ID)' --section Placement flow/scan_stitch.tcl flow/place_checks.tcl \
                   flow/export_def.tcl)
 CTS_ID       := $(shell $(HASH) --previous '$(PLACE_ID)' --section 'Clock tree' flow/cts_pre.tcl flow/cts_post.tcl)
@@ -67,7 +67,7 @@ define restart
 	rm -f $(foreach stage,$(wordlist $(1),99,$(STAGES)),$(STAMPS)/$(stage)-*)
 endef
 
-.PHONY: all synth floorplan place ci-place cts route final views signoff picture clean
+.PHONY: all synth floorplan place ci-place timing-place cts route final views signoff picture clean
 
 all: final
 
@@ -116,6 +116,9 @@ place: $(call stamp,place,PLACE)
 ci-place: place
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config $(CONFIG) \
 	    --outline $(OUTLINE) --lef $(PLATFORM_LEFS)
+
+timing-place: place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=3_7_timing BPU_TIMING_STAGE=3_place
 
 picture: place
 	klayout -zz -r scripts/layout_picture.py -rd def=$(RESULTS)/3_place.def \

@@ -69,6 +69,7 @@ export FOOTPRINT_TCL         = $(BPU_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL   = $(BPU_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X     = 1.08
 export MACRO_ROWS_HALO_Y     = 1.08
+export POST_TAPCELL_TCL      = $(BPU_FLOW)/eco_space.tcl
 export PDN_TCL               = $(BPU_FLOW)/pdn.tcl
 export POST_PDN_TCL          = $(BPU_FLOW)/floorplan_checks.tcl
 

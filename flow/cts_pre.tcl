@@ -19,7 +19,7 @@ foreach inst [[bpu::block] getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {$net ne "NULL" && [regexp {clk} [[$iterm getMTerm] getName]]} {
             lappend bpu::macro_clock_pins [list $iterm [bpu::clock_domain $iterm]]
             $iterm disconnect
         }

@@ -1,0 +1,44 @@
+# ==================================================================
+# timing_report.tcl  Worst paths of a stage at the slow corner
+# ==================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(BPU_TIMING_STAGE)
+load_design $stage.odb $stage.sdc
+estimate_parasitics -placement
+
+set report $::env(REPORTS_DIR)/${stage}_worst_paths.rpt
+
+# ------------------------------------------------------------------
+# Totals at each corner
+# ------------------------------------------------------------------
+
+proc bpu_worst {kind corner} {
+    set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -endpoint_path_count 1]
+    return [expr {[llength $paths] ? [sta::time_sta_ui [get_property [lindex $paths 0] slack]] : 0.0}]
+}
+
+foreach corner {slow fast} {
+    set failing [find_timing_paths -path_delay max -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach path_end $failing {
+        set total [expr {$total + [sta::time_sta_ui [get_property $path_end slack]]}]
+    }
+    puts [format "Timing: %-4s setup WNS %8.1f ps  TNS %10.1f ps  %6d failing endpoints   hold WNS %7.1f ps" \
+        $corner [bpu_worst max $corner] $total [llength $failing] [bpu_worst min $corner]]
+}
+
+# ------------------------------------------------------------------
+# Ten worst endpoints at the slow corner
+# ------------------------------------------------------------------
+
+puts "Timing: slack (ps)  start -> end"
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1] {
+    puts [format "Timing: %9.1f  %s -> %s" [sta::time_sta_ui [get_property $path_end slack]] \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 > $report
+puts "Timing: full paths in $report"
