@@ -57,10 +57,12 @@ module bpu_sum_slice #(
   // The restore mux is driven from this local copy of the repair pipeline, to
   // keep a strip-long 840-load net out of the candidate paths. The read slot
   // of a repair leaves no fetch to reach F3 two cycles later, so the copy is
-  // high exactly in the repair F3 cycle.
+  // high exactly in the repair F3 cycle. The keep attribute stops synthesis
+  // from merging the copies of all slices back into one.
   logic repair_f2;
   logic restore;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       repair_f2 <= 1'b0;
