@@ -145,9 +145,8 @@ class Predictor:
         self.requests = deque()
         self.writes = []
 
-        # Read-slot owner and F1 occupancy of the last cycle
+        # Read-slot owner of the last cycle
         self.read_grant = None
-        self.fetch_in_f1 = False
 
     # -------------------------------------------------------------------------
     # Weight access
@@ -222,7 +221,6 @@ class Predictor:
                                             stage["mask"], stage["taken"])
 
         # Read slot: repair, then fetch in F1, then training
-        self.fetch_in_f1 = self.stages[1] is not None
         if repair is not None:
             assert self.stages[1] is None, "live fetch in F1 during a repair read"
             repair["weights"] = self.read_row(repair["row"])

@@ -30,7 +30,7 @@ def ready_model(**options):
 def load_random_weights(model, branch, rng, low=-128, high=127):
     for row in range(bpu.ROWS):
         for slot in range(2):
-            for distance in range(H + 1):
+            for distance in range(model.history + 1):
                 value = rng.randint(low, high)
                 model.set_weight(row, slot, distance, value)
                 branch.weights[row][slot][distance] = value
@@ -97,12 +97,13 @@ def update_counting_every_branch(vectors, weights, mask, taken):
 # Comparison runs
 # -----------------------------------------------------------------------------
 
-def run_pipelined(seed, blocks, update_rule=bpu.update, predict_enable=1, threshold=0x060):
+def run_pipelined(seed, blocks, update_rule=bpu.update, predict_enable=1, threshold=0x060,
+                  history=H):
     """Random traffic at up to full rate with training off. Returns (mismatches, stats)."""
     rng = random.Random(seed)
-    model = ready_model(threshold=threshold, predict_enable=predict_enable, train_enable=0,
-                        update_rule=update_rule)
-    branch = PathPerceptron(threshold=threshold)
+    model = ready_model(history=history, threshold=threshold, predict_enable=predict_enable,
+                        train_enable=0, update_rule=update_rule)
+    branch = PathPerceptron(history=history, threshold=threshold)
     branch.predict_enable = bool(predict_enable)
     branch.train_enable = False
     load_random_weights(model, branch, rng)
@@ -141,11 +142,11 @@ def run_pipelined(seed, blocks, update_rule=bpu.update, predict_enable=1, thresh
     return mismatches, stats
 
 
-def run_phased(seed, blocks, update_rule=bpu.update, threshold=0x100):
+def run_phased(seed, blocks, update_rule=bpu.update, threshold=0x100, history=H):
     """Bursts of fetches, then retires one at a time with training drained in between."""
     rng = random.Random(seed)
-    model = ready_model(threshold=threshold, update_rule=update_rule)
-    branch = PathPerceptron(threshold=threshold)
+    model = ready_model(history=history, threshold=threshold, update_rule=update_rule)
+    branch = PathPerceptron(history=history, threshold=threshold)
     load_random_weights(model, branch, rng, -40, 40)
     addresses = [rng.getrandbits(48) for _ in range(16)]
 
@@ -454,6 +455,16 @@ def test_matches_per_branch_replay_after_redirects():
     mismatches, redirects = run_with_redirects(seed=14, blocks=3000)
     assert mismatches == []
     assert redirects > 50
+
+
+def test_matches_per_branch_at_other_history_lengths():
+    for history in (31, 37, 39):
+        mismatches, stats = run_pipelined(seed=history, blocks=800, history=history)
+        assert mismatches == []
+        assert stats["slot0_taken_pairs"] > 50
+        mismatches, stats = run_phased(seed=history, blocks=150, history=history)
+        assert mismatches == []
+        assert stats["trained"] > 50
 
 
 def test_comparison_fails_with_pre_review_update():
