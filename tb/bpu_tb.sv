@@ -127,11 +127,14 @@ module bpu_tb;
   // ==========================================================================
   // Clocks and the end of a run
   // ==========================================================================
+  // The high phase is rounded down to whole picoseconds so that the period stays exact
   task automatic run_clocks();
+    real high = $floor(clk_period * 500.0) / 1000.0;
+    real low  = clk_period - high;
     fork
       forever begin
-        #(clk_period / 2.0) clk = 1'b1;
-        #(clk_period / 2.0) clk = 1'b0;
+        #(low) clk = 1'b1;
+        #(high) clk = 1'b0;
       end
       begin
         #0.37;
@@ -181,14 +184,12 @@ module bpu_tb;
   longint     history_value [256][COUNTERS];
   int         history_head         = 0;
   real        ready_time           = 0.0;
-  real        reset_time           = 0.0;
   real        release_time         = 0.0;
   longint     counter_before_reset [COUNTERS];
   int         program_visits [256];
 
   always @(negedge rst_n) begin
     reset_fell = 1'b1;
-    reset_time = $realtime;
     if (model != null)
       for (int i = 0; i < COUNTERS; i++) counter_before_reset[i] = model.counter[i];
     #0.01;
@@ -505,6 +506,7 @@ module bpu_tb;
   bit          fabric_seen_reset     = 1'b0;
   int          fabric_reset_cycles   = 0;
   bit          fabric_reset_previous = 1'b0;
+  real         fabric_release_time   = -1.0e9;
   int          ahb_reads_checked     = 0;
   bit          ahb_background        = 1'b0;
 
@@ -546,8 +548,8 @@ module bpu_tb;
     if (word == CTRL_ADDRESS) expect_word = ctrl_register;
     else if (word == THRESHOLD_ADDRESS) expect_word = threshold_register;
     else if (word == STATUS_ADDRESS) begin
-      if (model.clear_done && rst_n && $realtime - ready_time > 100.0) expect_word = 32'h1;
-      else if (!model.clear_done && $realtime - reset_time > 100.0 && reset_time > 0.0) expect_word = 32'h0;
+      if (model.clear_done && rst_n && $realtime - ready_time > 21 * HCLK_PERIOD) expect_word = 32'h1;
+      else if (!model.clear_done && rst_n && $realtime - release_time > 21 * HCLK_PERIOD) expect_word = 32'h0;
       else begin
         exact = 1'b0;
         if ((data & 32'hFFFF_FFFE & mask) != 0) fail($sformatf("STATUS reads %h, bits above 0 must be 0", data));
@@ -563,16 +565,18 @@ module bpu_tb;
           if (history_value[i][index] > high) high = history_value[i][index];
         end
       end
-      if (!rst_n || $realtime - release_time < 150.0) begin
-        low = 0;
-        if (counter_before_reset[index] > high) high = counter_before_reset[index];
-      end
-      if (low == high) expect_word = 32'(low);
-      else begin
-        exact = 1'b0;
-        if (op.size == 3'd2 && (longint'(data) < low || longint'(data) > high))
-          fail($sformatf("counter at %h reads %0d, expected %0d to %0d", word, data, low, high));
-      end
+      exact = 1'b0;
+
+      // A core reset may leave the count from before it, a fabric reset a zero
+      if ((!rst_n || $realtime - release_time < 21 * HCLK_PERIOD) && data == 32'(counter_before_reset[index]))
+        ;
+      else if ($realtime - fabric_release_time < 21 * HCLK_PERIOD && data == 0)
+        ;
+      else if (op.size == 3'd2 && (longint'(data) < low || longint'(data) > high))
+        fail($sformatf("counter at %h reads %0d, expected %0d to %0d", word, data, low, high));
+      else if (op.size != 3'd2 && low == high && (data & mask) != (32'(low) & mask))
+        fail($sformatf("counter at %h (size %0d) reads %h, expected %h", op.address, op.size, data & mask,
+                       32'(low) & mask));
     end
     if (exact && ((data & mask) != (expect_word & mask)))
       fail($sformatf("AHB read of %h (size %0d) returned %h, expected %h", op.address, op.size, data & mask,
@@ -600,7 +604,7 @@ module bpu_tb;
 
     // Fabric reset restores the defaults, which the core takes a few cycles later
     if (!hresetn) begin
-      if (ctrl_register != 32'h3) ctrl_settle = $realtime + 20 * HCLK_PERIOD;
+      if (ctrl_register != 32'h3 || ctrl_settle > 0.0) ctrl_settle = $realtime + 20 * HCLK_PERIOD;
       if (threshold_register != 32'h60 || threshold_settle > 0.0) begin
         model.threshold_in_transit('h60);
         threshold_settle = $realtime + 20 * HCLK_PERIOD;
@@ -664,6 +668,7 @@ module bpu_tb;
         ahb_hsize  = 3'd2;
         ahb_hready = 1'b1;
       end
+      if (hresetn && !fabric_reset_previous) fabric_release_time = $realtime;
       fabric_reset_previous = hresetn;
     end
   end
@@ -1441,6 +1446,28 @@ module bpu_tb;
   // ==========================================================================
   // Test: training and the path history
   // ==========================================================================
+  // Two retires of two trained branches each, the second applied a number of
+  // cycles after the first; the first's requests read in the four cycles after
+  // it and then the four after those.
+  task automatic queue_boundary(int gap, int expected_drops);
+    block_record first;
+    block_record second;
+    longint      drops;
+    drain();
+    fetch_one(pool_address[0], 2'b11, first);
+    fetch_one(pool_address[1], 2'b11, second);
+    wait_delivered(second);
+    cycles(2);
+    drops = model.counter[TRAIN_DROP_COUNT];
+    retire_one(first.tag, 2'b11, 2'b10);
+    cycles(gap - 1);
+    retire_one(second.tag, 2'b11, 2'b10);
+    cycles(12);
+    if (model.counter[TRAIN_DROP_COUNT] - drops != expected_drops)
+      fail($sformatf("case training queue %0d cycles apart: %0d requests dropped, the case needs %0d", gap,
+                     model.counter[TRAIN_DROP_COUNT] - drops, expected_drops));
+  endtask
+
   task automatic test_training();
     block_record b;
     block_record probe;
@@ -1497,6 +1524,15 @@ module bpu_tb;
     wait_delivered(b);
     retire_one(probe.tag, 2'b11, 2'b10);
     drain();
+
+    // Places freed by the last read slot of a request
+    set_threshold(4095);
+    queue_boundary(3, 2);
+    queue_boundary(4, 1);
+    queue_boundary(5, 1);
+    queue_boundary(7, 1);
+    queue_boundary(8, 0);
+    set_threshold('h60);
 
     // Training with paced fetch, mixed retire masks and shared rows
     make_pool(8, 4);
@@ -1669,7 +1705,7 @@ module bpu_tb;
       random_traffic(1200, 80, 85, 10);
       stale = 1'b0;
       foreach (model.vector[t, k])
-        if (k >= 1 && k <= HISTORY && (model.vector[t][k] < 0 || model.vector[t][k] > 'h50)) stale = 1'b1;
+        if (k >= 1 && k <= HISTORY && (model.vector[t][k] < 0 || model.vector[t][k] > model.threshold)) stale = 1'b1;
       if (!stale) fail("core reset case: sums too small to show stale values");
 
       // Every channel offers a transfer during the reset
@@ -1684,9 +1720,7 @@ module bpu_tb;
           ahb_read(COUNTER_ADDRESS, data);
           ahb_read(COUNTER_ADDRESS + 12'h0C, data);
           ahb_read(STATUS_ADDRESS, data);
-          hcycles(18);
-          ahb_read(STATUS_ADDRESS, data);
-          if (data != 0) fail("STATUS.CORE_READY set while the core is in reset or clearing its weights");
+          if (pass == 0) ahb_write(THRESHOLD_ADDRESS, 32'h48);
         end
       join_none
       @(posedge clk);
@@ -1703,6 +1737,13 @@ module bpu_tb;
       cycles(pass == 0 ? 14 : 120);
       #(clk_period * 0.1);
       rst_n = 1'b1;
+      fork
+        begin
+          hcycles(24);
+          ahb_read(STATUS_ADDRESS, data);
+          if (!model.clear_done && data != 0) fail("STATUS.CORE_READY set during the weight clear");
+        end
+      join_none
       if (model.vectors_zero() != 1'b1) fail("model: vectors not cleared by the core reset");
 
       // Retire and redirect are taken in the first cycle their ready is high
@@ -1737,9 +1778,9 @@ module bpu_tb;
     fetch_mode    = FETCH_OFF;
     retire_mode   = RETIRE_OFF;
     redirect_mode = REDIRECT_OFF;
-    core_reset_mid_cycle(4, 0.7);
+    core_reset_mid_cycle(6, 0.7);
     cycles(60);
-    core_reset_mid_cycle(3, 0.2);
+    core_reset_mid_cycle(5, 0.2);
     wait_core_ready();
     random_traffic(600, 80, 85, 10);
     check_counters("after reset in the weight clear");
@@ -1772,6 +1813,7 @@ module bpu_tb;
     if (!write.taken) fail("fabric reset: write in the first cycle after release not taken");
     if (read.read_data != 32'h0A5) fail($sformatf("fabric reset: THRESHOLD reads %h after the first write", read.read_data));
     ahb_check(CTRL_ADDRESS, 32'h3, "CTRL after fabric reset");
+    for (int i = 0; i < COUNTERS; i++) ahb_read(COUNTER_ADDRESS + 12'(4 * i), data);
     cycles(300);
     check_counters("after fabric reset");
 
@@ -1792,6 +1834,13 @@ module bpu_tb;
     random_traffic(800, 85, 85, 10);
     ahb_background = 1'b0;
     check_counters("end of fabric reset");
+
+    // Fabric reset with the core idle: counters come back once the release is 16 cycles old
+    fabric_reset_cycles = 4;
+    hcycles(5);
+    hcycles(18);
+    for (int i = 0; i < COUNTERS; i++)
+      ahb_check(COUNTER_ADDRESS + 12'(4 * i), 32'(model.counter[i]), $sformatf("counter %0d after an idle fabric reset", i));
   endtask
 
   // ==========================================================================
