@@ -221,6 +221,8 @@ package bpu_reference_pkg;
     longint retires_applied;
     longint saturated_vector_hits;
     longint saturated_weight_hits;
+    longint latency_checks;
+    longint resume_checks;
 
     // Events of the last processed cycle, for the stimulus side
     bit          last_fetch_accepted;
@@ -629,9 +631,12 @@ package bpu_reference_pkg;
           if (!inflight[i].delivered && inflight[i].tag == s.resp_tag) inflight[i].seen = 1'b1;
       end
       foreach (inflight[i]) begin
-        if (inflight[i].deadline == now && !inflight[i].seen)
+        if (inflight[i].deadline != now) continue;
+        if (!inflight[i].seen)
           fail($sformatf("%s: tag %0d accepted in cycle %0d not visible by cycle %0d", inflight[i].deadline_reason,
                          inflight[i].tag, inflight[i].accept_cycle, now));
+        if (inflight[i].deadline_reason == "resume after redirect") resume_checks++;
+        else latency_checks++;
       end
     endfunction
 
@@ -721,7 +726,7 @@ package bpu_reference_pkg;
         starve = 0;
         repair_since_starve = 0;
       end
-      if (eco_revision && starve > 22 && repair_since_starve == 0)
+      if (eco_revision && starve == 23 && repair_since_starve == 0)
         fail($sformatf("training denied %0d cycles in a row with no repair", starve));
 
       // F3: repair or fetch block

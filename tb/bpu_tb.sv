@@ -153,6 +153,7 @@ module bpu_tb;
              model.starve_max);
     $display("SUMMARY saturated vector results=%0d weight results=%0d", model.saturated_vector_hits,
              model.saturated_weight_hits);
+    $display("SUMMARY direction latency checks=%0d resume checks=%0d", model.latency_checks, model.resume_checks);
     if (failures == 0) begin
       $display("BENCH PASS");
     end
@@ -1167,10 +1168,13 @@ module bpu_tb;
     retire_mode = RETIRE_AUTO;
     retire_lag  = 3;
     for (int i = 0; i < 12; i++) begin
+      block_record target = null;
       cycles(8 + $urandom_range(6));
-      while (model.inflight.size() == 0 || !model.inflight[0].delivered) cycles(1);
-      redirect_one(model.inflight[$urandom_range(1)].tag, 2'($urandom()), 2'($urandom()));
+      for (int j = model.inflight.size() - 1; j > 0 && target == null; j--)
+        if (model.inflight[j].delivered && model.inflight[j].deliver_cycle < model.now) target = model.inflight[j];
+      if (target != null) redirect_one(target.tag, 2'($urandom()), 2'($urandom()));
     end
+    if (model.resume_checks < 5) fail($sformatf("resume case: only %0d resumes at full rate", model.resume_checks));
 
     // Redirect-heavy mix
     random_traffic(2500, 90, 85, 40);
@@ -1913,6 +1917,7 @@ module bpu_tb;
       if (model.last_redirect_acted && model.training.size() > 0) resumes++;
     end
     if (resumes < 10) fail($sformatf("starvation case: only %0d redirects met pending training", resumes));
+    if (model.resume_checks < 10) fail($sformatf("starvation case: only %0d resumes checked", model.resume_checks));
 
     // Fetch pauses let the backlog drain
     fetch_rate = 80;
