@@ -114,6 +114,7 @@ $(call stamp,place,PLACE): | $(call stamp,floorplan,FLOORPLAN)
 place: $(call stamp,place,PLACE)
 
 ci-place: place
+	$(PYTHON) scripts/check_vt_mix.py $(RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config $(CONFIG) \
 	    --outline $(OUTLINE) --lef $(PLATFORM_LEFS)
 

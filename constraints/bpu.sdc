@@ -122,13 +122,14 @@ set_input_delay  {*}$fabric -min 0            [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric -max $scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0            [get_ports {scan_out[15]}]
 
-# Test controls are static in both sign-off modes; the flow times them
-# as core inputs, and scan_en also reaches the fabric chain.
+# Test controls are static in both sign-off modes. The flow times them
+# from the clock edge, so that shift paths get their hold repair without
+# a budget pulling on the reset and scan-enable trees.
 if {$mode eq "flow"} {
-    set_input_delay {*}$core   -max $scan_budget [get_ports {scan_en test_mode}]
-    set_input_delay {*}$core   -min 0            [get_ports {scan_en test_mode}]
-    set_input_delay {*}$fabric -max $scan_budget [get_ports scan_en] -add_delay
-    set_input_delay {*}$fabric -min 0            [get_ports scan_en] -add_delay
+    set_input_delay {*}$core   -max 0 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core   -min 0 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$fabric -max 0 [get_ports scan_en] -add_delay
+    set_input_delay {*}$fabric -min 0 [get_ports scan_en] -add_delay
 }
 
 # ------------------------------------------------------------------

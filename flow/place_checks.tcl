@@ -1,8 +1,11 @@
 # ==================================================================
-# place_checks.tcl  Constraints and macros on the placed design
+# place_checks.tcl  Constraints, macros and supplies after placement
 # ==================================================================
 
 source $::env(BPU_FLOW)/checks.tcl
+
+# Buffers added by placement repair have no supply yet
+global_connect
 
 bpu::check_sdc_matches $::env(BPU_SDC)
 bpu::check_constrained

@@ -13,9 +13,13 @@ set report $::env(REPORTS_DIR)/${stage}_worst_paths.rpt
 # Totals at each corner
 # ------------------------------------------------------------------
 
+# Slack in ps of the worst path of any group
 proc bpu_worst {kind corner} {
-    set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -endpoint_path_count 1]
-    return [expr {[llength $paths] ? [sta::time_sta_ui [get_property [lindex $paths 0] slack]] : 0.0}]
+    set worst 1e9
+    foreach path_end [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    return $worst
 }
 
 foreach corner {slow fast} {
@@ -23,7 +27,7 @@ foreach corner {slow fast} {
         -endpoint_path_count 1 -slack_max 0]
     set total 0.0
     foreach path_end $failing {
-        set total [expr {$total + [sta::time_sta_ui [get_property $path_end slack]]}]
+        set total [expr {$total + [get_property $path_end slack]}]
     }
     puts [format "Timing: %-4s setup WNS %8.1f ps  TNS %10.1f ps  %6d failing endpoints   hold WNS %7.1f ps" \
         $corner [bpu_worst max $corner] $total [llength $failing] [bpu_worst min $corner]]
@@ -33,10 +37,14 @@ foreach corner {slow fast} {
 # Ten worst endpoints at the slow corner
 # ------------------------------------------------------------------
 
-puts "Timing: slack (ps)  start -> end"
+set ranked {}
 foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1] {
-    puts [format "Timing: %9.1f  %s -> %s" [sta::time_sta_ui [get_property $path_end slack]] \
-        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    lappend ranked [list [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]]]
+}
+puts "Timing: slack (ps)  start -> end"
+foreach item [lrange [lsort -real -index 0 $ranked] 0 9] {
+    puts [format "Timing: %9.1f  %s -> %s" {*}$item]
 }
 
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
