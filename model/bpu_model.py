@@ -8,7 +8,7 @@ from collections import deque
 HISTORY = 35
 ROWS = 128
 TAGS = 64
-RESPONSE_DEPTH = 6
+RESPONSE_DEPTH = 7
 TRAIN_DEPTH = 2
 TRAIN_SLOTS = 4
 WRITE_DELAY = 2
@@ -193,6 +193,12 @@ class Predictor:
         now = self.time
         seen = self.outputs()
 
+        # Redirect lookup on the state before this cycle's events
+        lookup_hit = 0
+        if redirect_valid:
+            target = self.blocks.get(redirect_tag)
+            lookup_hit = int(target is not None and target["delivered"] is not None)
+
         # Response delivery
         if seen["fetch_resp_valid"] and fetch_resp_ready:
             block = self.responses.popleft()
@@ -254,7 +260,7 @@ class Predictor:
                 self.counters["TRAIN_DROP_COUNT"] += 1
 
         # Handshakes registered for next cycle
-        self.response_pause = int(bool(redirect_valid))
+        self.response_pause = lookup_hit
         self.redirect_register = None
         if redirect_valid:
             self.redirect_register = (redirect_tag, redirect_slot_mask, redirect_taken, now)
@@ -279,9 +285,13 @@ class Predictor:
         self.stages = [None, accepted, self.stages[1], self.stages[2]]
 
         # fetch_ready for next cycle
+        # One tag and one queue entry are held back for the cycle after a redirect handshake,
+        # so that a fetch can follow an acted redirect at once even with the window full.
+        reserve = int(bool(redirect_valid))
         undelivered = sum(1 for tag in self.in_flight if self.blocks[tag]["delivered"] is None)
-        self.fetch_ready = int(self.clear_row >= ROWS and len(self.in_flight) < TAGS
-                               and undelivered <= RESPONSE_DEPTH - 1)
+        self.fetch_ready = int(self.clear_row >= ROWS
+                               and len(self.in_flight) <= TAGS - 2 + reserve
+                               and undelivered <= RESPONSE_DEPTH - 2 + reserve)
 
         self.time += 1
         return seen

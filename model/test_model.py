@@ -198,7 +198,7 @@ def run_phased(seed, blocks, update_rule=bpu.update, threshold=0x100, history=H)
 
 
 def run_with_redirects(seed, blocks):
-    """Random traffic with acted redirects, training off, against a per-branch replay."""
+    """Acted and dropped redirects in random traffic, training off, against a per-branch replay."""
     rng = random.Random(seed)
     model = ready_model(train_enable=0)
     branch = PathPerceptron()
@@ -210,7 +210,7 @@ def run_with_redirects(seed, blocks):
     expected = deque()
     mismatches = []
     next_tag = 0
-    accepted = compared = redirects = 0
+    accepted = compared = redirects = drops = 0
     while accepted < blocks or expected:
         now = model.time
         fetch_valid = accepted < blocks and rng.random() < 0.85
@@ -223,10 +223,17 @@ def run_with_redirects(seed, blocks):
         redirect = rng.choice(targets) if targets and rng.random() < 0.08 else None
         corrected = (rng.randrange(4), rng.randrange(4))
 
+        # Any other tag is free, undelivered, delivered this cycle or retired this cycle
+        stray = None
+        if redirect is None and rng.random() < 0.05:
+            taken_tags = {block["tag"] for block in targets}
+            stray = rng.choice([tag for tag in range(bpu.TAGS) if tag not in taken_tags])
+            drops += 1
+
         seen = model.cycle(fetch_valid=fetch_valid, fetch_addr=fetch_addr, fetch_slot_mask=mask,
                            fetch_resp_ready=resp_ready,
-                           redirect_valid=redirect is not None,
-                           redirect_tag=redirect["tag"] if redirect else 0,
+                           redirect_valid=redirect is not None or stray is not None,
+                           redirect_tag=redirect["tag"] if redirect else stray or 0,
                            redirect_slot_mask=corrected[0], redirect_taken=corrected[1],
                            retire_valid=retire is not None,
                            retire_tag=retire["tag"] if retire else 0,
@@ -261,9 +268,9 @@ def run_with_redirects(seed, blocks):
             next_tag = (redirect["tag"] + 1) % bpu.TAGS
             redirects += 1
 
-    assert model.counters["REDIRECT_DROP_COUNT"] == 0
+    assert model.counters["REDIRECT_DROP_COUNT"] == drops
     assert model.counters["REDIRECT_COUNT"] == redirects
-    return mismatches, redirects
+    return mismatches, redirects, drops
 
 
 # -----------------------------------------------------------------------------
@@ -452,9 +459,10 @@ def test_matches_per_branch_training_on():
 
 
 def test_matches_per_branch_replay_after_redirects():
-    mismatches, redirects = run_with_redirects(seed=14, blocks=3000)
+    mismatches, redirects, drops = run_with_redirects(seed=14, blocks=3000)
     assert mismatches == []
     assert redirects > 50
+    assert drops > 50
 
 
 def test_matches_per_branch_at_other_history_lengths():
@@ -563,15 +571,27 @@ def test_response_queue_backpressure():
                            fetch_resp_ready=0)
         accepted += seen["fetch_ready"]
     assert accepted == 6
+
+    # A redirect handshake opens the seventh entry for one fetch
+    assert not redirect(model, 0, fetch_valid=1, fetch_addr=address(3), fetch_slot_mask=1,
+                        fetch_resp_ready=0)["fetch_ready"]
+    assert model.cycle(fetch_valid=1, fetch_addr=address(3), fetch_slot_mask=1,
+                       fetch_resp_ready=0)["fetch_ready"]
+    for _ in range(5):
+        seen = model.cycle(fetch_valid=1, fetch_addr=address(3), fetch_slot_mask=1,
+                           fetch_resp_ready=0)
+        assert not seen["fetch_ready"]
+    assert len(model.responses) == 7
     tags = []
     for _ in range(20):
         seen = model.cycle(fetch_resp_ready=1)
         if seen["fetch_resp_valid"]:
             tags.append(seen["fetch_resp_tag"])
-    assert tags == [0, 1, 2, 3, 4, 5]
+    assert tags == [0, 1, 2, 3, 4, 5, 6]
+    assert model.counters["REDIRECT_DROP_COUNT"] == 1
 
 
-def test_fetch_ready_falls_at_64_in_flight():
+def test_fetch_ready_falls_at_63_in_flight():
     model = ready_model()
     accepted = []
     tags = []
@@ -581,9 +601,9 @@ def test_fetch_ready_falls_at_64_in_flight():
             accepted.append(model.time - 1)
         if seen["fetch_resp_valid"]:
             tags.append(seen["fetch_resp_tag"])
-    assert len(accepted) == 64
-    assert accepted == list(range(accepted[0], accepted[0] + 64))
-    assert tags == list(range(64))
+    assert len(accepted) == 63
+    assert accepted == list(range(accepted[0], accepted[0] + 63))
+    assert tags == list(range(63))
 
     # Retire of tag 0 in cycle n frees it in n + 1, so fetch_ready is back in n + 2
     model.cycle(fetch_valid=1, retire_valid=1, retire_tag=0, retire_slot_mask=1, retire_taken=1)
@@ -591,7 +611,18 @@ def test_fetch_ready_falls_at_64_in_flight():
     assert model.cycle(fetch_valid=1, fetch_addr=address(7))["fetch_ready"] == 1
     assert model.outputs()["fetch_ready"] == 0
     seen = [model.cycle() for _ in range(5)]
+    assert [entry["fetch_resp_tag"] for entry in seen if entry["fetch_resp_valid"]] == [63]
+
+    # The 64th tag only through the reserve, here after a dropped redirect to the free tag 0
+    assert not redirect(model, 0, fetch_valid=1, fetch_addr=address(7))["fetch_ready"]
+    assert model.cycle(fetch_valid=1, fetch_addr=address(7))["fetch_ready"]
+    assert len(model.in_flight) == 64
+    seen = [redirect(model, 0, fetch_valid=1, fetch_addr=address(7))]
+    seen += [model.cycle(fetch_valid=1, fetch_addr=address(7)) for _ in range(6)]
+    assert not any(entry["fetch_ready"] for entry in seen)
     assert [entry["fetch_resp_tag"] for entry in seen if entry["fetch_resp_valid"]] == [0]
+    assert model.counters["REDIRECT_DROP_COUNT"] == 2
+    assert model.counters["REDIRECT_COUNT"] == 0
 
 
 # -----------------------------------------------------------------------------
@@ -698,26 +729,125 @@ def test_redirect_with_retire_in_same_cycle():
     assert list(model.in_flight) == [2]
 
 
-def test_redirect_pauses_response_port():
-    model = ready_model()
-    fill(model, 3)
-    for _ in range(3):
-        model.cycle(fetch_valid=1, fetch_addr=address(6), fetch_slot_mask=1, fetch_resp_ready=0)
+def hold_responses(model, count, row=6):
+    """Fetch count blocks with fetch_resp_ready low and wait until all sit in the queue."""
+    for _ in range(count):
+        model.cycle(fetch_valid=1, fetch_addr=address(row), fetch_slot_mask=1, fetch_resp_ready=0)
     for _ in range(4):
         model.cycle(fetch_resp_ready=0)
-    assert model.outputs()["fetch_resp_tag"] == 3
+    assert len(model.responses) == count
 
-    # Dropped redirect (undelivered tag 4): one idle cycle, then the same response
-    seen = [redirect(model, 4, fetch_resp_ready=0)]
-    seen += [model.cycle(fetch_resp_ready=1) for _ in range(2)]
+
+def test_redirect_pauses_response_port():
+    model = ready_model()
+    fill(model, 6)
+    hold_responses(model, 3)
+    assert model.outputs()["fetch_resp_tag"] == 6
+
+    # Delivered tag retired in the same handshake cycle: paused once, then dropped
+    seen = [redirect(model, 0, retire_valid=1, retire_tag=0, retire_slot_mask=1, retire_taken=1,
+                     fetch_resp_ready=0)]
+    seen += [model.cycle(fetch_resp_ready=0) for _ in range(2)]
     assert [entry["fetch_resp_valid"] for entry in seen] == [1, 0, 1]
-    assert seen[2]["fetch_resp_tag"] == 3
+    assert seen[2]["fetch_resp_tag"] == 6
     assert model.counters["REDIRECT_DROP_COUNT"] == 1
+    assert list(model.in_flight) == list(range(1, 9))
 
-    # Acted redirect on tag 3 discards the undelivered tag 4 and 5
-    seen = [redirect(model, 3, fetch_resp_ready=0)] + [model.cycle() for _ in range(6)]
-    assert [entry["fetch_resp_valid"] for entry in seen[1:]] == [0] * 6
+    # Delivered tag freed by a retire applied in the handshake cycle: the same
+    model.cycle(retire_valid=1, retire_tag=1, retire_slot_mask=1, retire_taken=1,
+                fetch_resp_ready=0)
+    seen = [redirect(model, 1, fetch_resp_ready=0)]
+    seen += [model.cycle(fetch_resp_ready=0) for _ in range(2)]
+    assert [entry["fetch_resp_valid"] for entry in seen] == [1, 0, 1]
+    assert seen[2]["fetch_resp_tag"] == 6
+    assert model.counters["REDIRECT_DROP_COUNT"] == 2
+    assert model.counters["REDIRECT_COUNT"] == 0
+
+    # Acted redirect on tag 5 discards the undelivered tags 6 to 8
+    seen = [redirect(model, 5, fetch_resp_ready=0)] + [model.cycle() for _ in range(6)]
+    assert [entry["fetch_resp_valid"] for entry in seen] == [1] + [0] * 6
     assert model.counters["REDIRECT_COUNT"] == 1
+    assert list(model.in_flight) == list(range(2, 6))
+
+
+def test_no_pause_for_redirects_that_will_drop():
+    model = ready_model()
+    fill(model, 20)
+    redirect(model, 10)
+    hold_responses(model, 3)
+    assert list(model.in_flight) == list(range(14))
+    assert model.outputs()["fetch_resp_tag"] == 11
+
+    # Flushed tag 19, undelivered tag 12, then tag 11 in the cycle that delivers it
+    seen = [redirect(model, 19, fetch_resp_ready=0), redirect(model, 12, fetch_resp_ready=0),
+            redirect(model, 11, fetch_resp_ready=1)]
+    seen += [model.cycle(fetch_resp_ready=0) for _ in range(2)]
+    assert [entry["fetch_resp_valid"] for entry in seen] == [1] * 5
+    assert [entry["fetch_resp_tag"] for entry in seen] == [11, 11, 11, 12, 12]
+    assert model.counters["REDIRECT_DROP_COUNT"] == 3
+    assert model.counters["REDIRECT_COUNT"] == 1
+
+
+def test_resume_after_redirect_with_queue_full():
+    model = ready_model()
+    fill(model, 3)
+    while model.outputs()["fetch_ready"]:
+        model.cycle(fetch_valid=1, fetch_addr=address(5), fetch_slot_mask=1, fetch_resp_ready=0)
+    for _ in range(4):
+        model.cycle(fetch_resp_ready=0)
+    assert len(model.responses) == 6
+
+    seen = [redirect(model, 2, fetch_valid=1, fetch_addr=address(5), fetch_slot_mask=1,
+                     fetch_resp_ready=0)]
+    seen += [model.cycle(fetch_valid=1, fetch_addr=address(5), fetch_slot_mask=1)
+             for _ in range(6)]
+    assert [entry["fetch_ready"] for entry in seen] == [0] + [1] * 6
+
+    # The old tag 3 is flushed undelivered, and the new tag 3 (T + 1) responds in cycle 5
+    responses = [(cycle, entry["fetch_resp_tag"]) for cycle, entry in enumerate(seen)
+                 if entry["fetch_resp_valid"]]
+    assert responses == [(0, 3), (5, 3), (6, 4)]
+    assert model.counters["PRED_COUNT"] == 5
+
+
+def test_resume_after_redirect_with_63_in_flight():
+    model = ready_model()
+    fill(model, 63)
+    assert len(model.in_flight) == 63 and not model.outputs()["fetch_ready"]
+
+    # Youngest tag, so nothing is flushed and tag 63 comes from the reserve
+    seen = [redirect(model, 62, fetch_valid=1, fetch_addr=address(5), fetch_slot_mask=1)]
+    seen += [model.cycle(fetch_valid=1, fetch_addr=address(5), fetch_slot_mask=1)
+             for _ in range(6)]
+    assert [entry["fetch_ready"] for entry in seen] == [0, 1, 0, 0, 0, 0, 0]
+    responses = [(cycle, entry["fetch_resp_tag"]) for cycle, entry in enumerate(seen)
+                 if entry["fetch_resp_valid"]]
+    assert responses == [(5, 63)]
+    assert model.counters["REDIRECT_COUNT"] == 1
+    assert len(model.in_flight) == 64
+
+
+def test_dropped_redirects_keep_full_rate():
+    model = ready_model()
+    start = model.time
+    delivered = deque()
+    responses = []
+    for cycle in range(200):
+        retire = delivered.popleft() if delivered else None
+
+        # Cycle 60: tag still in the pipeline. Cycle 120: tag retired ten cycles ago.
+        target = {60: (cycle - 2) % 64, 120: (cycle - 10) % 64}.get(cycle)
+        seen = model.cycle(fetch_valid=1, fetch_addr=address(cycle % 128), fetch_slot_mask=1,
+                           redirect_valid=target is not None, redirect_tag=target or 0,
+                           retire_valid=retire is not None, retire_tag=retire or 0,
+                           retire_slot_mask=0)
+        assert seen["fetch_ready"]
+        if seen["fetch_resp_valid"]:
+            responses.append(model.time - 1 - start)
+            delivered.append(seen["fetch_resp_tag"])
+    assert responses == list(range(4, 200))
+    assert model.counters["REDIRECT_DROP_COUNT"] == 2
+    assert model.counters["REDIRECT_COUNT"] == 0
 
 
 def test_back_to_back_redirects():
@@ -790,6 +920,22 @@ def test_training_slots_and_writes():
     assert model.weight(row, 1, 1) == -1
     assert model.weight(0, 1, 2) == -1 and model.weight(0, 1, H) == -1
     assert model.weight(row, 0, 1) == 0
+
+
+def test_dropped_redirect_leaves_read_slot_to_training():
+    model = ready_model()
+    two_request_block(model, 26)
+    model.cycle(retire_valid=1, retire_tag=0, retire_slot_mask=3, retire_taken=2)
+    grants = []
+    for cycle in range(12):
+        if cycle in (1, 4):
+            redirect(model, 0 if cycle == 1 else 9)
+        else:
+            model.cycle()
+        grants.append(model.read_grant)
+    assert grants == [None] + ["train"] * 8 + [None] * 3
+    assert model.counters["REDIRECT_DROP_COUNT"] == 2
+    assert model.counters["TRAIN_COUNT"] == 2
 
 
 def test_training_waits_for_fetch_in_f1():
