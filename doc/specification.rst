@@ -34,7 +34,7 @@ Weight width               8 bits          two's complement, -128 to +127
 Partial sum width          12 bits         saturating, -2048 to +2047
 Direction sum width        14 bits         exact, never saturated
 Tags                       64              blocks in flight
-Response queue             6 entries
+Response queue             7 entries       one held for the cycle after a redirect
 Training queue             2 requests
 Checkpoint macros          4               840 bits per tag at ``HISTORY`` 35
 =========================  ==============  =========================================
@@ -134,6 +134,12 @@ Each result is formed exactly and saturated once to [-2048, 2047]. A repair
 applies the same rule to the checkpointed vectors, with the redirect's
 corrected slot mask and directions in place of the predicted ones.
 
+For ``c`` = 2 this is not the same as a per-branch predictor, which takes A
+and B one at a time and saturates after each. The two differ only when a
+partial sum lies within 128 of its limit, so that the sum after A alone
+(``V_t[k+2] - W[t][k+1]``) leaves the 12-bit range. The results then end up at
+most 128 apart.
+
 2.5 Training
 ------------
 
@@ -228,10 +234,19 @@ is in flight from acceptance until its block retires or is flushed, so at most
 64 blocks are in flight and a tag is never reused early.
 
 ``fetch_ready`` is a flop, ANDed with the synchronized core reset. It rises
-only when a free tag and a place in the six-entry response queue are both
-certain for the next cycle, and the exact rule is given in the Zambezi-BPU
-interface, section 4.2 (fetch_ready). At full rate with ``fetch_resp_ready``
-high it stays high.
+only when a free tag and a place in the seven-entry response queue are both
+certain for the next cycle. One tag and one queue entry are held in reserve
+for the cycle after a redirect handshake, because a block accepted in that
+cycle is the first one on the corrected path. Without redirects at most 63
+blocks are in flight and at most six are undelivered, and the 64th tag and the
+seventh entry are used only through the reserve. At full rate with
+``fetch_resp_ready`` high, four blocks are undelivered and ``fetch_ready``
+stays high. The exact rule is given in the Zambezi-BPU interface, section 4.2
+(fetch_ready).
+
+The counts are kept in registers, and the limits are compared on them for
+every combination of the cycle's late events (accept, delivery, redirect
+handshake, retire, flush), which then only select the result.
 
 3.4 Repair
 ----------
@@ -255,9 +270,22 @@ Cycle  Repair
 
 A fetch block accepted in cycle 0 is younger than T and is flushed with the
 others. Predictions resume 5 cycles after the redirect, within the 5-cycle
-limit. The checkpoint entry of T and its reported directions are not
-changed by the repair. The response port pauses for the cycle after every
-redirect handshake while the redirect is checked.
+limit, also when six responses were waiting or 63 blocks were in flight,
+because the block of cycle 1 is accepted through the reserve of section 3.3.
+The reserve serves one handshake at a time, and the case in which an earlier
+handshake has already used it is given in the Zambezi-BPU interface, section
+5.2 (Redirect resume). The checkpoint entry of T and its reported directions
+are not changed by the repair.
+
+The response port pauses for one cycle after a redirect handshake only when
+the redirect may be acted on. ``fetch_resp_valid`` is a flop, so this is
+decided in the handshake cycle from the state at its start: the named tag must
+be in flight and already delivered. The test subtracts the oldest tag from
+``redirect_tag`` (6 bits, modulo 64) and compares the result with the count of
+delivered blocks in flight. A redirect that fails it is certain to be dropped
+and leaves the port running. One that passes it and is dropped all the same,
+because a retire in the same cycle freed its tag or an acted redirect one
+cycle earlier flushed it, pauses the port once.
 
 3.5 Retire and training requests
 --------------------------------
@@ -293,20 +321,29 @@ decodes the grant beside its own macro, in this order of priority:
 2. the fetch block in F1,
 3. the training slot.
 
-In the base revision training is therefore granted only in cycles with no
-fetch block in F1 and no repair read, and fetch never stalls. In the ECO
-revision, after 16 consecutive cycles in which a waiting request is denied,
-``fetch_ready`` drops for one cycle and training takes the next read slot. A
-forced slot yields to a repair and to the first fetch block after it, and
-``fetch_ready`` then drops once more, so the 5-cycle resume still holds.
+Only an acted redirect reads. A dropped redirect leaves the read slot of its
+check cycle free, and training may take it. In the base revision training is
+therefore granted only in cycles with no fetch block in F1 and no repair read,
+and fetch never stalls.
+
+In the ECO revision, after 16 consecutive cycles in which a waiting request is
+denied, ``fetch_ready`` drops for one cycle and training takes the next read
+slot. A forced slot yields to a repair and to the first fetch block after it,
+and ``fetch_ready`` then drops once more. A forced drop that would fall in the
+cycle after a redirect handshake, acted or dropped, moves one cycle later,
+because a block accepted in that cycle is the first one on the corrected path.
+The 5-cycle resume therefore holds in the ECO revision too.
 
 3.8 Weight clear
 ----------------
 
 After every core reset release, every row of every weight bank is written to
 zero through its write port, all banks in parallel, in 128 cycles.
-``fetch_ready`` rises only after the last clear write. The checkpoint macros
-are never read before they are written, so they are not cleared.
+``fetch_ready`` rises only after the last clear write. In this design it rises
+129 cycles after the synchronized release (128 clear cycles and its own flop).
+That figure is not part of the interface, and a user waits for
+``fetch_ready``. The checkpoint macros are never read before they are written,
+so they are not cleared.
 
 4 Memories
 ==========
@@ -415,7 +452,10 @@ ends.
 A fabric reset alone returns the control registers to their defaults. The
 core takes the defaults through the same crossing, no later than 16 ``hclk``
 cycles after the release. The predictor state and the counters, which live in
-the core domain, are not touched.
+the core domain, are not touched. The fabric copies of the counters and of
+``STATUS`` are reset to 0 and refill from the core a few cycles after the
+release, as given in the Zambezi-BPU interface, section 8.3 (Fabric reset
+alone).
 
 5.3 Clock-domain crossings
 --------------------------
@@ -425,9 +465,19 @@ data register and toggles its request when the request equals the synchronized
 acknowledge. The receiver loads its copy when the synchronized request differs
 from its acknowledge, and then sets the acknowledge to the request. Every
 synchronizer is a ``bpu_sync`` instance. The control registers cross toward the
-core, and the counters and the core-ready status cross toward the fabric, both
-continuously. A value is at most 16 ``hclk`` cycles old on the other side while
-``clk`` is at least as fast as ``hclk``.
+core, and the counters cross toward the fabric, both continuously. The
+core-ready status crosses on its own synchronizer. A value is at most 16
+``hclk`` cycles old on the other side while ``clk`` is at least as fast as
+``hclk``.
+
+The sending side of each mailbox keeps running through the reset of its own
+domain. Its request flop, the synchronizer of its acknowledge and its data
+register have no reset, so a reset of the sending domain never changes the
+data while the receiving side may be loading it, and the receiving copy is
+never torn. The receiving side resets. The core copy of the control registers
+returns to the register defaults and the fabric copy of the counters to 0.
+After its reset a receiver lets the mailbox settle for a few cycles and then
+takes the next transfer.
 
 5.4 Modes
 ---------
@@ -644,9 +694,9 @@ and the hold delay goes on the local select branches.
 -----------------
 
 A port budget is the part of the period used outside the block, referenced to
-the mean clock arrival at the port registers in ``func``. Every input goes
-straight to a register and every output comes from one. The budgets are listed
-below.
+the mean clock arrival at the port registers in ``func``. Every output comes
+from a flop, and the ready outputs and ``fetch_resp_valid`` pass through one
+AND gate with the synchronized reset. The budgets are listed below.
 
 ===========================  ==========  ===============  ====================
 Ports                        Clock       Outside (ps)     Inside (ps)
@@ -656,6 +706,27 @@ redirect and retire, in      clk         610              501
 their ready outputs          clk         610              501
 AHB-Lite, in and out         hclk        1,600            2,400
 ===========================  ==========  ===============  ====================
+
+Most inputs go straight to a register. Four inputs pass through shallow logic
+inside their budget before they reach a flop, because the handshake of the
+same cycle decides the next value of ``fetch_ready`` and of
+``fetch_resp_valid``. These paths are listed below.
+
+======================  ===========================================  ==================================================
+Input                   Logic                                        Flops reached
+======================  ===========================================  ==================================================
+``fetch_valid``         AND with ``fetch_ready``, select of the      ``fetch_ready``, F0 valid, tag and block counts
+                        precompared limits
+``fetch_resp_ready``    AND with ``fetch_resp_valid``, select of     ``fetch_resp_valid``, ``fetch_ready``, response
+                        the precompared limits and queue shift       queue and block counts
+``redirect_valid``      handshake, select of the reserve limits      ``fetch_ready``, ``fetch_resp_valid``
+                        and of the pause
+``redirect_tag``        6-bit subtract and compare against the       ``fetch_resp_valid``
+                        in-flight window
+======================  ===========================================  ==================================================
+
+The redirect inputs leave only 501 ps inside the block, so the pause test on
+``redirect_tag`` must stay a single subtract and compare.
 
 11 Sizes and margins
 ====================
