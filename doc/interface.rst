@@ -88,6 +88,8 @@ ready are both high. The rules below hold on every valid/ready port.
 * Once ``fetch_resp_valid`` is high, it stays high with the same response
   until the transfer, except after a redirect (section 5.3) and in a core
   reset.
+* ``fetch_resp_taken``, ``fetch_resp_low_conf`` and ``fetch_resp_tag`` are not
+  defined while ``fetch_resp_valid`` is low.
 * While the core is in reset, ``fetch_ready``, ``fetch_resp_valid``,
   ``redirect_ready`` and ``retire_ready`` are low. They fall in the cycle in
   which ``rst_n`` falls, without waiting for a clock edge.
@@ -130,17 +132,29 @@ low-confidence bits of a slot not on the predicted path are 0.
 4.2 fetch_ready
 ---------------
 
-``fetch_ready`` is high in cycle n+1 exactly when all three conditions hold at
-the end of cycle n:
+``fetch_ready`` is high in cycle n+1 exactly when the weight clear after the
+last core reset is done and two counts at the end of cycle n are within the
+limits below. The limits depend on whether a redirect handshake, acted or
+dropped, took place in cycle n.
 
-* the weight clear after the last core reset is done,
-* fewer than 64 blocks are in flight,
-* at most five blocks are accepted and neither delivered nor flushed.
+==========================  =====================  ========================
+Cycle n                     Blocks in flight       Blocks not delivered
+==========================  =====================  ========================
+no redirect handshake       at most 62             at most 5
+redirect handshake          at most 63             at most 6
+==========================  =====================  ========================
 
-A block accepted in cycle n counts in both figures, and a redirect checked in
-cycle n has already flushed its blocks. The response queue holds six entries,
-so at one block per cycle with ``fetch_resp_ready`` high, ``fetch_ready``
-stays high.
+A block not delivered is one accepted and neither delivered nor flushed. Both
+counts take in the events of cycle n. A block accepted in cycle n counts, a
+response delivered in cycle n does not, a retire applied in cycle n has freed
+its tag, and a redirect checked in cycle n has flushed its blocks and freed
+their tags.
+
+One tag and one place in the seven-entry response queue are thus kept for the
+block accepted in the cycle after a redirect handshake. Without redirects at
+most 63 blocks are in flight, and 64 only through the reserve. At one block
+per cycle with ``fetch_resp_ready`` high, four blocks are not delivered, so
+``fetch_ready`` stays high.
 
 5 Redirect
 ==========
@@ -150,8 +164,10 @@ stays high.
 
 A redirect handshake in cycle 0 is registered and checked in cycle 1. It is
 acted on when its tag is in flight and the block's response was delivered in a
-cycle before cycle 0. Otherwise it is dropped. A dropped redirect only adds 1
-to ``REDIRECT_DROP_COUNT`` and pauses the response port (section 5.3).
+cycle before cycle 0. Otherwise it is dropped. A dropped redirect adds 1 to
+``REDIRECT_DROP_COUNT`` and has no other effect, except the pause of the
+response port in the case of section 5.3. It makes no read, so training may
+use the read slot of cycle 1.
 
 An acted redirect on tag T adds 1 to ``REDIRECT_COUNT`` and flushes every
 block younger than T that was accepted in cycle 0 or before. A flushed block
@@ -165,8 +181,10 @@ response reported is not changed.
 5.2 Redirect resume
 -------------------
 
-After an acted redirect on tag T in cycle 0, with fetch requests waiting and
-``fetch_ready`` high, predictions resume as follows.
+After an acted redirect on tag T in cycle 0, with ``fetch_valid`` held high and
+``fetch_resp_ready`` high from cycle 0 on, predictions resume as follows. This
+holds also when six blocks were not delivered or 63 were in flight, because
+the block of cycle 1 may use the reserve of section 4.2.
 
 =====  =======================================================================
 Cycle  Event
@@ -179,14 +197,30 @@ Cycle  Event
 5      ``fetch_resp_valid`` high with tag T+1
 =====  =======================================================================
 
+The reserve covers one handshake. When an earlier handshake has already used
+it, ``fetch_ready`` is low in cycle 1 and predictions resume in cycle 6. This
+is the case when, counted as in section 4.2, 64 blocks are in flight at the
+end of cycle 0, or seven are not delivered at the end of a cycle 0 in which
+the port paused. For example, with 63 blocks in flight and retire held off, a
+dropped redirect in cycle -1 lets a 64th block in at cycle 0, and an acted
+redirect in cycle 0 then finds no tag for cycle 1.
+
 5.3 Response pause
 ------------------
 
-In the cycle after every redirect handshake, acted or dropped,
-``fetch_resp_valid`` is low and no response is delivered. After a dropped
-redirect the response that was presented before is presented again, unchanged.
-After an acted redirect that response is gone, because it belonged to a
-flushed block.
+``fetch_resp_valid`` is low in cycle n+1, and no response is delivered, when a
+redirect handshake in cycle n names a tag that, at the start of cycle n, is in
+flight and was delivered in a cycle before n. This is the test of section 5.1
+applied to the state before the events of cycle n. A redirect that fails it is
+dropped and the port runs on.
+
+A redirect that passes the test is still dropped when a retire taken in cycle
+n-1 or n frees its tag first, or when an acted redirect one cycle earlier has
+flushed it. The port then pauses once all the same. After the pause the port
+goes on with the head of the response queue. After a dropped redirect this is
+the response presented before, unchanged, unless an acted redirect flushed it.
+After an acted redirect that response is gone, because every undelivered block
+was flushed.
 
 6 Retire and training
 =====================
@@ -256,10 +290,12 @@ below. Where the order is free, the testbench must accept either outcome.
        redirect is dropped, the fetch block proceeds normally.
    * - Redirect to a flushed or retired tag, or to a tag never allocated
        since the last core reset
-     - Dropped and counted. The response port pauses for one cycle.
+     - Dropped and counted. The response port does not pause, unless the
+       block was still in flight and delivered at the start of the handshake
+       cycle (section 5.3).
    * - Redirect to a block whose response is undelivered, or delivered in the
        handshake cycle of the redirect
-     - Dropped and counted. The response port pauses for one cycle.
+     - Dropped and counted. The response port does not pause.
    * - Redirect to the oldest or youngest delivered block in flight
      - Acted on. For the oldest, every other block in flight is flushed. For
        the youngest, only the undelivered blocks are flushed.
@@ -267,26 +303,34 @@ below. Where the order is free, the testbench must accept either outcome.
        redirect
      - If the redirect is acted on, every queued response is flushed and
        never delivered, and the queue is empty from cycle 2. If it is
-       dropped, the queued responses stay and the head is presented again
-       from cycle 2.
+       dropped, the queued responses stay and the head stays presented,
+       with a pause in cycle 1 only in the case of section 5.3.
+       ``fetch_ready`` may be high in cycle 1 through the reserve of
+       section 4.2.
    * - Back-to-back redirects
      - Allowed. Each is checked against the state left by those before it,
        so a redirect naming a block flushed by the one before is dropped. An
        acted redirect on an older block rebuilds the vectors again, and the
        resume of section 5.2 counts from the last acted redirect. The response
-       port pauses in the cycle after each handshake.
+       port pauses in the cycle after each handshake that passes the test of
+       section 5.3.
    * - Retire and redirect in one cycle
      - The retire takes effect first. A redirect naming the tag just retired
-       is dropped.
+       is dropped, and the response port pauses for one cycle, since that
+       block was delivered.
    * - Retire of a block that is not the oldest in flight or not yet
        delivered
      - Ignored, no count.
-   * - 64 blocks in flight
-     - ``fetch_ready`` is low until a retire or an acted redirect frees a tag.
-       No response carries the tag of a block in flight.
+   * - 63 or 64 blocks in flight
+     - With 63, ``fetch_ready`` is low except in the cycle after a redirect
+       handshake, in which a 64th block can be accepted. With 64 it is low
+       until a retire or an acted redirect frees a tag. No response carries
+       the tag of another block in flight.
    * - Read slot wanted by repair, fetch and training in one cycle
      - The repair read wins, then the fetch block, then training. A fetch
-       block never waits. The training slot moves to the next free cycle.
+       block never waits. The training slot moves to the next free cycle. A
+       dropped redirect makes no read, so training may take the slot of its
+       check cycle.
    * - Read and write of one weight row in one cycle
      - The read returns the old row. A read in any later cycle returns the
        new one.
@@ -339,10 +383,11 @@ the following:
 
 The AHB-Lite registers keep their values, and the fabric port keeps working.
 After the release the weight banks are cleared in 128 cycles and then
-``fetch_ready`` rises. The core copy of the registers is reloaded before the
-clear ends, so the first block uses the values in the registers. ``STATUS.CORE_READY`` reads 1 within
-16 ``hclk`` cycles after that. A testbench waits for the ready outputs rather
-than counting cycles from the release.
+``fetch_ready`` rises, about 129 cycles after the synchronized release
+(Zambezi-BPU specification, section 3.8). That figure is not guaranteed, and
+fetch and the testbench wait for the ready outputs rather than counting cycles
+from the release. ``STATUS.CORE_READY`` reads 1 within 16 ``hclk`` cycles
+after ``fetch_ready`` rises.
 
 8.2 First accesses after a core reset
 -------------------------------------
@@ -350,8 +395,9 @@ than counting cycles from the release.
 ``redirect_ready`` and ``retire_ready`` rise a few cycles after the release,
 before ``fetch_ready``. A redirect taken before the first block is accepted is
 dropped and counted, and a retire is ignored. The first fetch block accepted
-gets tag 0 and sees zero vectors and zero weights, so each of its sums is 0.
-With ``PREDICT_EN`` at 1 it is answered as follows.
+gets tag 0 and uses the ``CTRL`` and ``THRESHOLD`` values written at least 16
+``hclk`` cycles before its acceptance. It sees zero vectors and zero weights,
+so each of its sums is 0. With ``PREDICT_EN`` at 1 it is answered as follows.
 
 ===================  ==================  ======================
 ``fetch_slot_mask``  ``taken``           ``low_conf``
@@ -374,8 +420,11 @@ Until then it predicts and trains with the values it had.
 
 The core ports keep running through a fabric reset, and the counters keep
 counting, since they live in the core domain. A transfer in the first
-``hclk`` cycle after the release is taken. A counter read in the first 16
-``hclk`` cycles after the release may return 0 instead of the count.
+``hclk`` cycle after the release is taken. The fabric copies of the counters
+and of ``STATUS`` are reset, so a counter or ``STATUS`` read returns 0 for a
+few ``hclk`` cycles after the release (up to 6 in RTL simulation), until the
+next transfer from the core arrives. From 16 ``hclk`` cycles after the
+release, every read follows section 9.2.
 
 8.4 Both resets
 ---------------
@@ -436,7 +485,11 @@ consecutive cycles in which a waiting training request is denied its read
 slot, ``fetch_ready`` is low for one cycle and training takes the read slot
 that this frees. Nothing else changes at the ports.
 
-When a redirect is acted on in that window, the freed slot goes to the repair
-and the next slot to the first fetch block after the redirect, so predictions
-still resume within 5 cycles as in section 5.2. ``fetch_ready`` then drops for
-one more cycle, and training is served in the slot that this frees.
+A forced drop never falls in the cycle after a redirect handshake, acted or
+dropped, because a block accepted in that cycle is the first one on the
+corrected path. A drop due in that cycle moves one cycle later, and further
+while the handshakes go on back to back. When a redirect is acted on in the
+cycle of a drop, the freed slot goes to the repair and the next slot to the
+first fetch block after the redirect. ``fetch_ready`` then drops for one more
+cycle, and training is served in the slot that this frees. In both cases
+predictions resume within 5 cycles as in section 5.2.
