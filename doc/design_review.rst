@@ -42,7 +42,10 @@ Bench runs are named by their test, and the reference model's own tests are
        low-confidence. The slot 1 sum assumes a not-taken slot 0, which also
        removes the chain from ``d0`` to ``d1``. A repair follows the same
        rule.
-     - ``model/test_model.py``, against a per-branch path predictor.
+     - ``model/test_model.py``, against a per-branch path predictor. The two
+       agree except when a partial sum lies within 128 of its limit, where a
+       two-branch step saturates once and the per-branch predictor twice.
+       That case has its own test in ``model/test_model.py``.
        ``test=redirect``, mask 11 with slot 0 predicted taken, then corrected
        to not taken.
    * - R2
@@ -78,7 +81,7 @@ Bench runs are named by their test, and the reference model's own tests are
      - The core ready outputs are their flops ANDed with the synchronized
        reset, so they fall with ``rst_n``. Every clock gate is enabled while
        its domain is in reset.
-     - ``test=reset_core``, ``rst_n`` asserted mid-cycle in mid-traffic, no
+     - ``test=core_reset``, ``rst_n`` asserted mid-cycle in mid-traffic, no
        transfer until release, and the first prediction from zero sums. The
        four-state reset simulation, no control output unknown after reset.
    * - R5
@@ -89,7 +92,7 @@ Bench runs are named by their test, and the reference model's own tests are
        lost, with an OKAY response.
      - ``hresetn`` is the synchronous reset of every fabric flop directly,
        and only ``rst_n`` has a synchronizer.
-     - ``test=reset_fabric``, a write in the first cycle after the release,
+     - ``test=fabric_reset``, a write in the first cycle after the release,
        then read back.
    * - R6
      - serious
@@ -152,3 +155,67 @@ paths, the port budgets and the cell count (51,000 to 60,000 cells at
 no fault to report. The static IR drop depends on the block's M7 strap pitch
 and the top's M8 pitch, which are stated in the specification and the
 integration notes.
+
+4 Later decisions
+=================
+
+The specification was reviewed a second time, from outside the design and
+against the requirements alone, before the decisions below were built. The
+findings are listed below with their fixes and the tests that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R11
+     - serious
+     - An acted redirect meets a full response queue or 64 blocks in flight.
+       ``fetch_ready`` stayed low in the cycle after the handshake, so
+       predictions resumed in cycle 6, over the limit of 5.
+     - One queue entry and one tag are reserved for the cycle after a
+       redirect handshake, and the response queue has seven entries. The
+       reserve covers one handshake. A redirect that finds it used by an
+       earlier handshake still resumes in cycle 6, as stated in the
+       Zambezi-BPU interface, section 5.2.
+     - ``test=tagwrap`` and ``test=backpressure``. ``model/test_model.py``,
+       resume with the queue full and with 63 blocks in flight.
+   * - R12
+     - serious
+     - A redirect that was then dropped paused the response port while a
+       response was due, so that block's direction came in cycle 5. Two
+       dropped redirects in a full-rate stream lowered ``fetch_ready`` once.
+     - The port pauses only for a redirect whose tag is in flight and
+       delivered at the start of its handshake cycle.
+     - ``test=redirect``. ``model/test_model.py``, no pause and no lost rate
+       for redirects that drop.
+   * - R13
+     - serious
+     - In the ECO revision, a forced ``fetch_ready`` drop falls in the cycle
+       after a redirect handshake. The first block on the corrected path
+       waits a cycle, and predictions resume in cycle 6.
+     - A forced drop that would fall in the cycle after a redirect handshake
+       moves one cycle later.
+     - ``test=starvation`` on the ECO revision, pending until that revision
+       is built.
+   * - R14
+     - minor
+     - A core reset during a counter transfer could change the data while the
+       fabric side was loading it, and tear the fabric copy of a counter.
+     - Already in the design. The sending side of each mailbox keeps running
+       through the reset of its own domain.
+     - ``test=core_reset``. The clock-domain crossing check at sign-off.
+   * - R15
+     - minor
+     - The documents were wrong or silent on four points: ``STATUS`` and
+       counter reads after a fabric reset, the retire term of the
+       ``fetch_ready`` rule, the logic on the input paths, and the register
+       values used by the first block after a core reset.
+     - Corrected in the interface and the specification.
+     - ``test=fabric_reset``, counter reads after the release.
+       ``model/test_model.py``, ``fetch_ready`` after a retire at 63 blocks
+       in flight. The port budgets at sign-off.
