@@ -167,9 +167,11 @@ AHB-Lite and ``hresetn``            hclk    1,600           1,600
 scan, in ``shift``                  both    3,000           3,000
 ==================================  ======  ==============  ==================
 
-Every input goes straight to a register and every output comes from one. The
-top must meet the following boundary conditions, which the block's
-constraints assume:
+Every output comes from a register. Most inputs go straight to one, and the
+few that pass through shallow logic first (``fetch_valid``,
+``fetch_resp_ready``, ``redirect_valid`` and ``redirect_tag``) are listed in
+the Zambezi-BPU specification, section 10.2 (Port budgets). The top must meet
+the following boundary conditions, which the block's constraints assume:
 
 * each input is driven by a cell no weaker than ``BUFx4_ASAP7_75t_R``,
 * each output sees at most 4 fF of load,
