@@ -85,6 +85,7 @@ $(call stamp,synth,SYNTH): | $(call stamp,netlist,NETLIST)
 	$(call restart,2)
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 	touch $@
 
 synth: $(call stamp,synth,SYNTH)
