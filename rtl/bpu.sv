@@ -85,6 +85,7 @@ module bpu #(
   logic                   clear_done;
 
   // Response port
+  logic                   redirect_handshake;
   logic                   resp_valid_q;
   logic                   deliver;
   logic                   deliver_low_conf;
@@ -93,6 +94,7 @@ module bpu #(
   // Tag table
   logic [5:0]             oldest_tag;
   logic [6:0]             delivered_count;
+  logic [6:0]             delivered_latest;
   logic [6:0]             rd_repair_row;
   logic [6:0]             oldest_row;
   logic [1:0]             oldest_taken;
@@ -142,26 +144,27 @@ module bpu #(
   // ==========================================================================
 
   bpu_fetch fetch (
-    .clk             (clk),
-    .core_rst_n      (core_rst_n),
-    .fetch_valid     (fetch_valid),
-    .fetch_addr      (fetch_addr),
-    .fetch_slot_mask (fetch_slot_mask),
-    .fetch_ready_q   (fetch_ready_q),
-    .deliver         (deliver),
-    .retire_hit      (retire_hit),
-    .flush           (flush),
-    .flush_tag       (flush_tag),
-    .oldest_tag      (oldest_tag),
-    .rd_fetch        (rd_fetch),
-    .rd_fetch_row    (rd_fetch_row),
-    .f3_fetch        (f3_fetch),
-    .f3_fetch_mask   (f3_fetch_mask),
-    .f3_fetch_tag    (f3_fetch_tag),
-    .f3_fetch_row    (f3_fetch_row),
-    .clr_en          (clr_en),
-    .clr_row         (clr_row),
-    .clear_done      (clear_done)
+    .clk                (clk),
+    .core_rst_n         (core_rst_n),
+    .fetch_valid        (fetch_valid),
+    .fetch_addr         (fetch_addr),
+    .fetch_slot_mask    (fetch_slot_mask),
+    .fetch_ready_q      (fetch_ready_q),
+    .redirect_handshake (redirect_handshake),
+    .deliver            (deliver),
+    .retire_hit         (retire_hit),
+    .flush              (flush),
+    .flush_tag          (flush_tag),
+    .oldest_tag         (oldest_tag),
+    .rd_fetch           (rd_fetch),
+    .rd_fetch_row       (rd_fetch_row),
+    .f3_fetch           (f3_fetch),
+    .f3_fetch_mask      (f3_fetch_mask),
+    .f3_fetch_tag       (f3_fetch_tag),
+    .f3_fetch_row       (f3_fetch_row),
+    .clr_en             (clr_en),
+    .clr_row            (clr_row),
+    .clear_done         (clear_done)
   );
 
   // ==========================================================================
@@ -203,22 +206,25 @@ module bpu #(
   // ==========================================================================
 
   bpu_response response (
-    .clk              (clk),
-    .core_rst_n       (core_rst_n),
-    .redirect_valid   (redirect_valid),
-    .fetch_resp_ready (fetch_resp_ready),
-    .resp_valid_q     (resp_valid_q),
-    .resp_taken       (fetch_resp_taken),
-    .resp_low_conf    (fetch_resp_low_conf),
-    .resp_tag         (fetch_resp_tag),
-    .push             (f3_fetch),
-    .push_taken       (f3_taken),
-    .push_low_conf    (f3_low_conf),
-    .push_tag         (f3_fetch_tag),
-    .flush            (flush),
-    .deliver          (deliver),
-    .deliver_low_conf (deliver_low_conf),
-    .deliver_q        (deliver_q)
+    .clk                (clk),
+    .core_rst_n         (core_rst_n),
+    .redirect_handshake (redirect_handshake),
+    .redirect_tag       (redirect_tag),
+    .fetch_resp_ready   (fetch_resp_ready),
+    .resp_valid_q       (resp_valid_q),
+    .resp_taken         (fetch_resp_taken),
+    .resp_low_conf      (fetch_resp_low_conf),
+    .resp_tag           (fetch_resp_tag),
+    .push               (f3_fetch),
+    .push_taken         (f3_taken),
+    .push_low_conf      (f3_low_conf),
+    .push_tag           (f3_fetch_tag),
+    .flush              (flush),
+    .oldest_tag         (oldest_tag),
+    .delivered_latest   (delivered_latest),
+    .deliver            (deliver),
+    .deliver_low_conf   (deliver_low_conf),
+    .deliver_q          (deliver_q)
   );
 
   // ==========================================================================
@@ -226,25 +232,27 @@ module bpu #(
   // ==========================================================================
 
   bpu_tag_table tag_table (
-    .clk             (clk),
-    .core_rst_n      (core_rst_n),
-    .scan_en         (scan_en),
-    .f3_valid        (f3_fetch),
-    .f3_tag          (f3_fetch_tag),
-    .f3_row          (f3_fetch_row),
-    .f3_taken        (f3_taken),
-    .f3_low_conf     (f3_low_conf),
-    .deliver_q       (deliver_q),
-    .retire_hit      (retire_hit),
-    .flush           (flush),
-    .flush_tag       (flush_tag),
-    .oldest_tag      (oldest_tag),
-    .delivered_count (delivered_count),
-    .repair_tag      (rd_repair_tag),
-    .repair_row      (rd_repair_row),
-    .oldest_row      (oldest_row),
-    .oldest_taken    (oldest_taken),
-    .oldest_low_conf (oldest_low_conf)
+    .clk              (clk),
+    .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
+    .f3_valid         (f3_fetch),
+    .f3_tag           (f3_fetch_tag),
+    .f3_row           (f3_fetch_row),
+    .f3_taken         (f3_taken),
+    .f3_low_conf      (f3_low_conf),
+    .deliver          (deliver),
+    .deliver_q        (deliver_q),
+    .retire_hit       (retire_hit),
+    .flush            (flush),
+    .flush_tag        (flush_tag),
+    .oldest_tag       (oldest_tag),
+    .delivered_count  (delivered_count),
+    .delivered_latest (delivered_latest),
+    .repair_tag       (rd_repair_tag),
+    .repair_row       (rd_repair_row),
+    .oldest_row       (oldest_row),
+    .oldest_taken     (oldest_taken),
+    .oldest_low_conf  (oldest_low_conf)
   );
 
   // ==========================================================================
@@ -376,10 +384,11 @@ module bpu #(
 
   // Redirect and retire are taken whenever the core is out of reset, so their
   // ready outputs are the reset synchronizer flop itself.
-  assign fetch_ready      = fetch_ready_q & core_rst_n;
-  assign fetch_resp_valid = resp_valid_q & core_rst_n;
-  assign redirect_ready   = core_rst_n;
-  assign retire_ready     = core_rst_n;
+  assign fetch_ready        = fetch_ready_q & core_rst_n;
+  assign fetch_resp_valid   = resp_valid_q & core_rst_n;
+  assign redirect_ready     = core_rst_n;
+  assign retire_ready       = core_rst_n;
+  assign redirect_handshake = redirect_valid & redirect_ready;
 
   // Scan chains are stitched in the flow
   assign scan_out = '0;

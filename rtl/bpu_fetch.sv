@@ -13,6 +13,7 @@ module bpu_fetch (
   output logic        fetch_ready_q,
 
   // Pipeline events
+  input  logic        redirect_handshake,
   input  logic        deliver,
   input  logic        retire_hit,
   input  logic        flush,
@@ -224,50 +225,66 @@ module bpu_fetch (
   // Fetch ready
   // ==========================================================================
 
-  // Limits are compared on the registered counts for every combination of
-  // the late events, which then only select the result.
-  logic kept_normal_le_62;
-  logic kept_normal_le_63;
-  logic kept_flush_le_62;
-  logic kept_flush_le_63;
+  // One tag and one queue entry are kept in reserve for the cycle after a
+  // redirect handshake, so that the first fetch after an acted redirect
+  // always finds room. Limits are compared on the registered counts for every
+  // combination of the mid-cycle events. The handshake arrives at 610 ps and
+  // only selects between the two results in front of the flop.
+  logic kept_le_61;
   logic kept_le_62;
   logic kept_le_63;
-  logic inflight_ok;
-  logic occupancy_ok;
-  logic ready_next;
-
-  assign kept_normal_le_62 = retire_hit ? (inflight_q <= 7'd63) : (inflight_q <= 7'd62);
-  assign kept_normal_le_63 = retire_hit | (inflight_q <= 7'd63);
-  assign kept_flush_le_62  = retire_hit ? (flush_distance <= 6'd62) : (flush_distance <= 6'd61);
-  assign kept_flush_le_63  = retire_hit | (flush_distance <= 6'd62);
-
-  assign kept_le_62  = flush ? kept_flush_le_62 : kept_normal_le_62;
-  assign kept_le_63  = flush ? kept_flush_le_63 : kept_normal_le_63;
-  assign inflight_ok = accept ? kept_le_62 : kept_le_63;
+  logic inflight_normal_ok;
+  logic inflight_reserve_ok;
+  logic occupancy_normal_ok;
+  logic occupancy_reserve_ok;
+  logic ready_normal;
+  logic ready_reserve;
 
   always_comb begin
     if (flush) begin
-      occupancy_ok = 1'b1;
-    end
-    else if (accept && !deliver) begin
-      occupancy_ok = (occupancy_q <= 3'd4);
-    end
-    else if (!accept && deliver) begin
-      occupancy_ok = 1'b1;
+      kept_le_61 = retire_hit ? (flush_distance <= 6'd61) : (flush_distance <= 6'd60);
+      kept_le_62 = retire_hit ? (flush_distance <= 6'd62) : (flush_distance <= 6'd61);
+      kept_le_63 = retire_hit | (flush_distance <= 6'd62);
     end
     else begin
-      occupancy_ok = (occupancy_q <= 3'd5);
+      kept_le_61 = retire_hit ? (inflight_q <= 7'd62) : (inflight_q <= 7'd61);
+      kept_le_62 = retire_hit ? (inflight_q <= 7'd63) : (inflight_q <= 7'd62);
+      kept_le_63 = retire_hit | (inflight_q <= 7'd63);
     end
   end
 
-  assign ready_next = clear_done & inflight_ok & occupancy_ok;
+  assign inflight_normal_ok  = accept ? kept_le_61 : kept_le_62;
+  assign inflight_reserve_ok = accept ? kept_le_62 : kept_le_63;
+
+  // Occupancy limits
+  always_comb begin
+    if (flush) begin
+      occupancy_normal_ok  = 1'b1;
+      occupancy_reserve_ok = 1'b1;
+    end
+    else if (accept && !deliver) begin
+      occupancy_normal_ok  = (occupancy_q <= 3'd4);
+      occupancy_reserve_ok = (occupancy_q <= 3'd5);
+    end
+    else if (!accept && deliver) begin
+      occupancy_normal_ok  = (occupancy_q <= 3'd6);
+      occupancy_reserve_ok = 1'b1;
+    end
+    else begin
+      occupancy_normal_ok  = (occupancy_q <= 3'd5);
+      occupancy_reserve_ok = (occupancy_q <= 3'd6);
+    end
+  end
+
+  assign ready_normal  = clear_done & inflight_normal_ok & occupancy_normal_ok;
+  assign ready_reserve = clear_done & inflight_reserve_ok & occupancy_reserve_ok;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       fetch_ready_q <= 1'b0;
     end
     else begin
-      fetch_ready_q <= ready_next;
+      fetch_ready_q <= redirect_handshake ? ready_reserve : ready_normal;
     end
   end
 

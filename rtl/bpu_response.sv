@@ -7,7 +7,8 @@ module bpu_response (
   input  logic       core_rst_n,
 
   // Ports
-  input  logic       redirect_valid,
+  input  logic       redirect_handshake,
+  input  logic [5:0] redirect_tag,
   input  logic       fetch_resp_ready,
   output logic       resp_valid_q,
   output logic [1:0] resp_taken,
@@ -21,13 +22,17 @@ module bpu_response (
   input  logic [5:0] push_tag,
   input  logic       flush,
 
+  // In-flight window
+  input  logic [5:0] oldest_tag,
+  input  logic [6:0] delivered_latest,
+
   // Delivery
   output logic       deliver,
   output logic       deliver_low_conf,
   output logic       deliver_q
 );
 
-  localparam int DEPTH = 6;
+  localparam int DEPTH = 7;
 
   // Entry record: taken, low confidence, tag
   logic [9:0] entry_q [DEPTH];
@@ -98,11 +103,23 @@ module bpu_response (
   end
 
   // ==========================================================================
+  // Redirect pause
+  // ==========================================================================
+
+  // The port pauses for the cycle after a redirect handshake on a tag that
+  // was delivered before that cycle, the only redirects that the check can
+  // act on. redirect_tag arrives late, so it meets only registered window
+  // state on its way to the valid flop.
+  logic [5:0] window_offset;
+  logic       pause;
+
+  assign window_offset = redirect_tag - oldest_tag;
+  assign pause         = redirect_handshake & ({1'b0, window_offset} < delivered_latest);
+
+  // ==========================================================================
   // Port valid
   // ==========================================================================
 
-  // The port pauses for the cycle after every redirect handshake while the
-  // redirect is checked. The redirect input feeds this flop alone.
   assign busy_next = (count_next != 3'd0);
 
   always_ff @(posedge clk) begin
@@ -110,7 +127,7 @@ module bpu_response (
       resp_valid_q <= 1'b0;
     end
     else begin
-      resp_valid_q <= busy_next & ~redirect_valid;
+      resp_valid_q <= busy_next & ~pause;
     end
   end
 

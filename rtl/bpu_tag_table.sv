@@ -15,12 +15,14 @@ module bpu_tag_table (
   input  logic [1:0] f3_low_conf,
 
   // Window events
+  input  logic       deliver,
   input  logic       deliver_q,
   input  logic       retire_hit,
   input  logic       flush,
   input  logic [5:0] flush_tag,
   output logic [5:0] oldest_tag,
   output logic [6:0] delivered_count,
+  output logic [6:0] delivered_latest,
 
   // Repair lookup
   input  logic [5:0] repair_tag,
@@ -114,12 +116,16 @@ module bpu_tag_table (
   // delivered in order, so the blocks in flight are a run of tags from the
   // oldest, and the delivered ones are its first delivered_count tags.
   // delivered_count counts deliveries made before the previous cycle, which
-  // is what the redirect and retire checks compare against.
+  // is what the redirect and retire checks compare against. delivered_latest
+  // also counts the previous cycle's delivery, for the redirect pause.
   logic [5:0] oldest_q;
   logic [6:0] delivered_q;
+  logic [6:0] latest_q;
   logic [5:0] flush_distance;
+  logic [6:0] flush_kept;
 
   assign flush_distance = flush_tag - oldest_q;
+  assign flush_kept     = {1'b0, flush_distance} + 7'd1 - {6'd0, retire_hit};
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -136,15 +142,29 @@ module bpu_tag_table (
       delivered_q <= '0;
     end
     else if (flush) begin
-      delivered_q <= {1'b0, flush_distance} + 7'd1 - {6'd0, retire_hit};
+      delivered_q <= flush_kept;
     end
     else begin
       delivered_q <= delivered_q + {6'd0, deliver_q} - {6'd0, retire_hit};
     end
   end
 
-  assign oldest_tag      = oldest_q;
-  assign delivered_count = delivered_q;
+  // An acted check pauses the port in its own cycle, so no delivery is lost
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      latest_q <= '0;
+    end
+    else if (flush) begin
+      latest_q <= flush_kept;
+    end
+    else begin
+      latest_q <= latest_q + {6'd0, deliver} - {6'd0, retire_hit};
+    end
+  end
+
+  assign oldest_tag       = oldest_q;
+  assign delivered_count  = delivered_q;
+  assign delivered_latest = latest_q;
 
   // ==========================================================================
   // Lookups
