@@ -136,8 +136,10 @@ if {$mode eq "flow"} {
 # Core reset
 # ------------------------------------------------------------------
 
-set_input_delay {*}$core -max 0 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+# rst_n has no budget: it counts from the clock edge, not from the
+# clocks' mean arrival, because its bound below ignores clock latency
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 
 # rst_n is asserted asynchronously and only its release is synchronized,
 # so its paths into the reset synchronizer (and, with test_mode high,
