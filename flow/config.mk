@@ -97,7 +97,8 @@ export POST_CTS_TCL           = $(BPU_FLOW)/cts_post.tcl
 # Routing
 # ------------------------------------------------------------------
 
-export ROUTING_LAYER_ADJUSTMENT = 0.25
+# The kit has no antenna rules
+export SKIP_ANTENNA_REPAIR    = 1
 
 # ------------------------------------------------------------------
 # Final
