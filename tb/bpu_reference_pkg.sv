@@ -10,15 +10,15 @@ package bpu_reference_pkg;
   // ==========================================================================
   // Sizes
   // ==========================================================================
-  localparam int HISTORY      = 35;
-  localparam int DISTANCES    = HISTORY + 1;
-  localparam int VECTOR_SPAN  = HISTORY + 3;
-  localparam int ROWS         = 128;
-  localparam int TAGS         = 64;
-  localparam int OCCUPANCY    = 6;
-  localparam int TRAIN_PLACES = 2;
-  localparam int CLEAR_CYCLES = 128;
-  localparam int BANKS        = (HISTORY + 1 + 3) / 4;
+  localparam int HISTORY       = 35;
+  localparam int DISTANCES     = HISTORY + 1;
+  localparam int VECTOR_SPAN   = HISTORY + 3;
+  localparam int ROWS          = 128;
+  localparam int TAGS          = 64;
+  localparam int QUEUE_ENTRIES = 7;
+  localparam int TRAIN_PLACES  = 2;
+  localparam int CLEAR_CYCLES  = 128;
+  localparam int BANKS         = (HISTORY + 1 + 3) / 4;
 
   // Counter indices, in register order
   localparam int PRED_COUNT          = 0;
@@ -61,6 +61,12 @@ package bpu_reference_pkg;
 
   function automatic int magnitude(int value);
     return (value < 0) ? -value : value;
+  endfunction
+
+  // A string-typed select, so that message words are not padded to one width
+  function automatic string choose(bit condition, string yes, string no);
+    if (condition) return yes;
+    return no;
   endfunction
 
   // ==========================================================================
@@ -109,7 +115,6 @@ package bpu_reference_pkg;
     bit          flushed;
     bit          seen;
     longint      deadline;
-    string       deadline_reason;
 
     // Stimulus side: the path the program really takes
     logic [1:0]  truth_mask;
@@ -190,6 +195,9 @@ package bpu_reference_pkg;
     logic [1:0] redirect_held_mask;
     logic [1:0] redirect_held_taken;
     longint     redirect_held_cycle;
+    bit         redirect_held_paused;
+    bit         redirect_held_reserved;
+    bit         redirect_held_on_reserve;
     bit         retire_held;
     int         retire_held_tag;
     logic [1:0] retire_held_mask;
@@ -208,6 +216,13 @@ package bpu_reference_pkg;
     bit          expect_resp_valid;
     block_record expect_head;
     bit          redirect_last_cycle;
+    bit          pause_last_cycle;
+
+    // Resume watch of the last acted redirect
+    longint resume_deadline;
+    longint resume_from;
+    int     resume_tag;
+    bit     resume_on_reserve;
 
     // Counters, cycle number and statistics
     longint counter [COUNTERS];
@@ -223,10 +238,18 @@ package bpu_reference_pkg;
     longint saturated_weight_hits;
     longint latency_checks;
     longint resume_checks;
+    longint resume_reserve_checks;
+    longint resume_unguaranteed;
+    longint pauses;
+    longint pause_drops;
+    longint silent_drops;
+    int     peak_inflight;
+    int     peak_occupancy;
 
     // Events of the last processed cycle, for the stimulus side
     bit          last_fetch_accepted;
     block_record last_fetch_block;
+    bit          last_redirect_paused;
     bit          last_redirect_acted;
     bit          last_redirect_dropped;
     block_record last_redirect_block;
@@ -267,10 +290,13 @@ package bpu_reference_pkg;
       expect_resp_valid     = 1'b0;
       expect_head           = null;
       redirect_last_cycle   = 1'b0;
+      pause_last_cycle      = 1'b0;
+      resume_deadline       = -1;
       starve                = 0;
       repair_since_starve   = 0;
       last_fetch_accepted   = 1'b0;
       last_fetch_block      = null;
+      last_redirect_paused  = 1'b0;
       last_redirect_acted   = 1'b0;
       last_redirect_dropped = 1'b0;
       last_retire_applied   = 1'b0;
@@ -290,6 +316,12 @@ package bpu_reference_pkg;
     function block_record find_live(int tag);
       foreach (inflight[i]) if (inflight[i].tag == tag) return inflight[i];
       return null;
+    endfunction
+
+    // A redirect pauses the response port when its tag is in flight and was delivered before this cycle
+    function bit pauses_port(int tag);
+      foreach (inflight[i]) if (inflight[i].tag == tag) return inflight[i].delivered && inflight[i].deliver_cycle < now;
+      return 1'b0;
     endfunction
 
     function bit settled();
@@ -493,8 +525,11 @@ package bpu_reference_pkg;
       if (target < 0 || !inflight[target].delivered || inflight[target].deliver_cycle >= redirect_held_cycle) begin
         counter[REDIRECT_DROP_COUNT]++;
         last_redirect_dropped = 1'b1;
+        if (redirect_held_paused) pause_drops++;
+        else silent_drops++;
         return 1'b0;
       end
+      if (!redirect_held_paused) fail($sformatf("model: redirect on tag %0d acted on without a pause", redirect_held_tag));
 
       begin
         block_record  kept = inflight[target];
@@ -568,6 +603,8 @@ package bpu_reference_pkg;
     // Checks of the outputs seen in the cycle
     // ------------------------------------------------------------------------
     function void check_outputs(port_sample s);
+      string note;
+
       if (!core_up) begin
         if (s.redirect_ready || s.retire_ready) begin
           if (s.redirect_ready != s.retire_ready)
@@ -599,18 +636,21 @@ package bpu_reference_pkg;
         end
       end
       else if (s.fetch_ready != expect_fetch_ready) begin
-        if (eco_revision && !s.fetch_ready && starve >= 15)
-          ;
-        else
-          fail($sformatf("fetch_ready %0b, expected %0b (in flight %0d, occupancy %0d)", s.fetch_ready,
-                         expect_fetch_ready, inflight.size(), occupancy()));
+        if (!(eco_revision && !s.fetch_ready && starve >= 15)) begin
+          note = choose(redirect_last_cycle, "reserve open", "no reserve");
+          fail($sformatf("fetch_ready %0b, expected %0b (in flight %0d, not delivered %0d, %s)", s.fetch_ready,
+                         expect_fetch_ready, inflight.size(), occupancy(), note));
+        end
       end
 
-      if (redirect_last_cycle && s.resp_valid)
-        fail("fetch_resp_valid high in the cycle after a redirect handshake");
+      if (pause_last_cycle && s.resp_valid)
+        fail("fetch_resp_valid high in the cycle after a redirect to a delivered tag");
       if (s.resp_valid != expect_resp_valid) begin
-        fail($sformatf("fetch_resp_valid %0b, expected %0b%s", s.resp_valid, expect_resp_valid,
-                       expect_resp_valid ? $sformatf(" (tag %0d)", expect_head.tag) : ""));
+        note = "";
+        if (expect_resp_valid) note = $sformatf(" (tag %0d)", expect_head.tag);
+        if (redirect_last_cycle && !pause_last_cycle)
+          note = {note, $sformatf(" after a redirect on tag %0d that needs no pause", redirect_held_tag)};
+        fail($sformatf("fetch_resp_valid %0b, expected %0b%s", s.resp_valid, expect_resp_valid, note));
       end
       else if (s.resp_valid) begin
         block_record head = expect_head;
@@ -625,7 +665,7 @@ package bpu_reference_pkg;
                          head.mask, s.resp_low_conf, head.low_conf));
       end
 
-      // Latency watches: direction within 4 cycles, resume within 5
+      // Direction within 4 cycles
       if (s.resp_valid) begin
         foreach (inflight[i])
           if (!inflight[i].delivered && inflight[i].tag == s.resp_tag) inflight[i].seen = 1'b1;
@@ -633,10 +673,28 @@ package bpu_reference_pkg;
       foreach (inflight[i]) begin
         if (inflight[i].deadline != now) continue;
         if (!inflight[i].seen)
-          fail($sformatf("%s: tag %0d accepted in cycle %0d not visible by cycle %0d", inflight[i].deadline_reason,
-                         inflight[i].tag, inflight[i].accept_cycle, now));
-        if (inflight[i].deadline_reason == "resume after redirect") resume_checks++;
-        else latency_checks++;
+          fail($sformatf("direction latency: tag %0d accepted in cycle %0d not visible by cycle %0d", inflight[i].tag,
+                         inflight[i].accept_cycle, now));
+        latency_checks++;
+      end
+
+      // A held response delays every block behind it
+      if (expect_resp_valid && !s.resp_ready)
+        foreach (inflight[i]) if (!inflight[i].seen) inflight[i].deadline = -1;
+
+      // First response within 5 cycles of an acted redirect
+      if (resume_deadline >= 0) begin
+        if (s.resp_valid && now > resume_from) begin
+          resume_checks++;
+          if (resume_on_reserve) resume_reserve_checks++;
+          resume_deadline = -1;
+        end
+        else if (now >= resume_deadline) begin
+          fail($sformatf("resume: no response %0d cycles after the redirect on tag %0d (handshake in cycle %0d)%s",
+                         now - resume_from + 1, resume_tag, resume_from - 1,
+                         choose(resume_on_reserve, ", with the reserve in use", "")));
+          resume_deadline = -1;
+        end
       end
     endfunction
 
@@ -646,6 +704,7 @@ package bpu_reference_pkg;
     function void cycle_end(port_sample s);
       bit           fetch_handshake;
       bit           redirect_handshake;
+      bit           pause;
       bit           retire_handshake;
       bit           response_handshake;
       bit           repair_read;
@@ -682,8 +741,14 @@ package bpu_reference_pkg;
       retire_handshake   = s.retire_valid && s.retire_ready;
       response_handshake = expect_resp_valid && s.resp_ready;
 
-      // Latency watches end at any redirect
-      if (redirect_handshake) foreach (inflight[i]) inflight[i].deadline = -1;
+      // Pause test on the state before this cycle's own events, which also ends every latency watch
+      pause                = redirect_handshake && pauses_port(int'(s.redirect_tag));
+      last_redirect_paused = pause;
+      if (pause) begin
+        pauses++;
+        foreach (inflight[i]) inflight[i].deadline = -1;
+        resume_deadline = -1;
+      end
 
       // Retire takes effect ahead of a redirect of the same cycle
       last_retire_applied = 1'b0;
@@ -695,6 +760,17 @@ package bpu_reference_pkg;
       last_redirect_dropped = 1'b0;
       if (redirect_held) acted = check_redirect();
       repair_read = acted;
+
+      // A fetch offered now must respond by cycle 5 of the redirect, unless the reserve was already spent
+      if (acted) begin
+        if (!redirect_held_reserved) resume_unguaranteed++;
+        else if (s.fetch_valid && !pause) begin
+          resume_deadline   = redirect_held_cycle + 5;
+          resume_from       = now;
+          resume_tag        = redirect_held_tag;
+          resume_on_reserve = redirect_held_on_reserve;
+        end
+      end
 
       // Read slot: repair, then fetch in F1, then training
       f1 = null;
@@ -763,22 +839,21 @@ package bpu_reference_pkg;
       last_fetch_accepted = 1'b0;
       if (fetch_handshake) begin
         block_record b = new();
-        int          waiting = occupancy();
+        bit          backlog = 1'b0;
         b.tag          = next_tag;
         b.address      = s.fetch_addr;
         b.row          = row_of(s.fetch_addr);
         b.mask         = s.fetch_slot_mask;
         b.accept_cycle = now;
         next_tag       = (next_tag + 1) % TAGS;
-        if (waiting == 0 && !redirect_handshake) begin
-          b.deadline        = now + 4;
-          b.deadline_reason = acted ? "resume after redirect" : "direction latency";
-        end
+        foreach (inflight[i]) if (!inflight[i].delivered && inflight[i].accept_cycle < now - 3) backlog = 1'b1;
+        if (!backlog && !pause) b.deadline = now + 4;
         foreach (inflight[i])
           if (inflight[i].tag == b.tag) fail($sformatf("tag %0d handed out while still in flight", b.tag));
         inflight.push_back(b);
         pipe.push_back(b);
         if (inflight.size() > TAGS) fail($sformatf("%0d blocks in flight", inflight.size()));
+        if (occupancy() > QUEUE_ENTRIES) fail($sformatf("%0d blocks not delivered", occupancy()));
         last_fetch_accepted = 1'b1;
         last_fetch_block    = b;
         blocks_accepted++;
@@ -797,10 +872,13 @@ package bpu_reference_pkg;
       // Register this cycle's redirect and retire
       redirect_held = redirect_handshake;
       if (redirect_handshake) begin
-        redirect_held_tag   = s.redirect_tag;
-        redirect_held_mask  = s.redirect_slot_mask;
-        redirect_held_taken = s.redirect_taken;
-        redirect_held_cycle = now;
+        redirect_held_tag      = s.redirect_tag;
+        redirect_held_mask     = s.redirect_slot_mask;
+        redirect_held_taken    = s.redirect_taken;
+        redirect_held_cycle    = now;
+        redirect_held_paused   = pause;
+        redirect_held_reserved = (inflight.size() <= TAGS - 1) && (occupancy() <= QUEUE_ENTRIES - 1);
+        redirect_held_on_reserve = (inflight.size() > TAGS - 2) || (occupancy() > QUEUE_ENTRIES - 2);
       end
       retire_held = retire_handshake;
       if (retire_handshake) begin
@@ -810,11 +888,18 @@ package bpu_reference_pkg;
         retire_held_cycle = now;
       end
 
-      // Outputs of the next cycle
-      expect_fetch_ready  = clear_done && (inflight.size() < TAGS) && (occupancy() <= OCCUPANCY - 1);
-      expect_resp_valid   = (response.size() > 0) && !redirect_handshake;
+      if (inflight.size() > peak_inflight) peak_inflight = inflight.size();
+      if (occupancy() > peak_occupancy) peak_occupancy = occupancy();
+
+      // Outputs of the next cycle: one tag and one queue entry are kept for the cycle after a redirect
+      if (redirect_handshake)
+        expect_fetch_ready = clear_done && (inflight.size() <= TAGS - 1) && (occupancy() <= QUEUE_ENTRIES - 1);
+      else
+        expect_fetch_ready = clear_done && (inflight.size() <= TAGS - 2) && (occupancy() <= QUEUE_ENTRIES - 2);
+      expect_resp_valid   = (response.size() > 0) && !pause;
       expect_head         = (response.size() > 0) ? response[0] : null;
       redirect_last_cycle = redirect_handshake;
+      pause_last_cycle    = pause;
       now++;
     endfunction
 

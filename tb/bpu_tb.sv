@@ -153,7 +153,10 @@ module bpu_tb;
              model.starve_max);
     $display("SUMMARY saturated vector results=%0d weight results=%0d", model.saturated_vector_hits,
              model.saturated_weight_hits);
-    $display("SUMMARY direction latency checks=%0d resume checks=%0d", model.latency_checks, model.resume_checks);
+    $display("SUMMARY direction latency checks=%0d resume checks=%0d (%0d on the reserve, %0d past a spent reserve)",
+             model.latency_checks, model.resume_checks, model.resume_reserve_checks, model.resume_unguaranteed);
+    $display("SUMMARY redirect pauses=%0d dropped after a pause=%0d dropped without=%0d peak in flight=%0d peak waiting=%0d",
+             model.pauses, model.pause_drops, model.silent_drops, model.peak_inflight, model.peak_occupancy);
     if (failures == 0) begin
       $display("BENCH PASS");
     end
@@ -870,7 +873,31 @@ module bpu_tb;
     cycles(1);
     if (model.last_redirect_acted != acted)
       fail($sformatf("case %s: redirect %s, the case needs it %s", what,
-                     model.last_redirect_acted ? "acted on" : "dropped", acted ? "acted on" : "dropped"));
+                     choose(model.last_redirect_acted, "acted on", "dropped"), choose(acted, "acted on", "dropped")));
+  endtask
+
+  // Called in the check cycle of a redirect, when its pause is on the port
+  task automatic expect_pause(bit paused, string what, bit shown = 1'b1);
+    if (model.last_redirect_paused != paused)
+      fail($sformatf("case %s: the redirect %s the response port, the case needs it to %s", what,
+                     choose(model.last_redirect_paused, "pauses", "does not pause"), choose(paused, "pause", "run on")));
+    if (model.expect_head == null) begin
+      if (shown) fail($sformatf("case %s: no response waiting to show the pause", what));
+    end
+    else if (fetch_resp_valid !== !paused) begin
+      fail($sformatf("case %s: fetch_resp_valid %b in the cycle after the redirect", what, fetch_resp_valid));
+    end
+  endtask
+
+  task automatic wait_waiting(int count);
+    int waited = 0;
+    while (model.response.size() < count) begin
+      cycles(1);
+      if (++waited > 50) begin
+        fail($sformatf("%0d responses not queued within 50 cycles", count));
+        break;
+      end
+    end
   endtask
 
   task automatic wait_delivered(block_record block);
@@ -1014,9 +1041,18 @@ module bpu_tb;
   // ==========================================================================
   task automatic test_redirect();
     block_record blocks [$];
+    block_record waiting [$];
     block_record b;
     block_record extra;
     int          tag;
+    int          head_tag;
+    longint      pauses;
+    longint      drops;
+    longint      latency;
+    longint      first_block;
+    longint      first_cycle;
+    longint      span;
+    int          ready_low;
 
     make_pool(16, 10);
     resp_mode = RESP_ALWAYS;
@@ -1038,7 +1074,8 @@ module bpu_tb;
     cycles(1);
     redirect_valid = 1'b0;
     if (!model.last_redirect_acted) fail("case live delivered tag: redirect not acted on");
-    expect_redirect(1'b0, "flushed tag");
+    expect_pause(1'b1, "tag flushed in the cycle after its handshake", 1'b0);
+    expect_redirect(1'b0, "tag flushed in the cycle after its handshake");
     fetch_one(pool_address[9], 2'b11, b);
     if (b.tag != (blocks[3].tag + 1) % TAGS) fail("case flushed tag: next tag is not T+1");
     wait_delivered(b);
@@ -1047,6 +1084,7 @@ module bpu_tb;
     retire_one(blocks[0].tag, 2'b01, 2'b01);
     cycles(2);
     redirect_one(blocks[0].tag, 2'b01, 2'b00);
+    expect_pause(1'b0, "retired tag", 1'b0);
     expect_redirect(1'b0, "retired tag");
 
     // Undelivered tag
@@ -1055,6 +1093,7 @@ module bpu_tb;
     fetch_one(pool_address[10], 2'b10, b);
     cycles(6);
     redirect_one(b.tag, 2'b10, 2'b10);
+    expect_pause(1'b0, "undelivered tag");
     expect_redirect(1'b0, "undelivered tag");
     resp_mode = RESP_ALWAYS;
     wait_delivered(b);
@@ -1111,6 +1150,7 @@ module bpu_tb;
     cycles(1);
     retire_valid   = 1'b0;
     redirect_valid = 1'b0;
+    expect_pause(1'b1, "retire and redirect together", 1'b0);
     expect_redirect(1'b0, "retire and redirect together");
 
     // Redirect to the response delivered in the same cycle
@@ -1122,7 +1162,89 @@ module bpu_tb;
     redirect_taken     = 2'b00;
     cycles(1);
     redirect_valid = 1'b0;
+    expect_pause(1'b0, "tag delivered in the redirect cycle", 1'b0);
     expect_redirect(1'b0, "tag delivered in the redirect cycle");
+
+    // Pause cases on the port: four delivered blocks and three responses waiting
+    drain();
+    blocks.delete();
+    for (int i = 0; i < 8; i++) begin
+      fetch_one(pool_address[i], 2'b01, b);
+      blocks.push_back(b);
+    end
+    wait_delivered(blocks[7]);
+    cycles(1);
+    redirect_one(blocks[3].tag, 2'b01, 2'b00);
+    expect_redirect(1'b1, "flush of the four youngest");
+    resp_mode        = RESP_MANUAL;
+    fetch_resp_ready = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      fetch_one(pool_address[8 + i], 2'b10, b);
+      waiting.push_back(b);
+    end
+    wait_waiting(3);
+    head_tag = waiting[0].tag;
+
+    redirect_one(blocks[7].tag, 2'b01, 2'b01);
+    expect_pause(1'b0, "tag flushed earlier");
+    expect_redirect(1'b0, "tag flushed earlier");
+    redirect_one(waiting[1].tag, 2'b10, 2'b00);
+    expect_pause(1'b0, "undelivered tag behind the head");
+    expect_redirect(1'b0, "undelivered tag behind the head");
+    redirect_one((blocks[0].tag + 40) % TAGS, 2'b01, 2'b00);
+    expect_pause(1'b0, "tag not in flight");
+    expect_redirect(1'b0, "tag not in flight");
+    if (!fetch_resp_valid || fetch_resp_tag != 6'(head_tag)) fail("case dropped redirects: the head did not stay");
+
+    // Head taken in the redirect cycle
+    fetch_resp_ready   = 1'b1;
+    redirect_valid     = 1'b1;
+    redirect_tag       = fetch_resp_tag;
+    redirect_slot_mask = 2'b10;
+    redirect_taken     = 2'b10;
+    cycles(1);
+    fetch_resp_ready = 1'b0;
+    redirect_valid   = 1'b0;
+    expect_pause(1'b0, "head taken in the redirect cycle");
+    expect_redirect(1'b0, "head taken in the redirect cycle");
+    head_tag = waiting[1].tag;
+
+    // Retire and redirect of the oldest in one cycle: pause, dropped, same head
+    retire_mode        = RETIRE_MANUAL;
+    retire_valid       = 1'b1;
+    retire_tag         = 6'(blocks[0].tag);
+    retire_slot_mask   = blocks[0].truth_mask;
+    retire_taken       = blocks[0].truth_taken;
+    redirect_valid     = 1'b1;
+    redirect_tag       = 6'(blocks[0].tag);
+    redirect_slot_mask = 2'b01;
+    redirect_taken     = 2'b01;
+    cycles(1);
+    retire_valid   = 1'b0;
+    redirect_valid = 1'b0;
+    expect_pause(1'b1, "retire and redirect of the oldest in one cycle");
+    expect_redirect(1'b0, "retire and redirect of the oldest in one cycle");
+    if (!fetch_resp_valid || fetch_resp_tag != 6'(head_tag))
+      fail("case pause then drop after a retire: the same response did not come back");
+
+    // Retire one cycle ahead of the redirect: pause, dropped, same head
+    retire_one(blocks[1].tag, blocks[1].truth_mask, blocks[1].truth_taken);
+    redirect_one(blocks[1].tag, 2'b01, 2'b00);
+    expect_pause(1'b1, "tag retired in the cycle before");
+    expect_redirect(1'b0, "tag retired in the cycle before");
+    if (!fetch_resp_valid || fetch_resp_tag != 6'(head_tag))
+      fail("case pause then drop after an earlier retire: the same response did not come back");
+
+    // Delivered live tag: pause, acted, waiting responses flushed
+    redirect_one(blocks[2].tag, 2'b01, 2'b01);
+    expect_pause(1'b1, "delivered live tag with responses waiting");
+    expect_redirect(1'b1, "delivered live tag with responses waiting");
+    foreach (waiting[i])
+      if (!waiting[i].delivered && !waiting[i].flushed) fail($sformatf("case acted redirect: tag %0d still waiting",
+                                                                       waiting[i].tag));
+    cycles(2);
+    if (fetch_resp_valid) fail("case acted redirect: a flushed response is still presented");
+    resp_mode = RESP_ALWAYS;
 
     // Retire of the oldest tag in the cycle of its delivery is ignored
     drain();
@@ -1176,6 +1298,52 @@ module bpu_tb;
     end
     if (model.resume_checks < 5) fail($sformatf("resume case: only %0d resumes at full rate", model.resume_checks));
 
+    // Dropped redirects in a full-rate stream: no pause and no lost cycle
+    redirect_mode = REDIRECT_MANUAL;
+    cycles(10);
+    pauses      = model.pauses;
+    drops       = model.silent_drops;
+    latency     = model.latency_checks;
+    first_block = model.blocks_accepted;
+    first_cycle = model.now;
+    ready_low   = 0;
+    for (int i = 0; i < 240; i++) begin
+      redirect_valid = 1'b0;
+      tag            = -1;
+      if (i % 3 == 0) begin
+        case ((i / 3) % 4)
+          0: if (fetch_resp_valid) tag = fetch_resp_tag;
+          1: if (model.inflight.size() > 0) tag = model.inflight[model.inflight.size() - 1].tag;
+          2: begin
+            for (int j = 0; j < TAGS && tag < 0; j++)
+              if (model.find_live((model.next_tag + 20 + j) % TAGS) == null) tag = (model.next_tag + 20 + j) % TAGS;
+          end
+          default: begin
+            for (int j = model.dead_tags.size() - 1; j >= 0 && tag < 0; j--)
+              if (model.find_live(model.dead_tags[j]) == null) tag = model.dead_tags[j];
+          end
+        endcase
+      end
+      if (tag >= 0) begin
+        redirect_valid     = 1'b1;
+        redirect_tag       = 6'(tag);
+        redirect_slot_mask = 2'($urandom());
+        redirect_taken     = 2'($urandom());
+      end
+      if (!fetch_ready) ready_low++;
+      cycles(1);
+    end
+    redirect_valid = 1'b0;
+    span = model.now - first_cycle;
+    if (ready_low > 0) fail($sformatf("dropped redirects: fetch_ready low in %0d cycles at full rate", ready_low));
+    if (model.blocks_accepted - first_block < span)
+      fail($sformatf("dropped redirects: %0d blocks in %0d cycles", model.blocks_accepted - first_block, span));
+    if (model.pauses != pauses) fail($sformatf("dropped redirects: %0d pauses in the stream", model.pauses - pauses));
+    if (model.silent_drops - drops < 70)
+      fail($sformatf("dropped redirects: only %0d in the stream", model.silent_drops - drops));
+    if (model.latency_checks - latency < span - 8)
+      fail($sformatf("dropped redirects: only %0d of %0d blocks seen at 4 cycles", model.latency_checks - latency, span));
+
     // Redirect-heavy mix
     random_traffic(2500, 90, 85, 40);
     check_counters("redirect");
@@ -1184,9 +1352,32 @@ module bpu_tb;
   // ==========================================================================
   // Test: response backpressure meeting redirects
   // ==========================================================================
+  // Full-rate fetch against a held response port, until fetch_ready falls
+  task automatic fill_queue(string what);
+    resp_mode        = RESP_MANUAL;
+    fetch_resp_ready = 1'b0;
+    fetch_mode       = FETCH_POOL;
+    fetch_rate       = 100;
+    cycles(20);
+    if (model.occupancy() != QUEUE_ENTRIES - 1)
+      fail($sformatf("%s: %0d waiting, expected %0d", what, model.occupancy(), QUEUE_ENTRIES - 1));
+    if (fetch_ready) fail($sformatf("%s: fetch_ready high with the queue full", what));
+  endtask
+
+  function automatic int youngest_delivered();
+    for (int i = model.inflight.size() - 1; i >= 0; i--)
+      if (model.inflight[i].delivered && model.inflight[i].deliver_cycle < model.now) return model.inflight[i].tag;
+    fail("no delivered block in flight to redirect to");
+    return 0;
+  endfunction
+
   task automatic test_backpressure();
     block_record b;
+    block_record held [$];
     int          head_tag;
+    longint      resumes;
+    longint      reserved;
+    longint      spent;
 
     make_pool(16, 8);
     resp_mode = RESP_ALWAYS;
@@ -1194,25 +1385,76 @@ module bpu_tb;
     wait_delivered(b);
 
     // Queue fills, fetch_ready falls at six waiting
-    resp_mode        = RESP_MANUAL;
-    fetch_resp_ready = 1'b0;
-    fetch_mode       = FETCH_POOL;
-    fetch_rate       = 100;
-    cycles(20);
-    if (model.occupancy() != OCCUPANCY) fail($sformatf("backpressure: %0d waiting, expected 6", model.occupancy()));
+    fill_queue("backpressure");
 
-    // Dropped redirect on a waiting block: one cycle pause, the same head returns
+    // Dropped redirect on a waiting block: no pause, and the reserve lets a seventh block in
     head_tag = fetch_resp_tag;
     redirect_one(model.inflight[model.inflight.size() - 1].tag, 2'b01, 2'b01);
-    expect_redirect(1'b0, "undelivered tag under backpressure");
-    if (fetch_resp_tag != head_tag) fail("backpressure: response head changed after a dropped redirect");
+    expect_pause(1'b0, "undelivered tag with six waiting");
+    expect_redirect(1'b0, "undelivered tag with six waiting");
+    cycles(6);
+    if (model.occupancy() != QUEUE_ENTRIES)
+      fail($sformatf("backpressure: %0d waiting after the reserve, expected %0d", model.occupancy(), QUEUE_ENTRIES));
+    if (fetch_ready) fail("backpressure: fetch_ready high with seven waiting");
+    if (!fetch_resp_valid || fetch_resp_tag != 6'(head_tag))
+      fail("backpressure: response head changed after a dropped redirect");
 
-    // Acted redirect with a full queue, then resume
-    redirect_one(b.tag, 2'b01, 2'b00);
-    expect_redirect(1'b1, "delivered tag under backpressure");
-    cycles(10);
+    // A second dropped redirect finds the reserve entry taken
+    redirect_one(model.inflight[model.inflight.size() - 1].tag, 2'b10, 2'b10);
+    expect_pause(1'b0, "undelivered tag with seven waiting");
+    expect_redirect(1'b0, "undelivered tag with seven waiting");
+    cycles(4);
+    if (model.occupancy() != QUEUE_ENTRIES) fail("backpressure: a block entered a full queue");
+
+    // All seven leave in order, one per cycle
+    foreach (model.inflight[i]) if (!model.inflight[i].delivered) held.push_back(model.inflight[i]);
+    fetch_mode       = FETCH_OFF;
+    fetch_valid      = 1'b0;
     fetch_resp_ready = 1'b1;
-    cycles(20);
+    cycles(12);
+    foreach (held[i]) begin
+      if (!held[i].delivered) fail($sformatf("backpressure: queued tag %0d never delivered", held[i].tag));
+      else if (i > 0 && held[i].deliver_cycle != held[i - 1].deliver_cycle + 1)
+        fail($sformatf("backpressure: queued tag %0d delivered in cycle %0d, after %0d", held[i].tag,
+                       held[i].deliver_cycle, held[i - 1].deliver_cycle));
+    end
+
+    // Acted redirect with six waiting and fetch held: the response port held in cycle 0, then from cycle 0 on
+    for (int variant = 0; variant < 2; variant++) begin
+      fill_queue("backpressure before a resume");
+      resumes  = model.resume_checks;
+      reserved = model.resume_reserve_checks;
+      redirect_mode      = REDIRECT_MANUAL;
+      redirect_valid     = 1'b1;
+      redirect_tag       = 6'(youngest_delivered());
+      redirect_slot_mask = 2'b01;
+      redirect_taken     = 2'b00;
+      fetch_resp_ready   = (variant == 1);
+      cycles(1);
+      redirect_valid   = 1'b0;
+      fetch_resp_ready = 1'b1;
+      expect_pause(1'b1, "delivered tag with six waiting");
+      expect_redirect(1'b1, "delivered tag with six waiting");
+      cycles(6);
+      if (model.resume_checks != resumes + 1) fail($sformatf("backpressure: resume %0d not checked", variant));
+      if (variant == 0 && model.resume_reserve_checks != reserved + 1)
+        fail("backpressure: the resume with six waiting did not use the reserve");
+    end
+
+    // Seven waiting and the port held in cycle 0: the reserve is spent, resume in cycle 6
+    fill_queue("backpressure before a spent reserve");
+    redirect_one(model.inflight[model.inflight.size() - 1].tag, 2'b01, 2'b01);
+    cycles(3);
+    spent = model.resume_unguaranteed;
+    redirect_one(youngest_delivered(), 2'b01, 2'b00);
+    fetch_resp_ready = 1'b1;
+    expect_pause(1'b1, "delivered tag with seven waiting");
+    expect_redirect(1'b1, "delivered tag with seven waiting");
+    cycles(8);
+    if (model.resume_unguaranteed != spent + 1) fail("backpressure: the spent reserve case was not reached");
+    if (model.peak_occupancy != QUEUE_ENTRIES)
+      fail($sformatf("backpressure: at most %0d waiting", model.peak_occupancy));
+    cycles(10);
 
     // Ready toggling every cycle while redirects arrive
     fetch_resp_ready = 1'b0;
@@ -1232,7 +1474,7 @@ module bpu_tb;
     end
     redirect_valid = 1'b0;
 
-    // Redirect in the cycle a response is taken, and back-to-back dropped redirects
+    // Redirect in the cycle a response is taken, then on the next tag, both dropped
     fetch_resp_ready = 1'b1;
     cycles(12);
     for (int i = 0; i < 3; i++) begin
@@ -1264,54 +1506,114 @@ module bpu_tb;
   endtask
 
   // ==========================================================================
-  // Test: 64 blocks in flight with retire held off
+  // Test: 63 and 64 blocks in flight with retire held off
   // ==========================================================================
+  task automatic check_unique_tags(string what);
+    bit used [TAGS];
+    foreach (used[t]) used[t] = 1'b0;
+    foreach (model.inflight[i]) begin
+      if (used[model.inflight[i].tag]) fail($sformatf("%s: tag %0d twice in flight", what, model.inflight[i].tag));
+      used[model.inflight[i].tag] = 1'b1;
+    end
+  endtask
+
   task automatic test_tag_wrap();
     block_record first;
+    block_record second;
     block_record b;
-    int          accepted;
     int          waited;
+    int          free_tag;
+    longint      baseline;
 
     make_pool(20, 12);
     resp_mode   = RESP_ALWAYS;
     retire_mode = RETIRE_OFF;
 
     for (int round = 0; round < 3; round++) begin
-      // Fetch until fetch_ready falls
-      first = null;
-      accepted = 0;
+      // Fetch until fetch_ready falls at 63
       fetch_mode = FETCH_POOL;
       fetch_rate = 100;
       waited = 0;
-      while (model.inflight.size() < TAGS && waited < 200) begin
+      while (model.inflight.size() < TAGS - 1 && waited < 200) begin
         cycles(1);
         waited++;
       end
       cycles(30);
-      if (model.inflight.size() != TAGS) fail($sformatf("tag wrap: %0d in flight, expected 64", model.inflight.size()));
-      if (fetch_ready) fail("tag wrap: fetch_ready high with 64 blocks in flight");
+      if (model.inflight.size() != TAGS - 1)
+        fail($sformatf("tag wrap: %0d in flight, expected %0d", model.inflight.size(), TAGS - 1));
+      if (fetch_ready) fail("tag wrap: fetch_ready high with 63 blocks in flight");
+      if (model.inflight.size() < TAGS - 1) break;
+      free_tag = model.next_tag;
 
-      // One retire frees exactly one tag, which the next block reuses
-      first = model.inflight[0];
-      retire_one(first.tag, first.truth_mask, first.truth_taken);
-      waited = 0;
-      while (!model.last_fetch_accepted && waited < 10) begin
+      if (round == 2) begin
+        // Dropped redirect, then an acted one at once: the 64th block spends the reserve, resume in cycle 6
+        baseline             = model.resume_unguaranteed;
+        redirect_mode      = REDIRECT_MANUAL;
+        redirect_valid     = 1'b1;
+        redirect_tag       = 6'(free_tag);
+        redirect_slot_mask = 2'b01;
+        redirect_taken     = 2'b01;
         cycles(1);
-        waited++;
+        redirect_tag = 6'(model.inflight[30].tag);
+        cycles(1);
+        redirect_valid = 1'b0;
+        if (!model.last_fetch_accepted || model.inflight.size() != TAGS)
+          fail("tag wrap: no 64th block in the cycle after a dropped redirect");
+        check_unique_tags("tag wrap with 64 in flight");
+        expect_pause(1'b1, "delivered tag with 64 in flight", 1'b0);
+        expect_redirect(1'b1, "delivered tag with 64 in flight");
+        cycles(8);
+        if (model.resume_unguaranteed != baseline + 1) fail("tag wrap: the spent reserve case was not reached");
       end
-      if (!model.last_fetch_accepted) fail("tag wrap: no fetch after a retire freed a tag");
-      else if (model.last_fetch_block.tag != first.tag)
-        fail($sformatf("tag wrap: freed tag %0d, new block got %0d", first.tag, model.last_fetch_block.tag));
-      cycles(10);
+      else begin
+        // A dropped redirect opens the reserve, and the 64th block takes the last free tag
+        redirect_one(free_tag, 2'b01, 2'b00);
+        expect_pause(1'b0, "free tag with 63 in flight", 1'b0);
+        expect_redirect(1'b0, "free tag with 63 in flight");
+        if (!model.last_fetch_accepted || model.last_fetch_block.tag != free_tag)
+          fail($sformatf("tag wrap: the reserve did not give tag %0d to a 64th block", free_tag));
+        check_unique_tags("tag wrap with 64 in flight");
 
-      // Redirect into the middle of the full window flushes the rest
-      fetch_mode = FETCH_OFF;
-      cycles(6);
-      redirect_one(model.inflight[20 + 10 * round].tag, 2'b01, 2'b00);
-      expect_redirect(1'b1, "redirect with 64 in flight");
+        // A second dropped redirect finds no tag
+        redirect_one(model.inflight[model.inflight.size() - 1].tag, 2'b01, 2'b00);
+        expect_pause(1'b0, "undelivered tag with 64 in flight", 1'b0);
+        expect_redirect(1'b0, "undelivered tag with 64 in flight");
+        cycles(10);
+        if (model.inflight.size() != TAGS)
+          fail($sformatf("tag wrap: %0d in flight, expected 64", model.inflight.size()));
+        if (fetch_ready) fail("tag wrap: fetch_ready high with 64 blocks in flight");
+
+        // The first retire leaves 63, the second lets one block take the oldest freed tag
+        first  = model.inflight[0];
+        second = model.inflight[1];
+        retire_one(first.tag, first.truth_mask, first.truth_taken);
+        cycles(4);
+        if (fetch_ready) fail("tag wrap: fetch_ready high with 63 in flight after a retire");
+        retire_one(second.tag, second.truth_mask, second.truth_taken);
+        waited = 0;
+        while (!model.last_fetch_accepted && waited < 10) begin
+          cycles(1);
+          waited++;
+        end
+        if (!model.last_fetch_accepted) fail("tag wrap: no fetch after two retires freed two tags");
+        else if (model.last_fetch_block.tag != first.tag)
+          fail($sformatf("tag wrap: freed tag %0d, new block got %0d", first.tag, model.last_fetch_block.tag));
+        cycles(10);
+        if (model.inflight.size() != TAGS - 1)
+          fail($sformatf("tag wrap: %0d in flight after the retires, expected 63", model.inflight.size()));
+        check_unique_tags("tag wrap after the retires");
+        if (model.inflight.size() != TAGS - 1) break;
+
+        // Acted redirect with 63 in flight and fetch held: the reserve gives the resume
+        baseline = model.resume_reserve_checks;
+        redirect_one(model.inflight[20 + 10 * round].tag, 2'b01, 2'b00);
+        expect_pause(1'b1, "delivered tag with 63 in flight", 1'b0);
+        expect_redirect(1'b1, "delivered tag with 63 in flight");
+        cycles(6);
+        if (model.resume_reserve_checks != baseline + 1) fail("tag wrap: resume with 63 in flight not checked");
+      end
 
       // Retire a few while fetch runs at full rate
-      fetch_mode = FETCH_POOL;
       cycles(60);
       for (int i = 0; i < 5; i++) begin
         b = model.inflight[0];
@@ -1319,6 +1621,7 @@ module bpu_tb;
       end
       cycles(20);
     end
+    if (model.peak_inflight != TAGS) fail($sformatf("tag wrap: at most %0d in flight", model.peak_inflight));
 
     // Long retire hold-offs with full-rate fetch and random redirects
     retire_mode    = RETIRE_AUTO;
