@@ -5,7 +5,7 @@
 
 from collections import deque
 
-HISTORY = 35
+HISTORY = 32
 ROWS = 128
 TAGS = 64
 RESPONSE_DEPTH = 7

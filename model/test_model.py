@@ -497,13 +497,15 @@ def test_pair_saturated_once_differs_from_per_branch():
             return 127 if distance == 0 else -128
         return 0
 
+    # The trace is built for a path of 35, where the drained sum reaches the bias add
+    history = 35
     trace = [(1, 2)] * 20 + [(2, 3)] + [(3, 2)] * 17
-    model = ready_model(train_enable=0)
-    branch = PathPerceptron()
+    model = ready_model(train_enable=0, history=history)
+    branch = PathPerceptron(history=history)
     branch.train_enable = False
     for row in range(bpu.ROWS):
         for slot in range(2):
-            for distance in range(H + 1):
+            for distance in range(history + 1):
                 model.set_weight(row, slot, distance, weight(row, slot, distance))
                 branch.weights[row][slot][distance] = weight(row, slot, distance)
 

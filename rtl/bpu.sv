@@ -3,7 +3,7 @@
 // ============================================================================
 
 module bpu #(
-  parameter int HISTORY = 35
+  parameter int HISTORY = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
