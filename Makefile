@@ -67,7 +67,7 @@ define restart
 	rm -f $(foreach stage,$(wordlist $(1),99,$(STAGES)),$(STAMPS)/$(stage)-*)
 endef
 
-.PHONY: all synth floorplan place ci-place timing-place cts route final views signoff picture clean
+.PHONY: all synth floorplan place ci-place timing-place cts route final views signoff picture clean ci ci-function ci-early
 
 all: final
 
@@ -170,6 +170,20 @@ views: final
 	cp $(RESULTS)/6_final.v $(VIEWS)/bpu.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/bpu.spef
 	cp $(SDC) $(VIEWS)/bpu.sdc
+
+# ------------------------------------------------------------------
+# Continuous integration: the function checks, the flow through
+# placement with its checks, and the constraints on the placed design
+# ------------------------------------------------------------------
+
+ci: ci-function ci-early
+
+ci-function:
+	$(PYTHON) -m pytest -q model tests
+	signoff run signoff/bpu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_function
+
+ci-early: ci-place
+	signoff run signoff/bpu.toml --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/ci_early
 
 # ------------------------------------------------------------------
 # Sign-off

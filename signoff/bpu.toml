@@ -45,6 +45,51 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
 # ------------------------------------------------------------------
+# Port budgets that the limits leave to the specification
+# ------------------------------------------------------------------
+
+# Every port is driven by a 4x buffer and loads 4 fF
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# hresetn is released synchronously to hclk with the AHB budget
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func"]
+input_ns = [0.0, 1.6]
+
+# The back end samples the ready outputs as late as it drives the requests
+[[timing.port]]
+name      = "redirect_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name      = "retire_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.61]
+
+# Scan ports are timed at 30% of the period in both modes
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.333]
+
+# In shift mode the functional ports keep their functional delays, within the fetch budget
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# ------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------
 
