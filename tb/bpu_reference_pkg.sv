@@ -10,7 +10,7 @@ package bpu_reference_pkg;
   // ==========================================================================
   // Sizes
   // ==========================================================================
-  localparam int HISTORY       = 35;
+  localparam int HISTORY       = 32;
   localparam int DISTANCES     = HISTORY + 1;
   localparam int VECTOR_SPAN   = HISTORY + 3;
   localparam int ROWS          = 128;
@@ -171,6 +171,7 @@ package bpu_reference_pkg;
     int threshold      = 'h060;
     int threshold_candidates [$];
     bit eco_revision   = 1'b0;
+    bit reset_bypassed = 1'b0;
 
     // ------------------------------------------------------------------------
     // Predictor state
@@ -623,11 +624,12 @@ package bpu_reference_pkg;
         if (!s.retire_ready) fail("retire_ready low while the core is out of reset");
       end
 
+      // test_mode takes the two synchronizer cycles out of the release
       if (!clear_done) begin
         if (s.fetch_ready) begin
-          if (since_release < CLEAR_CYCLES + 1 || since_release > CLEAR_CYCLES + 12)
+          if (since_release < CLEAR_CYCLES + 1 - 2 * reset_bypassed || since_release > CLEAR_CYCLES + 12)
             fail($sformatf("fetch_ready rose %0d cycles after rst_n release, expected %0d to %0d (weight clear)",
-                           since_release, CLEAR_CYCLES + 1, CLEAR_CYCLES + 12));
+                           since_release, CLEAR_CYCLES + 1 - 2 * reset_bypassed, CLEAR_CYCLES + 12));
           clear_done = 1'b1;
         end
         else if (since_release == CLEAR_CYCLES + 13 && !late_ready_reported) begin

@@ -2091,6 +2091,21 @@ module bpu_tb;
     wait_core_ready();
     random_traffic(600, 80, 85, 10);
     check_counters("after reset in the weight clear");
+
+    // Reset in mid-traffic with the synchronizer bypassed, as in scan capture
+    random_traffic(200, 80, 85, 10);
+    test_mode            = 1'b1;
+    model.reset_bypassed = 1'b1;
+    core_reset_mid_cycle(3, 0.6);
+    fetch_mode    = FETCH_OFF;
+    retire_mode   = RETIRE_OFF;
+    redirect_mode = REDIRECT_OFF;
+    wait_core_ready();
+    random_traffic(300, 80, 85, 10);
+    pause_traffic();
+    test_mode            = 1'b0;
+    model.reset_bypassed = 1'b0;
+    check_counters("after a reset with test_mode");
   endtask
 
   // ==========================================================================
