@@ -16,8 +16,9 @@ from a checkpoint, and retired branches train the weights.
 
 The block is one flat level named ``bpu`` in ASAP7. The core clock runs at
 900 MHz and the control registers sit on a 250 MHz fabric clock. The block is a
-5:1 strip between instruction fetch (north) and decode (south). At the planned
-history length it holds about 48,000 standard cells and 13 SRAM macros. A
+5:1 strip between instruction fetch (north) and decode (south). The planned
+size is about 48,000 placed standard cells and 13 SRAM macros, and the history
+length of 32 was chosen to meet it (section 12). A
 direction is due at most 4 cycles after its fetch address, and predictions
 resume at most 5 cycles after a redirect. Figures that have not yet come from
 a run are marked as estimates.
@@ -27,16 +28,18 @@ The main parameters are listed below.
 =========================  ==============  =========================================
 Parameter                  Value           Note
 =========================  ==============  =========================================
-``HISTORY``                35              path length, 31 to 39 accepted
+``HISTORY``                32              path length, 31 to 39 accepted
 ``BANKS``                  9               ``(HISTORY + 4) / 4``, weight macros
+Retire path history        32 entries      one per distance
 Weight rows                128             7-bit row hash
 Weight width               8 bits          two's complement, -128 to +127
+Partial sums               2 x 32          one vector per slot, distances 1 to 32
 Partial sum width          12 bits         saturating, -2048 to +2047
 Direction sum width        14 bits         exact, never saturated
 Tags                       64              blocks in flight
 Response queue             7 entries       one held for the cycle after a redirect
 Training queue             2 requests
-Checkpoint macros          4               840 bits per tag at ``HISTORY`` 35
+Checkpoint macros          4               768 bits per tag
 =========================  ==============  =========================================
 
 2 Algorithm
@@ -306,7 +309,8 @@ slot 3. In slot ``q``, every bank ``m`` reads the row of distance
 ``d = 4m + q``. Distance 0 uses the request's own row and distance ``d`` of 1
 or more uses history entry ``d``. Two cycles after the read, the bank writes
 byte ``2q + t`` of that row with ``sat(old + step)`` under the byte mask.
-Distances beyond ``HISTORY`` are not written.
+A request covers distances 0 to 32. Distances beyond ``HISTORY`` are not
+written, so bank 8 writes only in slot 0 (distance 32).
 
 Because a byte is read again at the earliest four granted slots later, every
 read-modify-write sees the result of the one before it.
@@ -373,31 +377,35 @@ Byte            Bits                Content
 ==============  ==================  ========================
 
 Bytes with a distance beyond ``HISTORY`` are written zero by the clear and are
-never trained. A training write sets exactly the eight mask bits of its byte.
-A read in the cycle of a write to the same row returns the old row, and a read
-in a later cycle returns the new one.
+never trained. At ``HISTORY`` 32 this leaves bank 8 with distance 32 only, in
+bytes 0 and 1, and its other six bytes are unused. A training write sets
+exactly the eight mask bits of its byte. A read in the cycle of a write to the
+same row returns the old row, and a read in a later cycle returns the new one.
 
 4.2 Checkpoint
 --------------
 
 The checkpoint holds both vectors of every tag, written in F3 before the
-block's update, so it holds 2 x ``HISTORY`` x 12 bits (840 bits at 35) per
+block's update, so it holds 2 x ``HISTORY`` x 12 bits (768 bits at 32) per
 tag. The macro is single-ported, with one entry per tag. Each macro holds
 ``D = ceil(HISTORY / 4)`` distances in order, so that it sits beside its own
 slices. Macro ``i`` holds distances ``iD + 1`` to ``min((i+1)D, HISTORY)``.
+At ``HISTORY`` 32, ``D`` is 8 and the macros hold the following.
 
 =====  ==============  =================================
 Macro  Distances       Bits used
 =====  ==============  =================================
-0      1 to 9          216
-1      10 to 18        216
-2      19 to 27        216
-3      28 to 35        192
+0      1 to 8          192
+1      9 to 16         192
+2      17 to 24        192
+3      25 to 32        192
 =====  ==============  =================================
 
-For the ``j``-th distance ``k`` of a macro, bits ``24j+11`` to ``24j`` hold
-``V_0[k]`` and bits ``24j+23`` to ``24j+12`` hold ``V_1[k]``. The upper bits are
-written zero. At ``HISTORY`` 39, ``D`` is 10 and 240 bits are used.
+Distance ``k = iD + 1 + j`` of macro ``i`` (``j`` from 0) has a 24-bit field
+with ``V_0[k]`` in bits ``24j+11`` to ``24j`` and ``V_1[k]`` in bits
+``24j+23`` to ``24j+12``, so slot 0 is in the low 12 bits. The upper bits are
+written zero, so 64 of the 256 bits of every macro are unused. At ``HISTORY``
+39, ``D`` would be 10, with 240 bits used.
 
 4.3 Macro timing
 ----------------
@@ -529,18 +537,20 @@ bpu_reset_sync           core reset synchronizer
 7.1 Outline and areas
 ---------------------
 
-The outline is a 5:1 strip of about 380 x 76 um (estimate, section 11). The
-first synthesis refines it, and it is fixed at RTL freeze. Fetch is to the
-north and decode to the south. The strip is divided along its length.
+The outline is a 5:1 strip derived from the synthesized cell area at 52%
+starting utilization (section 11.2). At ``HISTORY`` 32 the die is 377.46 x
+77.22 um. It is fixed at RTL freeze (section 12). Fetch is to the north and
+decode to the south. The strip is divided along its length as follows, with x
+measured from the west die edge in the run place-h32.
 
 =====================  ================  =============================================
-Area                   x (um, estimate)  Content
+Area                   x (um)            Content
 =====================  ================  =============================================
-West control area      0 to 70           fabric domain, test control, fetch, tag table, response, repair, retire, training
-Bay 0                  70 to 160         banks 0 to 2, checkpoint 0, direction logic
-Bay 1                  160 to 233        banks 3 and 4, checkpoint 1
-Bay 2                  233 to 306        banks 5 and 6, checkpoint 2
-Bay 3                  306 to 380        banks 7 and 8, checkpoint 3
+West control area      0 to 70.2         fabric domain, test control, fetch, tag table, response, repair, retire, training
+Bay 0                  70.2 to 154.0     banks 0 to 2, checkpoint 0, direction logic
+Bay 1                  154.0 to 223.4    banks 3 and 4, checkpoint 1
+Bay 2                  223.4 to 292.7    banks 5 and 6, checkpoint 2
+Bay 3                  292.7 to 377.5    banks 7 and 8, checkpoint 3
 =====================  ================  =============================================
 
 East of the control area the sum array runs in distance order, with bank 0
@@ -554,8 +564,8 @@ checkpoints.
 In each bay the weight macros stand in a row at the north edge and the
 checkpoint macro at the south edge, east of them. The two heights (33.6 and
 46.8 um) exceed the strip height together, so the two rows are offset in x.
-The space below each weight macro (about 42 um) and above each checkpoint
-macro (about 29 um) holds slice logic.
+The space below each weight macro (41.4 um) and above each checkpoint macro
+(28.2 um) holds slice logic.
 
 Every macro has its signal pins on M4 along one edge. Weight macros are placed
 MY, so their pin edge faces east toward their own channel and slice.
@@ -565,9 +575,11 @@ slices of their bay. No other orientation is used.
 7.3 Channels
 ------------
 
-Each macro pin edge has a channel of about 8 um (estimate) for the
-read-address select, the F2 data registers and the hold buffers on the select
-branches. The macro halo is 1.08 um.
+Each macro pin edge has a channel for the read-address select, the F2 data
+registers and the hold buffers on the select branches. The plan allowed about
+7.8 um (section 11.3). In place-h32 the gap in front of each pin edge is 6.1 um
+at a weight macro and 7.1 um at a checkpoint macro, the 1.08 um macro halos
+included.
 
 7.4 Pins
 --------
@@ -752,21 +764,34 @@ the 48,000-cell target of section 1. At the estimate above this rule gives 31
 to 33, with 12 or 13 macros. The outline is then derived again from the count
 at 52% utilization.
 
+The placement runs of section 12 found fewer cells at 35 than estimated and a
+smaller step, and the rule applied to their placed counts gave 32, with 13
+macros.
+
 11.2 Outline
 ------------
 
-The core area is taken at 52% utilization of cells and macros together.
+The core area is taken at 52% utilization of cells and macros together. The
+plan derived it from the cell estimate. The flow derives it from the
+synthesized standard cells, and at ``HISTORY`` 32 (run place-h32) it gives
+the outline in the last column.
 
-==========================  ==============================================
-Quantity                    Value
-==========================  ==============================================
-Cells                       48,000 x 0.13 um2 = 6,240 um2 (estimate)
-Weight macros               9 x 280.9 um2 = 2,528 um2
-Checkpoint macros           4 x 1,556.1 um2 = 6,224 um2
-Cells and macros            14,992 um2
-Core at 52%                 28,832 um2
-Core at 5:1                 379.7 x 75.9 um
-==========================  ==============================================
+==========================  ======================================  ===============================
+Quantity                    Plan (estimate)                         ``HISTORY`` 32, synthesized
+==========================  ======================================  ===============================
+Cells                       48,000 x 0.13 um2 = 6,240 um2           48,993, 5,900.6 um2
+Weight macros               9 x 280.9 um2 = 2,528 um2               2,528 um2
+Checkpoint macros           4 x 1,556.1 um2 = 6,224 um2             6,224 um2
+Cells and macros            14,992 um2                              14,653 um2
+Core at 52%                 28,832 um2                              28,170 um2
+Core at 5:1                 379.7 x 75.9 um                         375.30 x 75.06 um
+Die                                                                 377.46 x 77.22 um
+==========================  ======================================  ===============================
+
+The core height is rounded to a pair of cell rows and the width to the
+placement site, which leaves the utilization at 52.0%. The die adds a 1.08 um
+margin on every side. The synthesized cells average 0.120 um2, against the
+0.13 um2 of the plan.
 
 11.3 Strip fit
 --------------
@@ -775,8 +800,9 @@ The macros take 208.2 um of the 310 um east of the control area (9 x 8.36 um
 and 4 x 33.25 um). The 101.8 um left gives each of the 13 pin edges a channel
 of about 7.8 um. With one channel per pin edge, the bays are about 89.5 um
 (three banks) and 73.4 um (two banks) wide, 309.6 um in all. The weight and
-checkpoint rows need 80.4 um of height together against 75.9 um, which is why
-they are offset in x.
+checkpoint rows need 80.4 um of height together against a core height of
+75.9 um (75.06 um as placed), which is why they are offset in x. The bays
+and channels as placed are given in section 7.
 
 Over a weight macro about 450 M6 tracks remain after the straps. The trunks
 need about 110 of them (estimate): the sign and select broadcast, the row
@@ -793,7 +819,7 @@ Edge     Groups                                              Pins    Length (um)
 =======  ==================================================  ======  ===========  =============
 North    fetch request 52, fetch response 12, clocks 2       66      70 + centre  1.1
 South    redirect 12, retire 12                              24      70           2.9
-West     AHB-Lite 86, test 34, clock and reset 2             122     75.9         0.62
+West     AHB-Lite 86, test 34, clock and reset 2             122     75.1         0.62
 East     none                                                0
 =======  ==================================================  ======  ===========  =============
 
@@ -802,5 +828,65 @@ The densest edge, west, uses one pin in about 13 M4 tracks.
 12 Sizing record
 ================
 
-The first synthesis sets ``HISTORY``, and the measured cell counts, macro
-count and outline are recorded here with the run that gave them.
+``HISTORY`` was set from three runs through placement, at 35, 33 and 32, on
+the same RTL apart from the parameter. Every figure in this section comes
+from the placement stage, with ideal clocks and parasitics estimated from the
+placement. The macro timing views are typical-only, so the timing figures are
+estimates. The synthesis count is the yosys cell count of the mapped netlist,
+the 13 macros included. The placed count excludes fill, tap and decap cells,
+and is taken after placement repair, its buffers included, and before the
+clock tree. The design area includes the macros, with its share of the core in
+parentheses. The three runs gave the following figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 12 11 8 12 14 22
+
+   * - Run
+     - ``HISTORY``
+     - Cells at synthesis
+     - Placed standard cells
+     - SLVT
+     - Setup WNS at SS (ps)
+     - Design area (um2)
+     - Die (um)
+   * - place-h35
+     - 35
+     - 51,801
+     - 50,851
+     - 19.6%
+     - +38.4
+     - 15,462 (53%)
+     - 382.86 x 78.30
+   * - place-h33
+     - 33
+     - 49,912
+     - 48,913
+     - 23.0%
+     - not timed
+     - 15,242 (53%)
+     - 380.16 x 77.76
+   * - place-h32
+     - 32
+     - 49,006
+     - 48,118
+     - 19.3%
+     - +50.7
+     - 15,115 (54%)
+     - 377.46 x 77.22
+
+``HISTORY`` 32 comes nearest the planned 48,000 placed standard cells, 118
+over it, and lies within the accepted 31 to 39. Each step of ``HISTORY`` moved
+the placed count by about 970 cells from 35 to 33 and by 795 from 33 to 32,
+against the 1,400 of the plan, so 33 is 913 over and 31 would be about 700
+to 850 under (estimate). At 32 the block keeps 9 weight banks and 13 macros,
+and the SLVT share stays under the 35% limit in every run.
+
+In place-h32 the setup TNS at SS is 0. Hold is not repaired before the clock
+tree, and the FF corner shows a hold WNS of -10.0 ps there. place-h33 was not
+timed.
+
+Each outline follows from a 52% starting utilization, standard cells and
+macros over the core, at 5:1 (section 11.2). The core of place-h32 is 375.30
+x 75.06 um. The outline is not yet frozen. It follows the synthesized netlist
+until RTL freeze, when it is fixed.
