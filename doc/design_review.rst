@@ -156,6 +156,12 @@ no fault to report. The static IR drop depends on the block's M7 strap pitch
 and the top's M8 pitch, which are stated in the specification and the
 integration notes.
 
+These figures are the plan's. The placement runs later measured a smaller
+count and step, set ``HISTORY`` to 32 within the accepted range and gave an
+outline of 377.46 x 77.22 um, as recorded in the Zambezi-BPU specification,
+section 12 (Sizing record). The macro count and the bay arrangement are
+unchanged by it.
+
 4 Later decisions
 =================
 

@@ -7,10 +7,12 @@ Zambezi-BPU integration notes
 
 Zambezi-BPU is the branch direction predictor of one core, hardened as the
 flat level ``bpu`` in ASAP7. The processor holds one instance per core, 64 in
-all, and every instance uses the same views. The block is a 5:1 strip of about
-380 x 76 um (estimate, final figure in the specification's sizing record),
-placed between instruction fetch to the north and decode to the south. Its
-function and ports are given in the Zambezi-BPU interface.
+all, and every instance uses the same views. The block is a 5:1 strip of
+377.46 x 77.22 um, placed between instruction fetch to the north and decode to
+the south. That outline is derived from the synthesized netlist at
+``HISTORY`` 32 and is fixed at RTL freeze, as given in the Zambezi-BPU
+specification, section 12 (Sizing record). Its function and ports are given in
+the Zambezi-BPU interface.
 
 The block uses M1 to M7 for signals and its own power grid. M8 and M9 are left
 entirely to the top, which routes its power grid on them over the block. The
@@ -111,8 +113,8 @@ lengths are reported with the netlist of each revision.
 
 The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, running
 the full height of the block. Each net has one strap every 8.64 um, with the
-VSS strap 4.32 um east of each VDD strap, which gives about 44 straps per net
-on a 380 um strip (estimate). The grid below M7 is given in the Zambezi-BPU
+VSS strap 4.32 um east of each VDD strap, which gives about 43 straps per net
+on the 377.46 um strip. The grid below M7 is given in the Zambezi-BPU
 specification, section 8 (Power grid).
 
 6.2 Top-level grid assumed
@@ -126,13 +128,13 @@ The block's IR-drop analysis assumes the following M8 grid at the top:
 * the pairs repeat every 40 um,
 * the block is placed so that a VDD strap lies 12 um north of its south edge.
 
-Over a 75.9 um high block, VDD straps then lie at 12 and 52 um and VSS straps
-at 22.8 and 62.8 um from the south edge. The feed points of the analysis are
-the points where these M8 straps would cross the block's M7 straps of the same
-net, so each net is fed at two rows of about 44 points. The top must connect
-its M8 straps to every M7 strap of the same net that they cross. If the top's
-grid differs from this, the block's IR drop must be analyzed again with the
-top's crossings as feed points.
+Over the 77.22 um high block, VDD straps then lie at 12 and 52 um and VSS
+straps at 22.8 and 62.8 um from the south edge. The feed points of the
+analysis are the points where these M8 straps would cross the block's M7
+straps of the same net, so each net is fed at two rows of about 43 points.
+The top must connect its M8 straps to every M7 strap of the same net that they
+cross. If the top's grid differs from this, the block's IR drop must be
+analyzed again with the top's crossings as feed points.
 
 6.3 IR-drop budget
 ------------------
