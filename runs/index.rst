@@ -1,0 +1,31 @@
+=================
+Zambezi-BPU runs
+=================
+
+1 Run table
+===========
+
+Every run of the flow on the full design is listed below with the last stage
+it reached and its figures at that stage. Setup is at SS and hold at FF, both
+with ideal clocks and parasitics estimated from the placement, before any
+hold repair. Overflow is the final overflow of global placement. Area is the
+design area with the macros, and its share of the core.
+
+=========  =========  ===========  ==============  =========  =============  ========  =========  ============
+Run        Stage      ``HISTORY``  Setup WNS (ps)  TNS (ps)   Hold WNS (ps)  Overflow  DRC count  Area (um2)
+=========  =========  ===========  ==============  =========  =============  ========  =========  ============
+place-h35  placement  35           +38.4           0          -12.2          0.19      n/a        15,462 (53%)
+place-h33  placement  33           not timed       not timed  not timed      0.19      n/a        15,242 (53%)
+place-h32  placement  32           +50.7           0          -10.0          0.19      n/a        15,115 (54%)
+=========  =========  ===========  ==============  =========  =============  ========  =========  ============
+
+There is no DRC count before routing. The macro timing views are
+typical-only, so every timing figure is an estimate.
+
+2 Records
+=========
+
+A run is named after the last stage it ran to and the setting it tried, so
+place-h32 is a run through placement at ``HISTORY`` 32. Each run that decided
+something has a record of its own. The three runs above set ``HISTORY`` and
+are recorded together in `Sizing of HISTORY <sizing.html>`_.
