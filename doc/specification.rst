@@ -567,10 +567,10 @@ checkpoint macro at the south edge, east of them. The two heights (33.6 and
 The space below each weight macro (41.4 um) and above each checkpoint macro
 (28.2 um) holds slice logic.
 
-Every macro has its signal pins on M4 along one edge. Weight macros are placed
-MY, so their pin edge faces east toward their own channel and slice.
-Checkpoint macros are placed R0, so their pin edge faces west toward the
-slices of their bay. No other orientation is used.
+Every macro has its signal pins on M4 along its west edge in R0. Every macro is
+placed R0, so its pin edge faces west into its own channel, toward the slice
+logic that the placer pulls in beside it. MY is the only other orientation the
+floorplan allows, and it is not used.
 
 7.3 Channels
 ------------
@@ -631,13 +631,13 @@ Layer  Direction   Width (um)   Pitch (um)          Role
 =====  ==========  ===========  ==================  ===========================================
 M1     follow      0.018        0.54                cell rails
 M2     follow      0.018        0.54                cell rails
-M5     vertical    0.12         2.16                straps, as in the platform
-M6     horizontal  0.288        4.32                straps, as in the platform
-M7     vertical    0.544        8.64 per net        straps, the block's supply pins
+M5     vertical    0.12         5.4 per net         straps
+M6     horizontal  0.288        5.4 per net         straps
+M7     vertical    0.544        10.8 per net        straps, the block's supply pins
 =====  ==========  ===========  ==================  ===========================================
 
 M7 straps run the full height of the block, over the macros, with the VSS
-strap 4.32 um east of each VDD strap. The macros connect through their M4
+strap 5.4 um east of each VDD strap. The macros connect through their M4
 supply pins to the M5 and M6 straps above them. There is no core ring, since
 the supply enters from above.
 
