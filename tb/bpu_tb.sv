@@ -2096,7 +2096,7 @@ module bpu_tb;
     random_traffic(200, 80, 85, 10);
     test_mode            = 1'b1;
     model.reset_bypassed = 1'b1;
-    core_reset_mid_cycle(3, 0.6);
+    core_reset_mid_cycle(5, 0.6);
     fetch_mode    = FETCH_OFF;
     retire_mode   = RETIRE_OFF;
     redirect_mode = REDIRECT_OFF;
@@ -2163,6 +2163,35 @@ module bpu_tb;
     hcycles(18);
     for (int i = 0; i < COUNTERS; i++)
       ahb_check(COUNTER_ADDRESS + 12'(4 * i), 32'(model.counter[i]), $sformatf("counter %0d after an idle fabric reset", i));
+
+    // Both resets, the fabric one inside the core one and then the other way round
+    for (int order = 0; order < 2; order++) begin
+      set_threshold('h0A0);
+      random_traffic(400, 85, 85, 10);
+      pause_traffic();
+      if (order == 0) begin
+        @(posedge clk);
+        #(clk_period * 0.4);
+        rst_n = 1'b0;
+        hcycles(2);
+        fabric_reset_cycles = 3;
+        hcycles(6);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+      end
+      else begin
+        fabric_reset_cycles = 6;
+        hcycles(2);
+        core_reset_mid_cycle(6, 0.4);
+        hcycles(6);
+      end
+      wait_core_ready();
+      ahb_check(CTRL_ADDRESS, 32'h3, "CTRL after both resets");
+      ahb_check(THRESHOLD_ADDRESS, 32'h60, "THRESHOLD after both resets");
+      check_counters($sformatf("after both resets, order %0d", order));
+      random_traffic(300, 85, 85, 10);
+      check_counters($sformatf("traffic after both resets, order %0d", order));
+    end
   endtask
 
   // ==========================================================================
