@@ -17,9 +17,12 @@ Run        Stage      ``HISTORY``  Setup WNS (ps)  TNS (ps)   Hold WNS (ps)  Ove
 place-h35  placement  35           +38.4           0          -12.2          0.19      n/a        15,462 (53%)
 place-h33  placement  33           not timed       not timed  not timed      0.19      n/a        15,242 (53%)
 place-h32  placement  32           +50.7           0          -10.0          0.19      n/a        15,115 (54%)
+place-ci   placement  32           +1.8            0          -10.3          0.19      n/a        15,104 (54%)
+cts-trial  CTS        32           -24             not read   -282           n/a       n/a        not read
 =========  =========  ===========  ==============  =========  =============  ========  =========  ============
 
-There is no DRC count before routing. The macro timing views are
+The cts-trial row is after the tree with propagated clocks and its own
+timing repair; it did not finish. There is no DRC count before routing. The macro timing views are
 typical-only, so every timing figure is an estimate.
 
 2 Records
@@ -29,3 +32,7 @@ A run is named after the last stage it ran to and the setting it tried, so
 place-h32 is a run through placement at ``HISTORY`` 32. Each run that decided
 something has a record of its own. The three runs above set ``HISTORY`` and
 are recorded together in `Sizing of HISTORY <sizing.html>`_.
+place-ci is the placement of the current RTL, with the response-queue reserve,
+and is recorded in `Placement of the current RTL <place_ci.html>`_. cts-trial
+is the first clock-tree run, recorded in `First clock-tree trial
+<cts_trial.html>`_.

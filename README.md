@@ -1,0 +1,97 @@
+# Zambezi-BPU
+
+Zambezi-BPU is the conditional-branch direction predictor of one core: an
+ahead-pipelined, path-based perceptron predictor that takes one fetch block per
+core cycle and returns a direction and a low-confidence flag for each of the
+block's two branch slots. Weights are 8-bit signed, in nine 1R1W register-file
+macros; both sum vectors are checkpointed per block in four single-port SRAMs,
+so a redirect restores them and resumes predictions within five cycles. Retired
+branches that mispredicted or were low-confidence train the weights in read
+slots that fetch leaves free. Control registers and counters sit on an AHB-Lite
+port on a separate fabric clock.
+
+The block is one flat level, `bpu`, implemented in ASAP7 as a 5:1 strip between
+instruction fetch (north) and decode (south), with 13 SRAM macros and about
+48,000 standard cells at a history length of 32.
+
+![Placed layout](runs/layout_place.png)
+
+The placed strip above shows the nine weight banks along the north edge in
+path-distance order and the four checkpoint macros along the south edge, with
+the control and fabric logic at the west end.
+
+## Status
+
+The design is **not signed off**. It is placed at full size; the clock tree,
+routing, GDS and the full sign-off run are the next work. Every open item stands
+in `signoff/pending`. The figures below come from commit 61766df, run by `make ci` on a clean clone (run place-ci in `runs/`); later commits change only documents and records.
+
+The table compares the targets with the measured results.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 1111 ps (900 MHz) | WNS +1.8 ps, TNS 0, ideal clocks, placement parasitics | ci placement |
+| Fabric clock | 4 ns (250 MHz) | met at placement (no failing endpoint) | ci placement |
+| Hold at FF | no violation | -10.3 ps at the macro inputs, not repaired before the clock tree | ci placement |
+| Throughput | 1 fetch block per cycle | 1.000 | bench test=workload |
+| Direction latency | at most 4 cycles after the fetch | 4, asserted on every block | bench, all runs |
+| Resume after a redirect | at most 5 cycles | 5 at full rate, with a full queue or 63 blocks in flight; 6 in one listed corner | bench test=redirect, test=tagwrap |
+| Placed standard cells | about 48,000 | 48,113 at `HISTORY` 32 (fill, tap, decap excluded) | ci placement |
+| SRAM macros | 13 | 13 (9 weight banks, 4 checkpoints) | ci placement |
+| Outline | 5:1 from 52% starting utilization | core 375.30 x 75.06 um (5.00:1), die 377.46 x 77.22 um, 51.9% starting utilization | ci placement |
+| SLVT share | at most 35% of cells | 17.6% | ci placement |
+| Static IR drop | 3% per rail | not measured (no routed design) | |
+| Routing layers | signals M1 to M7, nothing on M8/M9 | flow settings M2 to M7 | check_floorplan.py |
+| Coverage | 90% lines and branches | 100% of lines, 100% of branches | ci function |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 85% (17 of 20) in control | ci function |
+| Sign-off | SIGNOFF PASS | not run in full | |
+
+## Known weaknesses
+
+- After a redirect, one response-queue entry and one tag are held in reserve,
+  so predictions resume within 5 cycles even with a full queue or 63 blocks in
+  flight. The reserve covers one redirect handshake at a time: when the handshake
+  before an acted redirect already spent it (a redirect that was then dropped, or
+  an acted redirect on the youngest block with 63 in flight), resume takes
+  6 cycles.
+- The two-branch update is saturated once, so it differs from a per-branch
+  predictor when a partial sum lies within 128 of its limit.
+- The redirect-tag path into the response-valid flop (610 ps input delay) has
+  the least margin of the input paths.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `macros/` | simulation models of the two SRAM macros |
+| `tb/` | self-checking testbench with its reference model |
+| `model/` | Python reference model and its tests |
+| `constraints/` | timing constraints for the `func` and `shift` modes |
+| `flow/` | Tcl flow library and OpenROAD-flow-scripts settings |
+| `scripts/`, `tests/` | the project's own checks and their failure tests |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table, run records and the layout picture |
+
+## Tools
+
+The project needs the installed `signoff` command, which is the project's
+sign-off, and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
+Yosys with read_slang, OpenROAD, Verilator 5, KLayout and Python 3 with pytest.
+
+## Use
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the model and check tests, `signoff run --only
+lock,design,bench,coverage,mutants`, the flow through placement with its
+floorplan, scan and Vt checks, and `signoff run --early` on the placed database.
+It takes about 40 minutes on 8 cores.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make
+timing-place`, `make picture`, `make cts`, `make route`, `make final`,
+`make views` and `make signoff`. A stage is redone only when the content of its
+inputs changes. `build/` holds every result and may be a link to a cache folder.
