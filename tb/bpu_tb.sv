@@ -2225,6 +2225,7 @@ module bpu_tb;
     int low_ready;
     int resumes;
 
+    // The starvation limit belongs to the later revision, so its checks run only with +revision=eco
     model.eco_revision = (revision == "eco");
     make_program(32, 32);
     for (int i = 0; i < 32; i++) begin
