@@ -58,6 +58,12 @@ The table compares the targets with the measured results.
   predictor when a partial sum lies within 128 of its limit.
 - The redirect-tag path into the response-valid flop (610 ps input delay) has
   the least margin of the input paths.
+- Five drawn mutants survive the bench (the bars pass): the checkpoint
+  clock-gate enable stuck at 1 (power only), the reset of the response payload
+  (undefined while `fetch_resp_valid` is low), the reset of the F1 valid flop
+  (seen only with a one-cycle reset, shorter than the interface allows), and
+  two that no test reached yet: the training head's step bits shifting without
+  a grant, and the fabric side's first counter transfer after a reset.
 
 ## Layout of the repository
 
