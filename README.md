@@ -24,26 +24,29 @@ the control and fabric logic at the west end.
 
 The design is **not signed off**. It is placed at full size; the clock tree,
 routing, GDS and the full sign-off run are the next work. Every open item stands
-in `signoff/pending`. The figures below come from commit 61766df, run by `make ci` on a clean clone (run place-ci in `runs/`); later commits change only documents and records.
+in `signoff/pending`. The layout figures below come from run place-ci, `make ci` on a clean clone of
+commit 61766df; later commits leave the RTL, constraints and flow as they were
+and change the bench, the documents and the records. The function figures come
+from the same checks on the latest bench.
 
 The table compares the targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1111 ps (900 MHz) | WNS +1.8 ps, TNS 0, ideal clocks, placement parasitics | ci placement |
-| Fabric clock | 4 ns (250 MHz) | met at placement (no failing endpoint) | ci placement |
-| Hold at FF | no violation | -10.3 ps at the macro inputs, not repaired before the clock tree | ci placement |
+| Core clock, setup at SS with 5% OCV | 1111 ps (900 MHz) | WNS +1.8 ps, TNS 0, ideal clocks, placement parasitics | place-ci |
+| Fabric clock | 4 ns (250 MHz) | met at placement (no failing endpoint) | place-ci |
+| Hold at FF | no violation | -10.3 ps at the macro inputs, not repaired before the clock tree | place-ci |
 | Throughput | 1 fetch block per cycle | 1.000 | bench test=workload |
 | Direction latency | at most 4 cycles after the fetch | 4, asserted on every block | bench, all runs |
 | Resume after a redirect | at most 5 cycles | 5 at full rate, with a full queue or 63 blocks in flight; 6 in one listed corner | bench test=redirect, test=tagwrap |
-| Placed standard cells | about 48,000 | 48,113 at `HISTORY` 32 (fill, tap, decap excluded) | ci placement |
-| SRAM macros | 13 | 13 (9 weight banks, 4 checkpoints) | ci placement |
-| Outline | 5:1 from 52% starting utilization | core 375.30 x 75.06 um (5.00:1), die 377.46 x 77.22 um, 51.9% starting utilization | ci placement |
-| SLVT share | at most 35% of cells | 17.6% | ci placement |
+| Placed standard cells | about 48,000 | 48,113 at `HISTORY` 32 (fill, tap, decap excluded) | place-ci |
+| SRAM macros | 13 | 13 (9 weight banks, 4 checkpoints) | place-ci |
+| Outline | 5:1 from 52% starting utilization | core 375.30 x 75.06 um (5.00:1), die 377.46 x 77.22 um, 51.9% starting utilization | place-ci |
+| SLVT share | at most 35% of cells | 17.6% | place-ci |
 | Static IR drop | 3% per rail | not measured (no routed design) | |
 | Routing layers | signals M1 to M7, nothing on M8/M9 | flow settings M2 to M7 | check_floorplan.py |
-| Coverage | 90% lines and branches | 100% of lines, 100% of branches | ci function |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 85% (17 of 20) in control | ci function |
+| Coverage | 90% lines and branches | 100% of lines, 100% of branches | make ci, function checks |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 85% (17 of 20) in control | make ci, function checks |
 | Sign-off | SIGNOFF PASS | not run in full | |
 
 ## Known weaknesses
