@@ -2164,6 +2164,25 @@ module bpu_tb;
     for (int i = 0; i < COUNTERS; i++)
       ahb_check(COUNTER_ADDRESS + 12'(4 * i), 32'(model.counter[i]), $sformatf("counter %0d after an idle fabric reset", i));
 
+    // Long fabric reset under full-rate fetch, then PRED_COUNT read in every cycle from the release
+    begin
+      ahb_op  last;
+      longint held;
+      random_traffic(300, 100, 100, 0);
+      held = model.counter[PRED_COUNT];
+      fabric_reset_cycles = 40;
+      hcycles(2);
+      for (int i = 0; i < 20; i++) begin
+        last = ahb_make(1'b0, COUNTER_ADDRESS + 12'(4 * PRED_COUNT));
+        ahb_queue.push_back(last);
+      end
+      ahb_wait(last);
+      if (model.counter[PRED_COUNT] - held < 100)
+        fail($sformatf("long fabric reset case: only %0d predictions during the reset",
+                       model.counter[PRED_COUNT] - held));
+      check_counters("after a long fabric reset");
+    end
+
     // Both resets, the fabric one inside the core one and then the other way round
     for (int order = 0; order < 2; order++) begin
       set_threshold('h0A0);
