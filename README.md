@@ -46,7 +46,7 @@ The table compares the targets with the measured results.
 | Static IR drop | 3% per rail | not measured (no routed design) | |
 | Routing layers | signals M1 to M7, nothing on M8/M9 | flow settings M2 to M7 | check_floorplan.py |
 | Coverage | 90% lines and branches | 100% of lines, 100% of branches | make ci, function checks |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 85% (17 of 20) in control | make ci, function checks |
+| Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 85% (17 of 20) in control | make ci, function checks |
 | Sign-off | SIGNOFF PASS | not run in full | |
 
 ## Known weaknesses
@@ -61,12 +61,12 @@ The table compares the targets with the measured results.
   predictor when a partial sum lies within 128 of its limit.
 - The redirect-tag path into the response-valid flop (610 ps input delay) has
   the least margin of the input paths.
-- Five drawn mutants survive the bench (the bars pass): the checkpoint
+- Four drawn mutants survive the bench (the bars pass): the checkpoint
   clock-gate enable stuck at 1 (power only), the reset of the response payload
   (undefined while `fetch_resp_valid` is low), the reset of the F1 valid flop
   (seen only with a one-cycle reset, shorter than the interface allows), and
-  two that no test reached yet: the training head's step bits shifting without
-  a grant, and the fabric side's first counter transfer after a reset.
+  the training head's step bits shifting without a grant, which shows only when
+  `scan_en` opens the head's clock gate.
 
 ## Layout of the repository
 
