@@ -72,6 +72,17 @@ set ::clock_tree_built 1
 source $::env(BPU_SDC)
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+# The platform bars every *xp* cell, and with them the hold buffers.
+# They are released for this repair only, because each macro input
+# needs about 50 ps of hold.
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
 repair_timing_helper
+set_dont_use $hold_cells
+
 detailed_placement
 check_placement -verbose

@@ -11,15 +11,16 @@ with ideal clocks and parasitics estimated from the placement, before any
 hold repair. Overflow is the final overflow of global placement. Area is the
 design area with the macros, and its share of the core.
 
-=========  =========  ===========  ==============  =========  =============  ========  =========  ============
-Run        Stage      ``HISTORY``  Setup WNS (ps)  TNS (ps)   Hold WNS (ps)  Overflow  DRC count  Area (um2)
-=========  =========  ===========  ==============  =========  =============  ========  =========  ============
-place-h35  placement  35           +38.4           0          -12.2          0.19      n/a        15,462 (53%)
-place-h33  placement  33           not timed       not timed  not timed      0.19      n/a        15,242 (53%)
-place-h32  placement  32           +50.7           0          -10.0          0.19      n/a        15,115 (54%)
-place-ci   placement  32           +1.8            0          -10.3          0.19      n/a        15,104 (54%)
-cts-trial  CTS        32           -24             not read   -282           n/a       n/a        not read
-=========  =========  ===========  ==============  =========  =============  ========  =========  ============
+==========  =========  ===========  ==============  =========  =============  ========  =========  ============
+Run         Stage      ``HISTORY``  Setup WNS (ps)  TNS (ps)   Hold WNS (ps)  Overflow  DRC count  Area (um2)
+==========  =========  ===========  ==============  =========  =============  ========  =========  ============
+place-h35   placement  35           +38.4           0          -12.2          0.19      n/a        15,462 (53%)
+place-h33   placement  33           not timed       not timed  not timed      0.19      n/a        15,242 (53%)
+place-h32   placement  32           +50.7           0          -10.0          0.19      n/a        15,115 (54%)
+place-ci    placement  32           +1.8            0          -10.3          0.19      n/a        15,104 (54%)
+cts-trial   CTS        32           -24             not read   -282           n/a       n/a        not read
+cts-trial2  CTS        32           +0.4            0          -99.1          n/a       n/a        15,728 (56%)
+==========  =========  ===========  ==============  =========  =============  ========  =========  ============
 
 The cts-trial row is after the tree with propagated clocks and its own
 timing repair; it did not finish. There is no DRC count before routing. The macro timing views are
