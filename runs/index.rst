@@ -37,3 +37,5 @@ place-ci is the placement of the current RTL, with the response-queue reserve,
 and is recorded in `Placement of the current RTL <place_ci.html>`_. cts-trial
 is the first clock-tree run, recorded in `First clock-tree trial
 <cts_trial.html>`_.
+cts-trial2 frees the hold cells for the repair after the tree and is recorded
+in `Second clock-tree trial <cts_trial2.html>`_.
