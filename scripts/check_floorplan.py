@@ -19,6 +19,8 @@ CONTROL_WIDTH = 70.0
 START_UTILIZATION = (51.0, 53.0)
 PLACED_UTILIZATION = (50.0, 70.0)
 ROUTING_LAYERS = ("M2", "M7")
+PLANNED_CELLS = 48000
+CELL_CEILING = 96000
 MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
 BANK_MASTER = "fakeregfile_128x64"
 CKPT_MASTER = "fakeram7_64x256"
@@ -195,6 +197,16 @@ def check_outline(design, sizes, outline, report):
                  f"{used:.1f}% (cells, taps and macros over the core)")
 
 
+def check_cells(design, report):
+    cells = [c for c in design.components.values()
+             if c.master not in (BANK_MASTER, CKPT_MASTER) and not NOT_COUNTED.match(c.master)]
+    placed = sum(1 for c in cells if c.status in ("PLACED", "FIXED", "FIRM"))
+    deviation = 100.0 * (placed - PLANNED_CELLS) / PLANNED_CELLS
+    report.check(0 < placed <= CELL_CEILING, "placed cells",
+                 f"{placed:,} of {len(cells):,} standard cells placed, {deviation:+.1f}% against the planned "
+                 f"{PLANNED_CELLS:,} (ceiling {CELL_CEILING:,}, fill, tap and decap excluded)")
+
+
 def check_macros(design, sizes, report):
     macros = [c for c in design.components.values() if c.master in (BANK_MASTER, CKPT_MASTER)]
     banks = [c for c in macros if c.master == BANK_MASTER]
@@ -247,9 +259,11 @@ def check_pins(design, report):
     control_east = x1 + CONTROL_WIDTH / PLANNED_WIDTH * (x2 - x1)
     centre = (x1 + x2) / 2
     wrong, unplaced, unknown = [], [], []
-    for pin in design.pins.values():
-        if pin.net in ("VDD", "VSS"):
-            continue
+    signals = [pin for pin in design.pins.values() if pin.net not in ("VDD", "VSS")]
+    if not signals:
+        report.check(False, "pins placed", "the design has no signal pins")
+        return
+    for pin in signals:
         if not pin.status:
             unplaced.append(pin.name)
             continue
@@ -314,6 +328,7 @@ def main():
 
     check_settings(settings, report)
     check_outline(design, sizes, outline, report)
+    check_cells(design, report)
     banks = check_macros(design, sizes, report)
     check_eco_space(design, sizes, banks, report)
     check_pins(design, report)
