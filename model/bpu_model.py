@@ -195,6 +195,7 @@ class Predictor:
 
         # Redirect lookup on the state before this cycle's events
         lookup_hit = 0
+        newest = self.in_flight[-1] if self.in_flight else None
         if redirect_valid:
             target = self.blocks.get(redirect_tag)
             lookup_hit = int(target is not None and target["delivered"] is not None)
@@ -207,9 +208,11 @@ class Predictor:
             if block["low_conf"]:
                 self.counters["LOWCONF_COUNT"] += 1
 
-        # Retire and redirect from last cycle, retire first
-        requests = self.apply_retire()
+        # Redirect and retire from last cycle
+        # The redirect is checked on the tag state before the retire of the same handshake
+        # cycle, so a redirect and a retire of one block both take effect.
         repair = self.check_redirect()
+        retired, requests = self.apply_retire()
 
         # F3
         stage = self.stages[3]
@@ -289,9 +292,14 @@ class Predictor:
         # so that a fetch can follow an acted redirect at once even with the window full.
         reserve = int(bool(redirect_valid))
         undelivered = sum(1 for tag in self.in_flight if self.blocks[tag]["delivered"] is None)
-        self.fetch_ready = int(self.clear_row >= ROWS
-                               and len(self.in_flight) <= TAGS - 2 + reserve
-                               and undelivered <= RESPONSE_DEPTH - 2 + reserve)
+        window_ok = (len(self.in_flight) <= TAGS - 2 + reserve
+                     and undelivered <= RESPONSE_DEPTH - 2 + reserve)
+
+        # A redirect that is certain to act and to flush at least one block frees a tag and
+        # every queue entry in the next cycle, so it needs no reserve.
+        certain_flush = bool(lookup_hit and retired != redirect_tag and repair is None
+                             and (accepted is not None or redirect_tag != newest))
+        self.fetch_ready = int(self.clear_row >= ROWS and (window_ok or certain_flush))
 
         self.time += 1
         return seen
@@ -302,14 +310,14 @@ class Predictor:
 
     def apply_retire(self):
         if self.retire_register is None:
-            return []
+            return None, []
         tag, mask, taken, handshake = self.retire_register
         self.retire_register = None
         if not self.in_flight or self.in_flight[0] != tag:
-            return []
+            return None, []
         block = self.blocks[tag]
         if block["delivered"] is None or block["delivered"] >= handshake:
-            return []
+            return None, []
 
         self.in_flight.popleft()
         del self.blocks[tag]
@@ -327,7 +335,7 @@ class Predictor:
                 requests.append({"slot": slot, "outcome": outcome, "row": block["row"],
                                  "path": list(self.path), "next": 0})
             self.path = [(block["row"], outcome)] + self.path[:-1]
-        return requests
+        return tag, requests
 
     def read_training(self, now):
         request = self.requests[0]

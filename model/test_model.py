@@ -210,7 +210,7 @@ def run_with_redirects(seed, blocks):
     expected = deque()
     mismatches = []
     next_tag = 0
-    accepted = compared = redirects = drops = 0
+    accepted = compared = redirects = drops = same_block = 0
     while accepted < blocks or expected:
         now = model.time
         fetch_valid = accepted < blocks and rng.random() < 0.85
@@ -219,11 +219,11 @@ def run_with_redirects(seed, blocks):
         resp_ready = rng.random() < 0.8
 
         retire = live[0] if live and live[0]["delivered"] is not None and rng.random() < 0.3 else None
-        targets = [block for block in live if block["delivered"] is not None and block is not retire]
+        targets = [block for block in live if block["delivered"] is not None]
         redirect = rng.choice(targets) if targets and rng.random() < 0.08 else None
         corrected = (rng.randrange(4), rng.randrange(4))
 
-        # Any other tag is free, undelivered, delivered this cycle or retired this cycle
+        # Any other tag is free, undelivered, delivered this cycle or retired last cycle
         stray = None
         if redirect is None and rng.random() < 0.05:
             taken_tags = {block["tag"] for block in targets}
@@ -256,8 +256,6 @@ def run_with_redirects(seed, blocks):
             live.append(block)
             expected.append(block)
             accepted += 1
-        if retire is not None:
-            live.pop(0)
         if redirect is not None:
             index = next(index for index, block in enumerate(live) if block is redirect)
             flushed = {id(block) for block in live[index + 1:]}
@@ -267,10 +265,15 @@ def run_with_redirects(seed, blocks):
             replay(branch, redirect["row"], *corrected)
             next_tag = (redirect["tag"] + 1) % bpu.TAGS
             redirects += 1
+            same_block += redirect is retire
+        if retire is not None:
+            live.pop(0)
 
+    # Check of a handshake in the last cycle
+    model.cycle()
     assert model.counters["REDIRECT_DROP_COUNT"] == drops
     assert model.counters["REDIRECT_COUNT"] == redirects
-    return mismatches, redirects, drops
+    return mismatches, redirects, drops, same_block
 
 
 # -----------------------------------------------------------------------------
@@ -459,10 +462,11 @@ def test_matches_per_branch_training_on():
 
 
 def test_matches_per_branch_replay_after_redirects():
-    mismatches, redirects, drops = run_with_redirects(seed=14, blocks=3000)
+    mismatches, redirects, drops, same_block = run_with_redirects(seed=14, blocks=3000)
     assert mismatches == []
     assert redirects > 50
     assert drops > 50
+    assert same_block > 5
 
 
 def test_matches_per_branch_at_other_history_lengths():
@@ -723,11 +727,14 @@ def test_redirect_with_retire_in_same_cycle():
     fill(model, 4)
     redirect(model, 0, retire_valid=1, retire_tag=0, retire_slot_mask=1, retire_taken=1)
     model.cycle()
-    assert model.counters["REDIRECT_DROP_COUNT"] == 1
+    assert model.counters["REDIRECT_COUNT"] == 1
+    assert model.counters["REDIRECT_DROP_COUNT"] == 0
+    assert list(model.in_flight) == []
+    fill(model, 3)
     assert list(model.in_flight) == [1, 2, 3]
     redirect(model, 2, retire_valid=1, retire_tag=1, retire_slot_mask=1, retire_taken=1)
     model.cycle()
-    assert model.counters["REDIRECT_COUNT"] == 1
+    assert model.counters["REDIRECT_COUNT"] == 2
     assert list(model.in_flight) == [2]
 
 
@@ -746,13 +753,16 @@ def test_redirect_pauses_response_port():
     hold_responses(model, 3)
     assert model.outputs()["fetch_resp_tag"] == 6
 
-    # Delivered tag retired in the same handshake cycle: paused once, then dropped
+    # Delivered tag retired in the same handshake cycle: paused once, acted on and retired
     seen = [redirect(model, 0, retire_valid=1, retire_tag=0, retire_slot_mask=1, retire_taken=1,
                      fetch_resp_ready=0)]
     seen += [model.cycle(fetch_resp_ready=0) for _ in range(2)]
-    assert [entry["fetch_resp_valid"] for entry in seen] == [1, 0, 1]
-    assert seen[2]["fetch_resp_tag"] == 6
-    assert model.counters["REDIRECT_DROP_COUNT"] == 1
+    assert [entry["fetch_resp_valid"] for entry in seen] == [1, 0, 0]
+    assert model.counters["REDIRECT_COUNT"] == 1
+    assert model.counters["REDIRECT_DROP_COUNT"] == 0
+    assert list(model.in_flight) == []
+    fill(model, 5)
+    hold_responses(model, 3)
     assert list(model.in_flight) == list(range(1, 9))
 
     # Delivered tag freed by a retire applied in the handshake cycle: the same
@@ -762,13 +772,13 @@ def test_redirect_pauses_response_port():
     seen += [model.cycle(fetch_resp_ready=0) for _ in range(2)]
     assert [entry["fetch_resp_valid"] for entry in seen] == [1, 0, 1]
     assert seen[2]["fetch_resp_tag"] == 6
-    assert model.counters["REDIRECT_DROP_COUNT"] == 2
-    assert model.counters["REDIRECT_COUNT"] == 0
+    assert model.counters["REDIRECT_DROP_COUNT"] == 1
+    assert model.counters["REDIRECT_COUNT"] == 1
 
     # Acted redirect on tag 5 discards the undelivered tags 6 to 8
     seen = [redirect(model, 5, fetch_resp_ready=0)] + [model.cycle() for _ in range(6)]
     assert [entry["fetch_resp_valid"] for entry in seen] == [1] + [0] * 6
-    assert model.counters["REDIRECT_COUNT"] == 1
+    assert model.counters["REDIRECT_COUNT"] == 2
     assert list(model.in_flight) == list(range(2, 6))
 
 
@@ -863,6 +873,208 @@ def test_back_to_back_redirects():
     assert model.counters["REDIRECT_COUNT"] == 2
     assert model.counters["REDIRECT_DROP_COUNT"] == 1
     assert [entry["fetch_resp_tag"] for entry in seen if entry["fetch_resp_valid"]] == [6, 7]
+
+
+def drain_training(model):
+    for _ in range(40):
+        if model.training_idle():
+            return
+        model.cycle()
+    assert model.training_idle()
+
+
+def test_redirect_and_retire_of_one_block_in_one_cycle():
+    rng = random.Random(41)
+    model = ready_model()
+    load_random_weights(model, PathPerceptron(history=H), rng, -40, 40)
+    tag = 0
+    for index in range(40):
+        rows = [rng.randrange(bpu.ROWS) for _ in range(3)]
+
+        # Three blocks, all delivered
+        reported = {}
+        sent = 0
+        for _ in range(10):
+            seen = model.cycle(fetch_valid=sent < 3, fetch_addr=address(rows[min(sent, 2)]),
+                               fetch_slot_mask=1)
+            if seen["fetch_resp_valid"]:
+                reported[seen["fetch_resp_tag"]] = seen["fetch_resp_taken"]
+            sent += sent < 3 and seen["fetch_ready"]
+        assert sent == 3
+        assert sorted(reported) == sorted((tag + offset) % bpu.TAGS for offset in range(3))
+        drain_training(model)
+
+        # Oldest block redirected and retired together, against its prediction
+        outcome = 1 - reported[tag] & 1
+        expected = bpu.update(model.checkpoint[tag], model.read_row(rows[0]), 1, outcome)
+        trained = model.counters["TRAIN_COUNT"]
+        seen = [redirect(model, tag, mask=1, taken=outcome, retire_valid=1, retire_tag=tag,
+                         retire_slot_mask=1, retire_taken=outcome)]
+        seen += [model.cycle() for _ in range(3)]
+        assert model.counters["REDIRECT_COUNT"] == index + 1
+        assert model.counters["REDIRECT_DROP_COUNT"] == 0
+        assert list(model.in_flight) == []
+        assert model.vectors == expected
+        assert model.path[0] == (rows[0], outcome)
+        drain_training(model)
+        assert model.counters["TRAIN_COUNT"] == trained + 1
+        tag = (tag + 1) % bpu.TAGS
+
+    # A retire applied in the handshake cycle still goes first
+    fill(model, 2)
+    model.cycle(retire_valid=1, retire_tag=tag, retire_slot_mask=0)
+    seen = [redirect(model, tag)] + [model.cycle() for _ in range(2)]
+    assert model.counters["REDIRECT_DROP_COUNT"] == 1
+    assert model.counters["REDIRECT_COUNT"] == 40
+    assert list(model.in_flight) == [(tag + 1) % bpu.TAGS]
+
+
+def test_trap_at_block_boundary():
+    rng = random.Random(42)
+    threshold = 0x100
+    model = ready_model(threshold=threshold)
+    branch = PathPerceptron(history=H, threshold=threshold)
+    load_random_weights(model, branch, rng, -40, 40)
+    addresses = [rng.getrandbits(48) for _ in range(16)]
+    next_tag = 0
+    mismatches = []
+    for index in range(90):
+
+        # Burst of two to five blocks, all delivered
+        burst = [(rng.choice(addresses), rng.randrange(4)) for _ in range(rng.randint(2, 5))]
+        live = []
+        waiting = deque()
+        for _ in range(len(burst) + 8):
+            fetch_valid = len(live) < len(burst)
+            fetch_addr, mask = burst[len(live)] if fetch_valid else (0, 0)
+            seen = model.cycle(fetch_valid=fetch_valid, fetch_addr=fetch_addr, fetch_slot_mask=mask)
+            if seen["fetch_resp_valid"]:
+                block = waiting.popleft()
+                got = (seen["fetch_resp_tag"], seen["fetch_resp_taken"],
+                       seen["fetch_resp_low_conf"])
+                if got != (block["tag"], block["taken"], block["low"]):
+                    mismatches.append((index, got, block))
+            if fetch_valid and seen["fetch_ready"]:
+                row = fold(fetch_addr)
+                saved = [list(sums) for sums in branch.sums]
+                taken, low = walk(branch, row, mask)
+                block = {"tag": next_tag, "row": row, "mask": mask, "taken": taken, "low": low,
+                         "saved": saved}
+                next_tag = (next_tag + 1) % bpu.TAGS
+                live.append(block)
+                waiting.append(block)
+        assert len(live) == len(burst) and not waiting
+        drain_training(model)
+
+        # Older blocks retire normally
+        boundary = rng.randrange(len(live))
+        for block in live[:boundary]:
+            outcome = rng.randrange(4)
+            model.cycle(retire_valid=1, retire_tag=block["tag"], retire_slot_mask=block["mask"],
+                        retire_taken=outcome)
+            retire_branches(branch, block["row"], block["mask"], outcome, block["taken"],
+                            block["low"])
+            drain_training(model)
+
+        # Trap before the first instruction of the oldest unretired block
+        trap = live[boundary]
+        path = list(model.path)
+        trained = model.counters["TRAIN_COUNT"]
+        retire = {"retire_valid": 1, "retire_tag": trap["tag"], "retire_slot_mask": 0,
+                  "retire_taken": 0}
+        if index % 5 == 4:
+            redirect(model, trap["tag"], mask=0, taken=0)
+            model.cycle(**retire)
+        else:
+            redirect(model, trap["tag"], mask=0, taken=0, **retire)
+        for _ in range(3):
+            model.cycle()
+        assert list(model.in_flight) == []
+        assert model.path == path
+        drain_training(model)
+        assert model.counters["TRAIN_COUNT"] == trained
+        branch.sums = trap["saved"]
+        next_tag = (trap["tag"] + 1) % bpu.TAGS
+
+    assert mismatches == []
+    assert model.counters["REDIRECT_COUNT"] == 90
+    assert model.counters["REDIRECT_DROP_COUNT"] == 0
+    assert model.counters["TRAIN_COUNT"] > 20
+
+
+def test_resume_in_5_cycles_with_64_in_flight():
+    for target in (10, 62):
+        model = ready_model()
+        fill(model, 63)
+
+        # A dropped redirect spends the reserve on a 64th block in the handshake cycle
+        assert not redirect(model, 63)["fetch_ready"]
+        seen = [redirect(model, target, fetch_valid=1, fetch_addr=address(5), fetch_slot_mask=1)]
+        seen += [model.cycle(fetch_valid=1, fetch_addr=address(5), fetch_slot_mask=1)
+                 for _ in range(6)]
+        responses = [(cycle, entry["fetch_resp_tag"]) for cycle, entry in enumerate(seen)
+                     if entry["fetch_resp_valid"]]
+        assert model.counters["REDIRECT_COUNT"] == 1
+        assert model.counters["REDIRECT_DROP_COUNT"] == 1
+        if target == 10:
+            assert [entry["fetch_ready"] for entry in seen] == [1] * 7
+            assert responses == [(5, 11), (6, 12)]
+            assert list(model.in_flight) == list(range(17))
+        else:
+            # The newest tag, passed by the block of cycle 0, which the check flushes
+            assert [entry["fetch_ready"] for entry in seen] == [1, 1, 0, 0, 0, 0, 0]
+            assert responses == [(5, 63)]
+            assert len(model.in_flight) == 64
+
+
+def test_redirect_to_newest_with_64_in_flight_waits_for_retire():
+    model = ready_model()
+    fill(model, 63)
+    redirect(model, 63)
+    model.cycle(fetch_valid=1, fetch_addr=address(5), fetch_slot_mask=1)
+    for _ in range(5):
+        model.cycle()
+    assert len(model.in_flight) == 64 and not model.responses
+
+    # Nothing younger to flush, so no tag is freed
+    seen = [redirect(model, 63, fetch_valid=1, fetch_addr=address(5), fetch_slot_mask=1)]
+    seen += [model.cycle(fetch_valid=1, fetch_addr=address(5), fetch_slot_mask=1)
+             for _ in range(6)]
+    assert not any(entry["fetch_ready"] for entry in seen)
+    assert model.counters["REDIRECT_COUNT"] == 1
+    assert len(model.in_flight) == 64
+
+    # Two retires bring the count back to 62, and the next block takes tag 0 (T + 1)
+    fetch = {"fetch_valid": 1, "fetch_addr": address(5), "fetch_slot_mask": 1}
+    model.cycle(retire_valid=1, retire_tag=0, retire_slot_mask=1, retire_taken=1, **fetch)
+    seen = [model.cycle(retire_valid=1, retire_tag=1, retire_slot_mask=1, retire_taken=1,
+                        **fetch)]
+    seen += [model.cycle(**fetch) for _ in range(6)]
+    assert [entry["fetch_ready"] for entry in seen] == [0, 0, 1, 0, 0, 0, 0]
+    responses = [(cycle, entry["fetch_resp_tag"]) for cycle, entry in enumerate(seen)
+                 if entry["fetch_resp_valid"]]
+    assert responses == [(6, 0)]
+
+
+def test_flushed_response_never_delivered():
+    model = ready_model()
+    fill(model, 4)
+
+    # Old blocks at row 6 predict not taken, new blocks at row 7 taken
+    model.set_weight(6, 0, 0, -1)
+    hold_responses(model, 6)
+
+    # Head presented and refused in the handshake cycle, then dropped from the port
+    seen = [redirect(model, 2, fetch_resp_ready=0)]
+    seen += [model.cycle(fetch_valid=1, fetch_addr=address(7), fetch_slot_mask=1)
+             for _ in range(7)]
+    assert seen[0]["fetch_resp_valid"] and seen[0]["fetch_resp_tag"] == 4
+    assert [entry["fetch_resp_valid"] for entry in seen] == [1, 0, 0, 0, 0, 1, 1, 1]
+    responses = [(entry["fetch_resp_tag"], entry["fetch_resp_taken"]) for entry in seen[1:]
+                 if entry["fetch_resp_valid"]]
+    assert responses == [(3, 1), (4, 1), (5, 1)]
+    assert model.counters["REDIRECT_COUNT"] == 1
+    assert model.counters["PRED_COUNT"] == 7
 
 
 # -----------------------------------------------------------------------------
