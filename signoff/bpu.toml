@@ -35,6 +35,34 @@ name  = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
 
 # ------------------------------------------------------------------
+# Clock-domain crossings between clk and hclk
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["counters.cfg_ack", "counters.core_ready_status", "counters.count_req", "csr.cfg_req", "csr.count_ack"]
+reason = "mailbox toggles and the core-ready level, each held until the far side answers, into two-flop bpu_sync stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["reset_sync.stage1_q", "reset_sync.stage2_q"]
+modes  = ["func"]
+reason = "core reset asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["counters.count_data"]
+to     = ["csr.count_copy_q"]
+reason = "counter words held by the core side from its request toggle until the synchronized acknowledge; loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["csr.cfg_data"]
+to     = ["counters.cfg_predict_enable", "counters.cfg_threshold", "counters.cfg_train_enable"]
+reason = "control words held by the fabric side from its request toggle until the synchronized acknowledge; loaded on the synchronized request"
+
+# ------------------------------------------------------------------
 # Scan, added by the flow
 # ------------------------------------------------------------------
 
