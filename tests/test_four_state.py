@@ -6,6 +6,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
 
@@ -30,3 +32,11 @@ def test_missing_netlist_fails(tmp_path):
     result = run_check(tmp_path / "absent.v", tmp_path)
     assert result.returncode == 1
     assert "absent.v not found" in result.stdout
+
+
+def test_unparsed_line_fails():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    from four_state import read_results
+
+    with pytest.raises(ValueError, match="cannot parse"):
+        read_results("four_state_tb: OUTPUT fetch_ready checked many\nfour_state_tb: DONE\n")
