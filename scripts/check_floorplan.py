@@ -317,6 +317,7 @@ def main():
     args = parser.parse_args()
 
     report = Report()
+    print(f"check_floorplan: {Path(args.def_file).resolve()}")
     try:
         design = read_def(args.def_file)
         sizes = read_lef_sizes(args.lef)
