@@ -21,7 +21,7 @@ module scan_shift_tb;
   string             pattern_file;
   string             observed_file;
 
-  // Both chains' clocks come from one scan clock in shift
+  // Both clocks come from the one scan clock in shift
   always #(HALF_PERIOD) clk = ~clk;
 
   // Functional inputs are left open, so they float to X in the cells
