@@ -59,16 +59,16 @@
     "plusargs": [
       "+test=workload",
       "+test=redirect",
-      "+test=backpressure",
-      "+test=tagwrap",
-      "+test=saturation",
-      "+test=training",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=backpressure,tagwrap",
+      "+test=saturation,training",
+      "+test=registers,starvation",
+      "+test=core_reset,fabric_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=starvation"
+      "+test=flush_response",
+      "+test=redirect_retire",
+      "+test=boundary_trap",
+      "+test=full_resume"
     ]
   },
   "spec": "doc/specification.rst",

@@ -113,6 +113,7 @@ package bpu_reference_pkg;
     bit          delivered;
     longint      deliver_cycle;
     bit          flushed;
+    bit          retired;
     bit          seen;
     longint      deadline;
 
@@ -199,6 +200,9 @@ package bpu_reference_pkg;
     bit         redirect_held_paused;
     bit         redirect_held_reserved;
     bit         redirect_held_on_reserve;
+    bit         redirect_held_on_fast_path;
+    bit         redirect_held_back_to_back;
+    bit         redirect_held_newest_full;
     bit         retire_held;
     int         retire_held_tag;
     logic [1:0] retire_held_mask;
@@ -218,12 +222,14 @@ package bpu_reference_pkg;
     block_record expect_head;
     bit          redirect_last_cycle;
     bit          pause_last_cycle;
+    bit          fast_path_last_cycle;
 
     // Resume watch of the last acted redirect
     longint resume_deadline;
     longint resume_from;
     int     resume_tag;
     bit     resume_on_reserve;
+    bit     resume_on_fast_path;
 
     // Counters, cycle number and statistics
     longint counter [COUNTERS];
@@ -240,7 +246,9 @@ package bpu_reference_pkg;
     longint latency_checks;
     longint resume_checks;
     longint resume_reserve_checks;
-    longint resume_unguaranteed;
+    longint resume_fast_checks;
+    longint resume_back_to_back;
+    longint resume_newest_full;
     longint pauses;
     longint pause_drops;
     longint silent_drops;
@@ -256,6 +264,7 @@ package bpu_reference_pkg;
     block_record last_redirect_block;
     bit          last_retire_applied;
     bit          last_retire_ignored;
+    block_record last_retire_block;
 
     function new();
       now = 0;
@@ -292,6 +301,7 @@ package bpu_reference_pkg;
       expect_head           = null;
       redirect_last_cycle   = 1'b0;
       pause_last_cycle      = 1'b0;
+      fast_path_last_cycle  = 1'b0;
       resume_deadline       = -1;
       starve                = 0;
       repair_since_starve   = 0;
@@ -302,6 +312,7 @@ package bpu_reference_pkg;
       last_redirect_dropped = 1'b0;
       last_retire_applied   = 1'b0;
       last_retire_ignored   = 1'b0;
+      last_retire_block     = null;
       for (int i = 0; i < COUNTERS; i++) counter[i] = 0;
     endfunction
 
@@ -480,7 +491,9 @@ package bpu_reference_pkg;
 
       void'(inflight.pop_front());
       remember_dead(oldest.tag);
+      oldest.retired      = 1'b1;
       last_retire_applied = 1'b1;
+      last_retire_block   = oldest;
       retires_applied++;
 
       for (int t = 0; t < 2; t++) begin
@@ -640,6 +653,7 @@ package bpu_reference_pkg;
       else if (s.fetch_ready != expect_fetch_ready) begin
         if (!(eco_revision && !s.fetch_ready && starve >= 15)) begin
           note = choose(redirect_last_cycle, "reserve open", "no reserve");
+          if (fast_path_last_cycle) note = "fast path open";
           fail($sformatf("fetch_ready %0b, expected %0b (in flight %0d, not delivered %0d, %s)", s.fetch_ready,
                          expect_fetch_ready, inflight.size(), occupancy(), note));
         end
@@ -689,12 +703,15 @@ package bpu_reference_pkg;
         if (s.resp_valid && now > resume_from) begin
           resume_checks++;
           if (resume_on_reserve) resume_reserve_checks++;
+          if (resume_on_fast_path) resume_fast_checks++;
           resume_deadline = -1;
         end
         else if (now >= resume_deadline) begin
+          note = "";
+          if (resume_on_reserve) note = ", with the reserve in use";
+          if (resume_on_fast_path) note = ", on the fast path";
           fail($sformatf("resume: no response %0d cycles after the redirect on tag %0d (handshake in cycle %0d)%s",
-                         now - resume_from + 1, resume_tag, resume_from - 1,
-                         choose(resume_on_reserve, ", with the reserve in use", "")));
+                         now - resume_from + 1, resume_tag, resume_from - 1, note));
           resume_deadline = -1;
         end
       end
@@ -713,6 +730,10 @@ package bpu_reference_pkg;
       bit           acted;
       bit           granted;
       bit           pending_training;
+      bit           within_normal;
+      bit           within_reserve;
+      bit           fast_path;
+      int           newest_tag;
       block_record  f1;
       block_record  f3;
       train_request arrivals [$];
@@ -744,6 +765,7 @@ package bpu_reference_pkg;
       response_handshake = expect_resp_valid && s.resp_ready;
 
       // Pause test on the state before this cycle's own events, which also ends every latency watch
+      newest_tag           = (inflight.size() > 0) ? inflight[inflight.size() - 1].tag : -1;
       pause                = redirect_handshake && pauses_port(int'(s.redirect_tag));
       last_redirect_paused = pause;
       if (pause) begin
@@ -752,25 +774,31 @@ package bpu_reference_pkg;
         resume_deadline = -1;
       end
 
-      // Retire takes effect ahead of a redirect of the same cycle
-      last_retire_applied = 1'b0;
-      last_retire_ignored = 1'b0;
-      if (retire_held) apply_retire(arrivals);
-
+      // The redirect is checked on the tags as they stand before the retire of its own handshake cycle
       acted = 1'b0;
       last_redirect_acted   = 1'b0;
       last_redirect_dropped = 1'b0;
       if (redirect_held) acted = check_redirect();
       repair_read = acted;
 
-      // A fetch offered now must respond by cycle 5 of the redirect, unless the reserve was already spent
+      last_retire_applied = 1'b0;
+      last_retire_ignored = 1'b0;
+      if (retire_held) apply_retire(arrivals);
+
+      // A fetch offered now must respond by cycle 5 of the redirect; only two cases may leave no fetch slot
       if (acted) begin
-        if (!redirect_held_reserved) resume_unguaranteed++;
+        if (!redirect_held_reserved) begin
+          if (redirect_held_back_to_back) resume_back_to_back++;
+          else if (redirect_held_newest_full) resume_newest_full++;
+          else fail($sformatf("model: acted redirect on tag %0d left no fetch slot outside the known cases",
+                              redirect_held_tag));
+        end
         else if (s.fetch_valid && !pause) begin
-          resume_deadline   = redirect_held_cycle + 5;
-          resume_from       = now;
-          resume_tag        = redirect_held_tag;
-          resume_on_reserve = redirect_held_on_reserve;
+          resume_deadline     = redirect_held_cycle + 5;
+          resume_from         = now;
+          resume_tag          = redirect_held_tag;
+          resume_on_reserve   = redirect_held_on_reserve;
+          resume_on_fast_path = redirect_held_on_fast_path;
         end
       end
 
@@ -871,16 +899,28 @@ package bpu_reference_pkg;
         else counter[TRAIN_DROP_COUNT]++;
       end
 
+      // Limits on the counts after this cycle: normal, with the reserve, and the fast path of a
+      // redirect that is certain to act and to flush at least one block in the next cycle
+      within_normal  = (inflight.size() <= TAGS - 2) && (occupancy() <= QUEUE_ENTRIES - 2);
+      within_reserve = (inflight.size() <= TAGS - 1) && (occupancy() <= QUEUE_ENTRIES - 1);
+      fast_path      = pause && !acted &&
+                       !(last_retire_applied && last_retire_block.tag == int'(s.redirect_tag)) &&
+                       (fetch_handshake || int'(s.redirect_tag) != newest_tag);
+
       // Register this cycle's redirect and retire
       redirect_held = redirect_handshake;
       if (redirect_handshake) begin
-        redirect_held_tag      = s.redirect_tag;
-        redirect_held_mask     = s.redirect_slot_mask;
-        redirect_held_taken    = s.redirect_taken;
-        redirect_held_cycle    = now;
-        redirect_held_paused   = pause;
-        redirect_held_reserved = (inflight.size() <= TAGS - 1) && (occupancy() <= QUEUE_ENTRIES - 1);
-        redirect_held_on_reserve = (inflight.size() > TAGS - 2) || (occupancy() > QUEUE_ENTRIES - 2);
+        redirect_held_tag          = s.redirect_tag;
+        redirect_held_mask         = s.redirect_slot_mask;
+        redirect_held_taken        = s.redirect_taken;
+        redirect_held_cycle        = now;
+        redirect_held_paused       = pause;
+        redirect_held_reserved     = within_reserve || fast_path;
+        redirect_held_on_reserve   = !within_normal && within_reserve;
+        redirect_held_on_fast_path = !within_reserve && fast_path;
+        redirect_held_back_to_back = acted && !within_reserve;
+        redirect_held_newest_full  = (int'(s.redirect_tag) == newest_tag) && !fetch_handshake &&
+                                     (inflight.size() == TAGS);
       end
       retire_held = retire_handshake;
       if (retire_handshake) begin
@@ -894,14 +934,13 @@ package bpu_reference_pkg;
       if (occupancy() > peak_occupancy) peak_occupancy = occupancy();
 
       // Outputs of the next cycle: one tag and one queue entry are kept for the cycle after a redirect
-      if (redirect_handshake)
-        expect_fetch_ready = clear_done && (inflight.size() <= TAGS - 1) && (occupancy() <= QUEUE_ENTRIES - 1);
-      else
-        expect_fetch_ready = clear_done && (inflight.size() <= TAGS - 2) && (occupancy() <= QUEUE_ENTRIES - 2);
-      expect_resp_valid   = (response.size() > 0) && !pause;
-      expect_head         = (response.size() > 0) ? response[0] : null;
-      redirect_last_cycle = redirect_handshake;
-      pause_last_cycle    = pause;
+      if (redirect_handshake) expect_fetch_ready = clear_done && (within_reserve || fast_path);
+      else                    expect_fetch_ready = clear_done && within_normal;
+      expect_resp_valid    = (response.size() > 0) && !pause;
+      expect_head          = (response.size() > 0) ? response[0] : null;
+      redirect_last_cycle  = redirect_handshake;
+      pause_last_cycle     = pause;
+      fast_path_last_cycle = redirect_handshake && fast_path && !within_reserve;
       now++;
     endfunction
 

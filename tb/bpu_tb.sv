@@ -153,8 +153,10 @@ module bpu_tb;
              model.starve_max);
     $display("SUMMARY saturated vector results=%0d weight results=%0d", model.saturated_vector_hits,
              model.saturated_weight_hits);
-    $display("SUMMARY direction latency checks=%0d resume checks=%0d (%0d on the reserve, %0d past a spent reserve)",
-             model.latency_checks, model.resume_checks, model.resume_reserve_checks, model.resume_unguaranteed);
+    $display("SUMMARY direction latency checks=%0d resume checks=%0d (%0d on the reserve, %0d on the fast path)",
+             model.latency_checks, model.resume_checks, model.resume_reserve_checks, model.resume_fast_checks);
+    $display("SUMMARY resumes without a fetch slot: %0d back-to-back past a spent reserve, %0d on the newest of 64",
+             model.resume_back_to_back, model.resume_newest_full);
     $display("SUMMARY redirect pauses=%0d dropped after a pause=%0d dropped without=%0d peak in flight=%0d peak waiting=%0d",
              model.pauses, model.pause_drops, model.silent_drops, model.peak_inflight, model.peak_occupancy);
     if (failures == 0) begin
@@ -1136,7 +1138,7 @@ module bpu_tb;
     wait_delivered(b);
     cycles(1);
 
-    // Retire and redirect of the same tag in one cycle: the retire wins
+    // Retire and redirect of the oldest tag in one cycle: both take effect
     tag = model.inflight[0].tag;
     retire_mode        = RETIRE_MANUAL;
     retire_valid       = 1'b1;
@@ -1151,7 +1153,8 @@ module bpu_tb;
     retire_valid   = 1'b0;
     redirect_valid = 1'b0;
     expect_pause(1'b1, "retire and redirect together", 1'b0);
-    expect_redirect(1'b0, "retire and redirect together");
+    expect_redirect(1'b1, "retire and redirect together");
+    if (!model.last_retire_applied) fail("case retire and redirect together: the retire was not applied");
 
     // Redirect to the response delivered in the same cycle
     fetch_one(pool_address[15], 2'b01, b);
@@ -1209,27 +1212,9 @@ module bpu_tb;
     expect_redirect(1'b0, "head taken in the redirect cycle");
     head_tag = waiting[1].tag;
 
-    // Retire and redirect of the oldest in one cycle: pause, dropped, same head
-    retire_mode        = RETIRE_MANUAL;
-    retire_valid       = 1'b1;
-    retire_tag         = 6'(blocks[0].tag);
-    retire_slot_mask   = blocks[0].truth_mask;
-    retire_taken       = blocks[0].truth_taken;
-    redirect_valid     = 1'b1;
-    redirect_tag       = 6'(blocks[0].tag);
-    redirect_slot_mask = 2'b01;
-    redirect_taken     = 2'b01;
-    cycles(1);
-    retire_valid   = 1'b0;
-    redirect_valid = 1'b0;
-    expect_pause(1'b1, "retire and redirect of the oldest in one cycle");
-    expect_redirect(1'b0, "retire and redirect of the oldest in one cycle");
-    if (!fetch_resp_valid || fetch_resp_tag != 6'(head_tag))
-      fail("case pause then drop after a retire: the same response did not come back");
-
     // Retire one cycle ahead of the redirect: pause, dropped, same head
-    retire_one(blocks[1].tag, blocks[1].truth_mask, blocks[1].truth_taken);
-    redirect_one(blocks[1].tag, 2'b01, 2'b00);
+    retire_one(blocks[0].tag, blocks[0].truth_mask, blocks[0].truth_taken);
+    redirect_one(blocks[0].tag, 2'b01, 2'b00);
     expect_pause(1'b1, "tag retired in the cycle before");
     expect_redirect(1'b0, "tag retired in the cycle before");
     if (!fetch_resp_valid || fetch_resp_tag != 6'(head_tag))
@@ -1244,6 +1229,35 @@ module bpu_tb;
                                                                        waiting[i].tag));
     cycles(2);
     if (fetch_resp_valid) fail("case acted redirect: a flushed response is still presented");
+
+    // Retire and redirect of the oldest in one cycle with responses waiting: retired, acted, queue flushed
+    waiting.delete();
+    for (int i = 0; i < 3; i++) begin
+      fetch_one(pool_address[11 + i], 2'b01, b);
+      waiting.push_back(b);
+    end
+    wait_waiting(3);
+    retire_mode        = RETIRE_MANUAL;
+    retire_valid       = 1'b1;
+    retire_tag         = 6'(blocks[1].tag);
+    retire_slot_mask   = blocks[1].truth_mask;
+    retire_taken       = blocks[1].truth_taken;
+    redirect_valid     = 1'b1;
+    redirect_tag       = 6'(blocks[1].tag);
+    redirect_slot_mask = 2'b01;
+    redirect_taken     = 2'b01;
+    cycles(1);
+    retire_valid   = 1'b0;
+    redirect_valid = 1'b0;
+    expect_pause(1'b1, "retire and redirect of the oldest in one cycle");
+    expect_redirect(1'b1, "retire and redirect of the oldest in one cycle");
+    if (!blocks[1].retired) fail("case retire and redirect of the oldest: the block was not retired");
+    if (!blocks[2].flushed) fail("case retire and redirect of the oldest: a younger block was not flushed");
+    foreach (waiting[i])
+      if (!waiting[i].flushed) fail($sformatf("case retire and redirect of the oldest: tag %0d still waiting",
+                                              waiting[i].tag));
+    cycles(2);
+    if (fetch_resp_valid) fail("case retire and redirect of the oldest: a flushed response is still presented");
     resp_mode = RESP_ALWAYS;
 
     // Retire of the oldest tag in the cycle of its delivery is ignored
@@ -1377,7 +1391,7 @@ module bpu_tb;
     int          head_tag;
     longint      resumes;
     longint      reserved;
-    longint      spent;
+    longint      fast;
 
     make_pool(16, 8);
     resp_mode = RESP_ALWAYS;
@@ -1441,17 +1455,18 @@ module bpu_tb;
         fail("backpressure: the resume with six waiting did not use the reserve");
     end
 
-    // Seven waiting and the port held in cycle 0: the reserve is spent, resume in cycle 6
+    // Seven waiting and the port held in cycle 0: the reserve is spent, and the fast path gives the resume
     fill_queue("backpressure before a spent reserve");
     redirect_one(model.inflight[model.inflight.size() - 1].tag, 2'b01, 2'b01);
     cycles(3);
-    spent = model.resume_unguaranteed;
+    fast = model.resume_fast_checks;
     redirect_one(youngest_delivered(), 2'b01, 2'b00);
     fetch_resp_ready = 1'b1;
     expect_pause(1'b1, "delivered tag with seven waiting");
     expect_redirect(1'b1, "delivered tag with seven waiting");
     cycles(8);
-    if (model.resume_unguaranteed != spent + 1) fail("backpressure: the spent reserve case was not reached");
+    if (model.resume_fast_checks != fast + 1)
+      fail("backpressure: the resume with seven waiting was not on the fast path");
     if (model.peak_occupancy != QUEUE_ENTRIES)
       fail($sformatf("backpressure: at most %0d waiting", model.peak_occupancy));
     cycles(10);
@@ -1546,8 +1561,8 @@ module bpu_tb;
       free_tag = model.next_tag;
 
       if (round == 2) begin
-        // Dropped redirect, then an acted one at once: the 64th block spends the reserve, resume in cycle 6
-        baseline             = model.resume_unguaranteed;
+        // Dropped redirect, then an acted one at once: the 64th block spends the reserve, the fast path resumes
+        baseline           = model.resume_fast_checks;
         redirect_mode      = REDIRECT_MANUAL;
         redirect_valid     = 1'b1;
         redirect_tag       = 6'(free_tag);
@@ -1563,7 +1578,8 @@ module bpu_tb;
         expect_pause(1'b1, "delivered tag with 64 in flight", 1'b0);
         expect_redirect(1'b1, "delivered tag with 64 in flight");
         cycles(8);
-        if (model.resume_unguaranteed != baseline + 1) fail("tag wrap: the spent reserve case was not reached");
+        if (model.resume_fast_checks != baseline + 1)
+          fail("tag wrap: the resume with 64 in flight was not on the fast path");
       end
       else begin
         // A dropped redirect opens the reserve, and the 64th block takes the last free tag
@@ -2295,15 +2311,662 @@ module bpu_tb;
   endtask
 
   // ==========================================================================
+  // Helpers for the redirect corner cases
+  // ==========================================================================
+  function automatic bit delivered_before(block_record b);
+    return b.delivered && b.deliver_cycle < model.now;
+  endfunction
+
+  // A delivered block in flight: 0 the youngest, 1 the oldest, 2 any
+  function automatic block_record pick_delivered(int kind);
+    block_record found [$];
+    foreach (model.inflight[i]) if (delivered_before(model.inflight[i])) found.push_back(model.inflight[i]);
+    if (found.size() == 0) return null;
+    case (kind)
+      0:       return found[found.size() - 1];
+      1:       return found[0];
+      default: return found[$urandom_range(found.size() - 1)];
+    endcase
+  endfunction
+
+  function automatic block_record accepted_in(longint cycle);
+    foreach (model.inflight[i]) if (model.inflight[i].accept_cycle == cycle) return model.inflight[i];
+    return null;
+  endfunction
+
+  // Corrected mask and directions for a redirect on b, taken from its real path where it has one
+  task automatic correction(block_record b, output logic [1:0] mask, output logic [1:0] taken);
+    if (!mispredicted(b, mask, taken)) begin
+      mask  = 2'($urandom_range(1, 3));
+      taken = 2'($urandom());
+    end
+  endtask
+
+  task automatic offer_redirect(int tag, logic [1:0] mask, logic [1:0] taken);
+    redirect_mode      = REDIRECT_MANUAL;
+    redirect_valid     = 1'b1;
+    redirect_tag       = 6'(tag);
+    redirect_slot_mask = mask;
+    redirect_taken     = taken;
+  endtask
+
+  task automatic offer_retire(int tag, logic [1:0] mask, logic [1:0] taken);
+    retire_mode      = RETIRE_MANUAL;
+    retire_valid     = 1'b1;
+    retire_tag       = 6'(tag);
+    retire_slot_mask = mask;
+    retire_taken     = taken;
+  endtask
+
+  // Called at the falling edge in cycle 1 of an acted redirect on tag: the port stays empty until the
+  // first block on the corrected path, tag + 1, shows in cycle visible
+  task automatic watch_resume(int tag, int visible, string what);
+    for (int c = 1; c <= visible; c++) begin
+      if (c > 1) cycles(1);
+      if (c < visible && fetch_resp_valid)
+        fail($sformatf("%s: response of tag %0d in cycle %0d of the redirect on tag %0d, before the corrected path",
+                       what, fetch_resp_tag, c, tag));
+      if (c == visible && (!fetch_resp_valid || fetch_resp_tag != 6'((tag + 1) % TAGS)))
+        fail($sformatf("%s: no response of tag %0d in cycle %0d of the redirect (valid %b, tag %0d)", what,
+                       (tag + 1) % TAGS, c, fetch_resp_valid, fetch_resp_tag));
+    end
+  endtask
+
+  task automatic expect_fetch_ready(bit level, string what);
+    if (fetch_ready !== level)
+      fail($sformatf("%s: fetch_ready %b in cycle 1 of the redirect, expected %b (in flight %0d, not delivered %0d)",
+                     what, fetch_ready, level, model.inflight.size(), model.occupancy()));
+  endtask
+
+  // Trained weights, so that a wrong vector repair shows in later directions
+  task automatic warm_weights(int length);
+    fetch_mode     = FETCH_POOL;
+    fetch_rate     = 50;
+    resp_mode      = RESP_ALWAYS;
+    retire_mode    = RETIRE_AUTO;
+    retire_rate    = 100;
+    retire_lag     = 1;
+    redirect_mode  = REDIRECT_OFF;
+    cycles(length);
+  endtask
+
+  // ==========================================================================
+  // Test: responses flushed by a redirect at full rate
+  // ==========================================================================
+  // Port ready in cycles -1 to 5 of the redirect, bit 0 for cycle -1
+  function automatic logic [6:0] ready_pattern(int variant);
+    case (variant)
+      0:       return 7'b1111111;
+      1:       return 7'b1111101;
+      2:       return 7'b1111100;
+      3:       return 7'b0000001;
+      4:       return 7'b1000011;
+      default: return 7'($urandom());
+    endcase
+  endfunction
+
+  task automatic flush_case(int variant, int kind);
+    logic [6:0]  ready = ready_pattern(variant);
+    block_record target;
+    block_record in_f3;
+    block_record shown;
+    logic [1:0]  mask;
+    logic [1:0]  taken;
+    string       what;
+
+    // Cycle -2: retire and the port under the case's control
+    retire_mode      = RETIRE_OFF;
+    resp_mode        = RESP_MANUAL;
+    fetch_resp_ready = 1'b1;
+    cycles(1);
+    fetch_resp_ready = ready[0];
+    cycles(1);
+
+    // Cycle 0: redirect on a delivered block while block Z is in F3
+    target = pick_delivered(kind);
+    in_f3  = accepted_in(model.now - 3);
+    shown  = fetch_resp_valid ? model.expect_head : null;
+    what   = $sformatf("flush case %0d (ready %b)", variant, ready);
+    if (target == null || in_f3 == null || shown == null) begin
+      fail($sformatf("%s: full-rate stream not reached before the redirect", what));
+      return;
+    end
+    correction(target, mask, taken);
+    offer_redirect(target.tag, mask, taken);
+    fetch_resp_ready = ready[1];
+    cycles(1);
+
+    // Cycle 1: paused, checked, fetch continues with T+1
+    redirect_valid = 1'b0;
+    if (!model.last_redirect_paused) fail($sformatf("%s: the model did not pause the port", what));
+    expect_fetch_ready(1'b1, what);
+    fetch_resp_ready = ready[2];
+    for (int c = 2; c <= 5; c++) begin
+      cycles(1);
+      if (c == 2) begin
+        if (!model.last_redirect_acted) fail($sformatf("%s: redirect on tag %0d not acted on", what, target.tag));
+        if (!model.last_fetch_accepted || model.last_fetch_block.tag != (target.tag + 1) % TAGS)
+          fail($sformatf("%s: no block with tag %0d in cycle 1", what, (target.tag + 1) % TAGS));
+      end
+      if (c < 5 && fetch_resp_valid)
+        fail($sformatf("%s: response of tag %0d in cycle %0d, before the corrected path", what, fetch_resp_tag, c));
+      if (c == 5 && (!fetch_resp_valid || fetch_resp_tag != 6'((target.tag + 1) % TAGS)))
+        fail($sformatf("%s: no response of tag %0d in cycle 5", what, (target.tag + 1) % TAGS));
+      fetch_resp_ready = ready[c + 1];
+    end
+
+    // Z, and a head refused in cycle 0, are flushed for good
+    resp_mode   = RESP_ALWAYS;
+    retire_mode = RETIRE_AUTO;
+    cycles(8);
+    if (!in_f3.flushed || in_f3.delivered)
+      fail($sformatf("%s: tag %0d in F3 at the redirect was %s", what, in_f3.tag,
+                     choose(in_f3.delivered, "delivered", "not flushed")));
+    if (!ready[1] && shown != target && (!shown.flushed || shown.delivered))
+      fail($sformatf("%s: tag %0d refused in cycle 0 was %s", what, shown.tag,
+                     choose(shown.delivered, "delivered", "not flushed")));
+  endtask
+
+  task automatic test_flush_response();
+    make_pool(16, 6);
+    warm_weights(500);
+    retire_lag = 2;
+    for (int round = 0; round < 60; round++) begin
+      fetch_rate = 60;
+      cycles($urandom_range(2, 10));
+      fetch_rate = 100;
+      cycles(6);
+      flush_case(round % 6, (round / 6) % 3);
+    end
+    check_counters("flush response");
+  endtask
+
+  // ==========================================================================
+  // Test: redirect and retire of the oldest block in one cycle
+  // ==========================================================================
+  task automatic retire_redirect_case(int round, bit retire_first, int variant);
+    block_record target;
+    block_record younger [$];
+    longint      acted;
+    longint      dropped;
+    logic [1:0]  mask;
+    logic [1:0]  taken;
+    int          waited = 0;
+    string       what;
+
+    what = $sformatf("%s round %0d", choose(retire_first, "retire before redirect", "redirect with retire"), round);
+
+    // Oldest block delivered with twenty younger ones on the wrong path
+    fetch_mode    = FETCH_POOL;
+    fetch_rate    = 100;
+    resp_mode     = RESP_ALWAYS;
+    retire_mode   = RETIRE_OFF;
+    redirect_mode = REDIRECT_MANUAL;
+    while (model.inflight.size() < 21 || !delivered_before(model.inflight[0])) begin
+      cycles(1);
+      if (++waited > 200) begin
+        fail($sformatf("%s: %0d blocks in flight, fetch_ready %b", what, model.inflight.size(), fetch_ready));
+        finish_run();
+      end
+    end
+    if (variant == 1) begin
+      fetch_mode = FETCH_OFF;
+      cycles(2);
+    end
+    if (variant == 2) begin
+      resp_mode        = RESP_MANUAL;
+      fetch_resp_ready = 1'b0;
+    end
+    target = model.inflight[0];
+    for (int i = 1; i < model.inflight.size(); i++) younger.push_back(model.inflight[i]);
+    correction(target, mask, taken);
+    acted   = model.counter[REDIRECT_COUNT];
+    dropped = model.counter[REDIRECT_DROP_COUNT];
+
+    if (retire_first) begin
+      retire_one(target.tag, target.truth_mask, target.truth_taken);
+      younger.delete();
+      for (int i = 1; i < model.inflight.size(); i++) younger.push_back(model.inflight[i]);
+      offer_redirect(target.tag, mask, taken);
+    end
+    else begin
+      offer_retire(target.tag, target.truth_mask, target.truth_taken);
+      offer_redirect(target.tag, mask, taken);
+    end
+    cycles(1);
+    retire_valid   = 1'b0;
+    redirect_valid = 1'b0;
+    cycles(1);
+    resp_mode = RESP_ALWAYS;
+
+    if (!target.retired) fail($sformatf("%s: tag %0d not retired", what, target.tag));
+    if (retire_first) begin
+      if (!model.last_redirect_dropped) fail($sformatf("%s: redirect on a retired tag not dropped", what));
+      if (model.counter[REDIRECT_DROP_COUNT] != dropped + 1 || model.counter[REDIRECT_COUNT] != acted)
+        fail($sformatf("%s: redirect counts moved by %0d acted and %0d dropped", what,
+                       model.counter[REDIRECT_COUNT] - acted, model.counter[REDIRECT_DROP_COUNT] - dropped));
+      foreach (younger[i])
+        if (younger[i].flushed) fail($sformatf("%s: tag %0d flushed by a dropped redirect", what, younger[i].tag));
+      return;
+    end
+    if (!model.last_redirect_acted) fail($sformatf("%s: redirect on tag %0d not acted on", what, target.tag));
+    if (model.counter[REDIRECT_COUNT] != acted + 1 || model.counter[REDIRECT_DROP_COUNT] != dropped)
+      fail($sformatf("%s: redirect counts moved by %0d acted and %0d dropped", what,
+                     model.counter[REDIRECT_COUNT] - acted, model.counter[REDIRECT_DROP_COUNT] - dropped));
+    foreach (younger[i])
+      if (!younger[i].flushed) fail($sformatf("%s: younger tag %0d not flushed", what, younger[i].tag));
+
+    // The first block after the redirect takes T+1
+    fetch_mode = FETCH_POOL;
+    waited     = 0;
+    while (model.inflight.size() == 0 && waited < 20) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.inflight.size() == 0) fail($sformatf("%s: no block accepted after the redirect", what));
+    else if (model.inflight[0].tag != (target.tag + 1) % TAGS)
+      fail($sformatf("%s: first block after the redirect has tag %0d, expected %0d", what, model.inflight[0].tag,
+                     (target.tag + 1) % TAGS));
+
+    // A short fetch gap lets the retire's training requests read
+    if (variant == 3) begin
+      fetch_mode = FETCH_OFF;
+      cycles($urandom_range(4, 10));
+    end
+  endtask
+
+  task automatic test_redirect_retire();
+    longint acted;
+
+    make_pool(12, 5);
+    warm_weights(600);
+    drain();
+
+    // Eighty rounds with no other retire: a tag not freed by the flush would stop fetch
+    acted = model.counter[REDIRECT_COUNT];
+    for (int round = 0; round < 80; round++) retire_redirect_case(round, 1'b0, round % 4);
+    if (model.counter[REDIRECT_COUNT] != acted + 80)
+      fail($sformatf("redirect with retire: %0d of 80 redirects acted on", model.counter[REDIRECT_COUNT] - acted));
+
+    // Retire one cycle ahead of the redirect drops it; the next round flushes what it left
+    for (int round = 80; round < 100; round++) retire_redirect_case(round, round % 2 == 0, round % 4);
+    check_counters("redirect with retire");
+  endtask
+
+  // ==========================================================================
+  // Test: trap at a block boundary
+  // ==========================================================================
+  task automatic boundary_trap_case(int round);
+    int          variant = round % 3;
+    int          gap     = (round / 3) % 3;
+    block_record older;
+    block_record target;
+    block_record younger [$];
+    longint      acted;
+    longint      dropped;
+    longint      redirect_cycle;
+    int          waited = 0;
+    int          size   = 2 + $urandom_range(8);
+    string       what;
+
+    what = $sformatf("trap round %0d (%s, gap %0d)", round,
+                     choose(variant == 1, "redirect first", choose(variant == 2, "port held", "one cycle")), gap);
+
+    // T delivered and oldest, T+1 delivered, younger blocks behind
+    fetch_mode    = FETCH_POOL;
+    fetch_rate    = (round % 4 == 3) ? 70 : 100;
+    resp_mode     = RESP_ALWAYS;
+    retire_mode   = RETIRE_OFF;
+    redirect_mode = REDIRECT_MANUAL;
+    while (model.inflight.size() < size || !delivered_before(model.inflight[1])) begin
+      cycles(1);
+      if (++waited > 200) begin
+        fail($sformatf("%s: %0d blocks in flight, fetch_ready %b", what, model.inflight.size(), fetch_ready));
+        finish_run();
+      end
+    end
+    if (round % 8 == 5) fetch_mode = FETCH_OFF;
+    older   = model.inflight[0];
+    target  = model.inflight[1];
+    acted   = model.counter[REDIRECT_COUNT];
+    dropped = model.counter[REDIRECT_DROP_COUNT];
+
+    // T retires normally, and the core then discards T+1 and every block after it
+    retire_one(older.tag, older.truth_mask, older.truth_taken);
+    if (gap > 0) cycles(gap == 1 ? 1 : 4);
+    if (variant == 2) begin
+      resp_mode        = RESP_MANUAL;
+      fetch_resp_ready = 1'b0;
+    end
+    for (int i = 2; i < model.inflight.size(); i++) younger.push_back(model.inflight[i]);
+    redirect_cycle = model.now;
+    offer_redirect(target.tag, 2'b00, 2'b00);
+    if (variant == 1) begin
+      cycles(1);
+      redirect_valid = 1'b0;
+    end
+    offer_retire(target.tag, 2'b00, 2'b00);
+    cycles(1);
+    redirect_valid = 1'b0;
+    retire_valid   = 1'b0;
+    cycles(1);
+    resp_mode = RESP_ALWAYS;
+
+    if (!older.retired) fail($sformatf("%s: tag %0d before the boundary not retired", what, older.tag));
+    if (!target.retired) fail($sformatf("%s: tag %0d at the boundary not retired", what, target.tag));
+    if (model.counter[REDIRECT_COUNT] != acted + 1 || model.counter[REDIRECT_DROP_COUNT] != dropped)
+      fail($sformatf("%s: redirect counts moved by %0d acted and %0d dropped", what,
+                     model.counter[REDIRECT_COUNT] - acted, model.counter[REDIRECT_DROP_COUNT] - dropped));
+    foreach (younger[i])
+      if (!younger[i].flushed) fail($sformatf("%s: younger tag %0d not flushed", what, younger[i].tag));
+    foreach (model.inflight[i])
+      if (model.inflight[i].accept_cycle <= redirect_cycle)
+        fail($sformatf("%s: tag %0d from before the trap still in flight", what, model.inflight[i].tag));
+
+    // The first block after the trap takes the tag after T+1
+    fetch_mode = FETCH_POOL;
+    fetch_rate = 100;
+    waited     = 0;
+    while (model.inflight.size() == 0 && waited < 20) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.inflight.size() == 0) fail($sformatf("%s: no block accepted after the trap", what));
+    else if (model.inflight[0].tag != (target.tag + 1) % TAGS)
+      fail($sformatf("%s: first block after the trap has tag %0d, expected %0d", what, model.inflight[0].tag,
+                     (target.tag + 1) % TAGS));
+
+    // A short fetch gap lets training read
+    if (round % 2 == 1) begin
+      fetch_mode = FETCH_OFF;
+      cycles($urandom_range(3, 9));
+    end
+  endtask
+
+  task automatic test_boundary_trap();
+    longint acted;
+
+    make_pool(12, 5);
+    warm_weights(600);
+    drain();
+    acted = model.counter[REDIRECT_COUNT];
+    for (int round = 0; round < 72; round++) boundary_trap_case(round);
+    if (model.counter[REDIRECT_COUNT] != acted + 72)
+      fail($sformatf("boundary trap: %0d of 72 redirects acted on", model.counter[REDIRECT_COUNT] - acted));
+    check_counters("boundary trap");
+  endtask
+
+  // ==========================================================================
+  // Test: resume with every tag or every queue entry in use
+  // ==========================================================================
+  // Full-rate fetch with retire held off, until 63 blocks are in flight and delivered
+  task automatic fill_tags(string what);
+    int waited = 0;
+    fetch_mode    = FETCH_POOL;
+    fetch_rate    = 100;
+    resp_mode     = RESP_ALWAYS;
+    retire_mode   = RETIRE_OFF;
+    redirect_mode = REDIRECT_MANUAL;
+    while ((model.inflight.size() < TAGS - 1 || model.occupancy() > 0) && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(2);
+    if (model.inflight.size() != TAGS - 1 || fetch_ready)
+      fail($sformatf("%s: %0d in flight and fetch_ready %b, expected 63 and 0", what, model.inflight.size(),
+                     fetch_ready));
+  endtask
+
+  // A redirect that will be dropped spends the reserve on a 64th block
+  task automatic spend_tag_reserve(int kind, string what);
+    int tag = model.next_tag;
+    if (kind == 1 && model.dead_tags.size() > 0) begin
+      tag = -1;
+      for (int i = model.dead_tags.size() - 1; i >= 0 && tag < 0; i--)
+        if (model.find_live(model.dead_tags[i]) == null) tag = model.dead_tags[i];
+      if (tag < 0) tag = model.next_tag;
+    end
+    offer_redirect(tag, 2'b01, 2'b01);
+    cycles(1);
+    redirect_valid = 1'b0;
+    if (!fetch_ready) fail($sformatf("%s: fetch_ready low after a redirect with 63 in flight", what));
+  endtask
+
+  // Acted redirect at the current falling edge (cycle 0) on target, then the resume
+  task automatic resume_case(block_record target, bit ready_in_1, int visible, string what,
+                             bit with_retire = 1'b0, int acts = 1);
+    logic [1:0] mask;
+    logic [1:0] taken;
+    longint     acted = model.counter[REDIRECT_COUNT];
+    longint     start = model.now;
+    correction(target, mask, taken);
+    offer_redirect(target.tag, mask, taken);
+    if (with_retire) offer_retire(target.tag, target.truth_mask, target.truth_taken);
+    cycles(1);
+    redirect_valid = 1'b0;
+    retire_valid   = 1'b0;
+    expect_fetch_ready(ready_in_1, what);
+    watch_resume(target.tag, visible, what);
+    if (model.counter[REDIRECT_COUNT] != acted + acts)
+      fail($sformatf("%s: redirect on tag %0d not acted on", what, target.tag));
+    if (with_retire && !target.retired) fail($sformatf("%s: tag %0d not retired", what, target.tag));
+    foreach (model.inflight[i])
+      if (model.inflight[i].accept_cycle <= start && model.inflight[i].tag != target.tag &&
+          model.inflight[i].accept_cycle > target.accept_cycle)
+        fail($sformatf("%s: tag %0d younger than the redirect still in flight", what, model.inflight[i].tag));
+  endtask
+
+  task automatic test_full_resume();
+    block_record target;
+    block_record first;
+    block_record second;
+    longint      acted;
+    longint      fast;
+    int          waited;
+
+    make_pool(16, 6);
+    warm_weights(300);
+    drain();
+    fast = model.resume_fast_checks;
+
+    // 63 in flight, reserve spent on a 64th block, then an acted redirect at once or a few cycles later
+    for (int round = 0; round < 8; round++) begin
+      string what = $sformatf("64 in flight, round %0d", round);
+      fill_tags(what);
+      spend_tag_reserve(round % 2, what);
+      if (round >= 4) begin
+        cycles($urandom_range(1, 6));
+        if (model.inflight.size() != TAGS || fetch_ready)
+          fail($sformatf("%s: %0d in flight and fetch_ready %b after the reserve", what, model.inflight.size(),
+                         fetch_ready));
+      end
+      if (round == 3) target = model.inflight[TAGS - 2];
+      else target = model.inflight[$urandom_range(20, TAGS - 3)];
+      if (!delivered_before(target)) fail($sformatf("%s: tag %0d not delivered", what, target.tag));
+      resume_case(target, 1'b1, 5, what);
+    end
+
+    // The same with the oldest block retired in the redirect's own handshake cycle
+    for (int round = 0; round < 2; round++) begin
+      string what = $sformatf("64 in flight with retire of the oldest, round %0d", round);
+      fill_tags(what);
+      spend_tag_reserve(0, what);
+      cycles(2);
+      resume_case(model.inflight[0], 1'b1, 5, what, 1'b1);
+    end
+
+    // Response queue held full with the reserve spent, redirect at once or later
+    for (int round = 0; round < 6; round++) begin
+      string what = $sformatf("seven waiting, round %0d", round);
+      drain();
+      fetch_mode    = FETCH_POOL;
+      fetch_rate    = 100;
+      redirect_mode = REDIRECT_MANUAL;
+      cycles($urandom_range(6, 16));
+      fill_queue(what);
+      offer_redirect(model.inflight[model.inflight.size() - 1].tag, 2'b10, 2'b10);
+      cycles(1);
+      redirect_valid = 1'b0;
+      if (!fetch_ready) fail($sformatf("%s: fetch_ready low after a redirect with six waiting", what));
+      if (round % 3 > 0) begin
+        cycles(round % 3 == 1 ? 1 : 4);
+        if (model.occupancy() != QUEUE_ENTRIES || fetch_ready)
+          fail($sformatf("%s: %0d waiting and fetch_ready %b after the reserve", what, model.occupancy(),
+                         fetch_ready));
+      end
+      target = pick_delivered(round % 2 == 0 ? 0 : 2);
+      if (target == null) fail($sformatf("%s: no delivered block", what));
+      else resume_case(target, 1'b1, 5, what);
+      fetch_resp_ready = 1'b1;
+    end
+
+    // Seven waiting and the oldest retired in the cycle before: the redirect is dropped, no fast path
+    begin
+      string what = "seven waiting, redirect after a retire";
+      drain();
+      fetch_mode = FETCH_POOL;
+      cycles(8);
+      fill_queue(what);
+      offer_redirect(model.inflight[model.inflight.size() - 1].tag, 2'b10, 2'b10);
+      cycles(1);
+      redirect_valid = 1'b0;
+      cycles(2);
+      target = model.inflight[0];
+      acted  = model.counter[REDIRECT_COUNT];
+      retire_one(target.tag, target.truth_mask, target.truth_taken);
+      offer_redirect(target.tag, 2'b01, 2'b01);
+      cycles(1);
+      redirect_valid = 1'b0;
+      expect_fetch_ready(1'b0, what);
+      cycles(1);
+      if (model.counter[REDIRECT_COUNT] != acted) fail($sformatf("%s: redirect acted on", what));
+      fetch_resp_ready = 1'b1;
+      resp_mode        = RESP_ALWAYS;
+    end
+    if (model.resume_fast_checks - fast < 16)
+      fail($sformatf("full resume: only %0d resumes on the fast path", model.resume_fast_checks - fast));
+
+    // Exception: back-to-back acted redirects with the reserve spent, resume in cycle 6
+    drain();
+    for (int round = 0; round < 2; round++) begin
+      string  what = $sformatf("back-to-back with 64 in flight, round %0d", round);
+      longint earlier = model.resume_back_to_back;
+      fill_tags(what);
+      offer_redirect(model.inflight[TAGS - 2].tag, 2'b01, 2'b00);
+      cycles(1);
+      target = model.inflight[$urandom_range(10, TAGS - 4)];
+      resume_case(target, 1'b0, 6, what, 1'b0, 2);
+      if (model.resume_back_to_back != earlier + 1) fail($sformatf("%s: case not reached", what));
+    end
+
+    // Exception: redirect on the newest block with 64 in flight frees nothing
+    drain();
+    begin
+      string  what = "newest block with 64 in flight";
+      longint earlier = model.resume_newest_full;
+      fill_tags(what);
+      spend_tag_reserve(0, what);
+      cycles(6);
+      target = model.inflight[TAGS - 1];
+      acted  = model.counter[REDIRECT_COUNT];
+      offer_redirect(target.tag, 2'b01, 2'b01);
+      cycles(1);
+      redirect_valid = 1'b0;
+      expect_fetch_ready(1'b0, what);
+      for (int i = 0; i < 12; i++) begin
+        cycles(1);
+        if (fetch_ready) fail($sformatf("%s: fetch_ready high %0d cycles after the redirect", what, i + 2));
+      end
+      if (model.counter[REDIRECT_COUNT] != acted + 1) fail($sformatf("%s: redirect not acted on", what));
+      if (model.resume_newest_full != earlier + 1) fail($sformatf("%s: case not reached", what));
+      if (model.inflight.size() != TAGS) fail($sformatf("%s: %0d in flight", what, model.inflight.size()));
+
+      // Two retires free a tag past the normal limit, and the next block takes the oldest freed tag
+      first  = model.inflight[0];
+      second = model.inflight[1];
+      retire_one(first.tag, first.truth_mask, first.truth_taken);
+      retire_one(second.tag, second.truth_mask, second.truth_taken);
+      waited = 0;
+      while (!model.last_fetch_accepted && waited < 10) begin
+        cycles(1);
+        waited++;
+      end
+      if (!model.last_fetch_accepted) fail($sformatf("%s: no fetch after two retires", what));
+      else if (model.last_fetch_block.tag != (target.tag + 1) % TAGS)
+        fail($sformatf("%s: new block has tag %0d, expected %0d", what, model.last_fetch_block.tag,
+                       (target.tag + 1) % TAGS));
+    end
+    check_counters("full resume");
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
+  // A run may name several tests, which follow each other with both resets in between
+  function automatic void split_tests(string text, ref string names [$]);
+    int start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic restart();
+    all_off();
+    ahb_background = 1'b0;
+    while (ahb_queue.size() > 0 || ahb_address_phase != null || ahb_data_phase != null) hcycles(1);
+    fetch_valid          = 1'b0;
+    retire_valid         = 1'b0;
+    redirect_valid       = 1'b0;
+    fetch_interval       = 0;
+    retire_hold          = 0;
+    retire_bad           = 0;
+    retire_random_mask   = 0;
+    redirect_fix         = 0;
+    redirect_noise       = 0;
+    program_size         = 0;
+    test_mode            = 1'b0;
+    model.reset_bypassed = 1'b0;
+    model.eco_revision   = 1'b0;
+    cycles(4);
+    power_on();
+    hcycles(22);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":        test_workload();
+      "redirect":        test_redirect();
+      "backpressure":    test_backpressure();
+      "tagwrap":         test_tag_wrap();
+      "saturation":      test_saturation();
+      "training":        test_training();
+      "registers":       test_registers();
+      "core_reset":      test_core_reset();
+      "fabric_reset":    test_fabric_reset();
+      "random":          test_random();
+      "starvation":      test_starvation();
+      "flush_response":  test_flush_response();
+      "redirect_retire": test_redirect_retire();
+      "boundary_trap":   test_boundary_trap();
+      "full_resume":     test_full_resume();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
+    string names [$];
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("revision=%s", revision));
     void'($urandom(seed));
-    model        = new();
+    split_tests(test_name, names);
+    watchdog_ns = watchdog_ns * names.size();
+    model       = new();
     for (int i = 0; i < 256; i++) begin
       history_time[i]   = -1.0e9;
       program_visits[i] = 0;
@@ -2314,20 +2977,11 @@ module bpu_tb;
 
     run_clocks();
     power_on();
-    case (test_name)
-      "workload":     test_workload();
-      "redirect":     test_redirect();
-      "backpressure": test_backpressure();
-      "tagwrap":      test_tag_wrap();
-      "saturation":   test_saturation();
-      "training":     test_training();
-      "registers":    test_registers();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "random":       test_random();
-      "starvation":   test_starvation();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[i]) begin
+      if (i > 0) restart();
+      $display("INFO test %s starts in cycle %0d", names[i], model.now);
+      run_test(names[i]);
+    end
     cycles(10);
     finish_run();
   end
