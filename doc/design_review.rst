@@ -185,9 +185,7 @@ findings are listed below with their fixes and the tests that cover them.
        predictions resumed in cycle 6, over the limit of 5.
      - One queue entry and one tag are reserved for the cycle after a
        redirect handshake, and the response queue has seven entries. The
-       reserve covers one handshake. A redirect that finds it used by an
-       earlier handshake still resumes in cycle 6, as stated in the
-       Zambezi-BPU interface, section 5.2.
+       reserve covers one handshake, and R19 closes most of the rest.
      - ``test=tagwrap`` and ``test=backpressure``. ``model/test_model.py``,
        resume with the queue full and with 63 blocks in flight.
    * - R12
@@ -225,3 +223,65 @@ findings are listed below with their fixes and the tests that cover them.
      - ``test=fabric_reset``, counter reads after the release.
        ``model/test_model.py``, ``fetch_ready`` after a retire at 63 blocks
        in flight. The port budgets at sign-off.
+
+5 Second review of the plan
+===========================
+
+The plan was read once more against the requirements, case by case, with
+nothing run. Four cases held for the plan. Each was then given a directed test
+and run on the design, and the result decides the fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R16
+     - serious
+     - At full rate, a redirect on T in cycle 0 meets a younger block whose
+       response reaches the port in cycle 1, before the check. Responses
+       carry no request tag, so if fetch had dropped that block, every later
+       response would be matched one block off.
+     - Already in the design. ``fetch_resp_valid`` is low in the cycle
+       after a handshake that may act (R12), which is the one exception to
+       holding a presented response, and the check in that cycle flushes
+       every undelivered response. The port shows nothing until tag T+1.
+     - ``test=flush_response``. ``model/test_model.py``, flushed response
+       never delivered.
+   * - R17
+     - serious
+     - A mispredicted branch that is also the oldest instruction gives a
+       redirect and a retire of the same block in one cycle. With the retire
+       applied first, the redirect was dropped, the wrong-path blocks were
+       never flushed, and their tags were lost for good.
+     - The check reads the blocks in flight before the same cycle's retire,
+       so both take effect. The block's row and checkpoint are still intact
+       when the repair reads them.
+     - ``test=redirect_retire``. ``model/test_model.py``, redirect and
+       retire of one block in one cycle, repeated past 64 tags.
+   * - R18
+     - serious
+     - A trap or an interrupt before the first instruction of the oldest
+       block left no redirect that could flush it, since its predecessor had
+       retired. Each such event lost a tag.
+     - The integration rule is given in the Zambezi-BPU interface, section 7:
+       a redirect and a retire of that block with slot mask 00, once its
+       response is delivered. Both take effect by R17.
+     - ``test=boundary_trap``. ``model/test_model.py``, trap at a block
+       boundary, repeated past 64 tags.
+   * - R19
+     - serious
+     - With every tag in flight and the reserve of R11 already used by an
+       earlier handshake, an acted redirect left ``fetch_ready`` low in cycle
+       1, so predictions resumed in cycle 6.
+     - A redirect handshake that the registered window shows will be acted on
+       and will flush a younger block raises ``fetch_ready`` for the next
+       cycle. The test compares ``redirect_tag`` only with registered tags and
+       counts. What remains is a back-to-back redirect after a spent reserve,
+       and a redirect on the newest block with all 64 tags in flight.
+     - ``test=full_resume``. ``model/test_model.py``, resume in 5 cycles
+       with 64 blocks in flight. The redirect input paths at sign-off.

@@ -156,6 +156,22 @@ most 63 blocks are in flight, and 64 only through the reserve. At one block
 per cycle with ``fetch_resp_ready`` high, four blocks are not delivered, so
 ``fetch_ready`` stays high.
 
+``fetch_ready`` is also high in cycle n+1, whatever the counts, when the
+weight clear is done and a redirect handshake in cycle n is certain to free a
+tag and every queue place. This is the case when all of the following hold,
+judged on the state at the start of cycle n.
+
+* The named tag is in flight and its response was delivered in a cycle before
+  n (the test of section 5.3).
+* No retire applied in cycle n names that tag.
+* No redirect is acted on in cycle n.
+* A younger block is in flight: either a block is accepted in cycle n, or the
+  named tag is not the newest one in flight.
+
+Such a redirect is acted on in cycle n+1 and flushes at least one block and
+every undelivered one, so the block accepted in cycle n+1 always has a tag and
+a queue place.
+
 5 Redirect
 ==========
 
@@ -183,8 +199,8 @@ response reported is not changed.
 
 After an acted redirect on tag T in cycle 0, with ``fetch_valid`` held high and
 ``fetch_resp_ready`` high from cycle 0 on, predictions resume as follows. This
-holds also when six blocks were not delivered or 63 were in flight, because
-the block of cycle 1 may use the reserve of section 4.2.
+holds also when the response queue was full or every tag was in flight,
+because ``fetch_ready`` is high in cycle 1 through the rules of section 4.2.
 
 =====  =======================================================================
 Cycle  Event
@@ -197,13 +213,12 @@ Cycle  Event
 5      ``fetch_resp_valid`` high with tag T+1
 =====  =======================================================================
 
-The reserve covers one handshake. When an earlier handshake has already used
-it, ``fetch_ready`` is low in cycle 1 and predictions resume in cycle 6. This
-is the case when, counted as in section 4.2, 64 blocks are in flight at the
-end of cycle 0, or seven are not delivered at the end of a cycle 0 in which
-the port paused. For example, with 63 blocks in flight and retire held off, a
-dropped redirect in cycle -1 lets a 64th block in at cycle 0, and an acted
-redirect in cycle 0 then finds no tag for cycle 1.
+Two cases resume later. When another redirect is acted on in cycle 0
+(redirects in back-to-back cycles), only the reserve of section 4.2 serves
+cycle 1, and if an earlier handshake has already used it, ``fetch_ready`` is
+low in cycle 1 and predictions resume in cycle 6. When T is the newest block
+and all 64 tags are in flight, the redirect frees no tag, and fetch waits for
+a retire.
 
 5.3 Response pause
 ------------------
@@ -215,8 +230,9 @@ applied to the state before the events of cycle n. A redirect that fails it is
 dropped and the port runs on.
 
 A redirect that passes the test is still dropped when a retire taken in cycle
-n-1 or n frees its tag first, or when an acted redirect one cycle earlier has
-flushed it. The port then pauses once all the same. After the pause the port
+n-1, and so applied in cycle n, frees its tag first, or when an acted redirect
+one cycle earlier has flushed it. A retire taken in cycle n is applied after
+the check, as given in section 7. The port then pauses once all the same. After the pause the port
 goes on with the head of the response queue. After a dropped redirect this is
 the response presented before, unchanged, unless an acted redirect flushed it.
 After an acted redirect that response is gone, because every undelivered block
@@ -305,7 +321,7 @@ below. Where the order is free, the testbench must accept either outcome.
        never delivered, and the queue is empty from cycle 2. If it is
        dropped, the queued responses stay and the head stays presented,
        with a pause in cycle 1 only in the case of section 5.3.
-       ``fetch_ready`` may be high in cycle 1 through the reserve of
+       ``fetch_ready`` may be high in cycle 1 through the rules of
        section 4.2.
    * - Back-to-back redirects
      - Allowed. Each is checked against the state left by those before it,
@@ -315,16 +331,27 @@ below. Where the order is free, the testbench must accept either outcome.
        port pauses in the cycle after each handshake that passes the test of
        section 5.3.
    * - Retire and redirect in one cycle
-     - The retire takes effect first. A redirect naming the tag just retired
-       is dropped, and the response port pauses for one cycle, since that
-       block was delivered.
+     - Both take effect. The redirect is checked against the blocks in flight
+       before that retire is applied, so a redirect and a retire of the same
+       block both act: the block is retired and trained, every younger block
+       is flushed, and the vectors are rebuilt from its checkpoint. A retire
+       taken one cycle before the redirect is applied first, and a redirect
+       naming the block it retired is dropped.
+   * - Flush at a block boundary (a trap or an interrupt before the first
+       instruction of the oldest block B in flight)
+     - The back end waits for B's response, then sends a redirect on B with
+       slot mask 00 and a retire of B with slot mask 00, in one cycle or the
+       redirect first. The vectors return to their state before B, every
+       younger block is flushed, and B is retired with no history push and no
+       training. With no block in flight nothing is needed.
    * - Retire of a block that is not the oldest in flight or not yet
        delivered
      - Ignored, no count.
    * - 63 or 64 blocks in flight
      - With 63, ``fetch_ready`` is low except in the cycle after a redirect
        handshake, in which a 64th block can be accepted. With 64 it is low
-       until a retire or an acted redirect frees a tag. No response carries
+       until a retire or an acted redirect frees a tag, except in the cycle
+       after a redirect handshake that is certain to free one (section 4.2). No response carries
        the tag of another block in flight.
    * - Read slot wanted by repair, fetch and training in one cycle
      - The repair read wins, then the fetch block, then training. A fetch

@@ -244,12 +244,16 @@ cycle is the first one on the corrected path. Without redirects at most 63
 blocks are in flight and at most six are undelivered, and the 64th tag and the
 seventh entry are used only through the reserve. At full rate with
 ``fetch_resp_ready`` high, four blocks are undelivered and ``fetch_ready``
-stays high. The exact rule is given in the Zambezi-BPU interface, section 4.2
+stays high. A redirect handshake that is certain to be acted on and to flush
+a younger block also raises ``fetch_ready`` for the next cycle, whatever the
+counts, because it frees a tag and every queue place in that cycle. The exact rule is given in the Zambezi-BPU interface, section 4.2
 (fetch_ready).
 
 The counts are kept in registers, and the limits are compared on them for
 every combination of the cycle's late events (accept, delivery, redirect
-handshake, retire, flush), which then only select the result.
+handshake, retire, flush), which then only select the result. The redirect
+test for the next cycle compares ``redirect_tag`` only with registered values
+(the oldest tag, the newest tag and the delivered count).
 
 3.4 Repair
 ----------
@@ -273,12 +277,17 @@ Cycle  Repair
 
 A fetch block accepted in cycle 0 is younger than T and is flushed with the
 others. Predictions resume 5 cycles after the redirect, within the 5-cycle
-limit, also when six responses were waiting or 63 blocks were in flight,
-because the block of cycle 1 is accepted through the reserve of section 3.3.
-The reserve serves one handshake at a time, and the case in which an earlier
-handshake has already used it is given in the Zambezi-BPU interface, section
-5.2 (Redirect resume). The checkpoint entry of T and its reported directions
-are not changed by the repair.
+limit, also when the response queue was full or every tag was in flight,
+because the block of cycle 1 is accepted through the rules of section 3.3.
+The two cases that resume later are given in the Zambezi-BPU interface,
+section 5.2 (Redirect resume). The checkpoint entry of T and its reported
+directions are not changed by the repair.
+
+The check reads the blocks in flight before the retire applied in the same
+cycle. A redirect and a retire of one block, both taken in cycle 0, therefore
+both take effect in cycle 1. The block's row in the tag table and its
+checkpoint entry are read in that cycle and stay intact until its tag is
+issued again, 64 blocks later at the earliest.
 
 The response port pauses for one cycle after a redirect handshake only when
 the redirect may be acted on. ``fetch_resp_valid`` is a flop, so this is
@@ -287,8 +296,8 @@ be in flight and already delivered. The test subtracts the oldest tag from
 ``redirect_tag`` (6 bits, modulo 64) and compares the result with the count of
 delivered blocks in flight. A redirect that fails it is certain to be dropped
 and leaves the port running. One that passes it and is dropped all the same,
-because a retire in the same cycle freed its tag or an acted redirect one
-cycle earlier flushed it, pauses the port once.
+because a retire applied in the handshake cycle freed its tag or an acted
+redirect one cycle earlier flushed it, pauses the port once.
 
 3.5 Retire and training requests
 --------------------------------

@@ -14,11 +14,13 @@ module bpu_fetch (
 
   // Pipeline events
   input  logic        redirect_handshake,
+  input  logic [5:0]  redirect_tag,
   input  logic        deliver,
   input  logic        retire_hit,
   input  logic        flush,
   input  logic [5:0]  flush_tag,
   input  logic [5:0]  oldest_tag,
+  input  logic [6:0]  delivered_latest,
 
   // F1 weight read
   output logic        rd_fetch,
@@ -279,12 +281,35 @@ module bpu_fetch (
   assign ready_normal  = clear_done & inflight_normal_ok & occupancy_normal_ok;
   assign ready_reserve = clear_done & inflight_reserve_ok & occupancy_reserve_ok;
 
+  // ==========================================================================
+  // Redirect that is certain to free room
+  // ==========================================================================
+
+  // A redirect on a delivered block in flight that is neither retired nor
+  // flushed in this cycle will be acted on next cycle. If a younger block
+  // exists it is flushed with every undelivered one, so the next fetch finds
+  // a tag and a queue entry even when the reserve is spent. Only compares
+  // against registered state follow the late redirect_tag.
+  logic [5:0] window_offset;
+  logic [5:0] newest_tag;
+  logic       redirect_delivered;
+  logic       redirect_retiring;
+  logic       redirect_newest;
+  logic       redirect_frees;
+
+  assign window_offset      = redirect_tag - oldest_tag;
+  assign newest_tag         = oldest_tag + inflight_q[5:0] - 6'd1;
+  assign redirect_delivered = ({1'b0, window_offset} < delivered_latest);
+  assign redirect_retiring  = retire_hit & (redirect_tag == oldest_tag);
+  assign redirect_newest    = ~accept & (redirect_tag == newest_tag);
+  assign redirect_frees     = clear_done & ~flush & redirect_delivered & ~redirect_retiring & ~redirect_newest;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       fetch_ready_q <= 1'b0;
     end
     else begin
-      fetch_ready_q <= redirect_handshake ? ready_reserve : ready_normal;
+      fetch_ready_q <= redirect_handshake ? (ready_reserve | redirect_frees) : ready_normal;
     end
   end
 

@@ -15,7 +15,6 @@ module bpu_repair (
   // In-flight window
   input  logic [5:0] oldest_tag,
   input  logic [6:0] delivered_count,
-  input  logic       retire_hit,
 
   // Flush
   output logic       flush,
@@ -66,17 +65,17 @@ module bpu_repair (
   // ==========================================================================
 
   // Acted on when the tag lies within the delivered part of the in-flight
-  // window. A retire applied in the same cycle goes first, so a redirect to
-  // the tag it frees is dropped.
+  // window. The check reads the window before this cycle's retire, so a
+  // redirect and a retire of one block in the same handshake cycle both take
+  // effect. The block's row and checkpoint stay intact until its tag is
+  // issued again.
   logic [5:0] window_offset;
   logic       delivered;
-  logic       retired;
   logic       acted;
 
   assign window_offset = redirect_tag_q - oldest_tag;
   assign delivered     = ({1'b0, window_offset} < delivered_count);
-  assign retired       = retire_hit & (redirect_tag_q == oldest_tag);
-  assign acted         = redirect_valid_q & delivered & ~retired;
+  assign acted         = redirect_valid_q & delivered;
 
   assign flush         = acted;
   assign flush_tag     = redirect_tag_q;
