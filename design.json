@@ -13,6 +13,7 @@
     "rtl/bpu_datapath.sv",
     "rtl/bpu_fetch.sv",
     "rtl/bpu_response.sv",
+    "rtl/bpu_tag_bound.sv",
     "rtl/bpu_tag_table.sv",
     "rtl/bpu_repair.sv",
     "rtl/bpu_retire.sv",

@@ -94,7 +94,7 @@ module bpu #(
   // Tag table
   logic [5:0]             oldest_tag;
   logic [6:0]             delivered_count;
-  logic [6:0]             delivered_latest;
+  logic                   redirect_delivered;
   logic [6:0]             rd_repair_row;
   logic [6:0]             oldest_row;
   logic [1:0]             oldest_taken;
@@ -157,7 +157,7 @@ module bpu #(
     .flush              (flush),
     .flush_tag          (flush_tag),
     .oldest_tag         (oldest_tag),
-    .delivered_latest   (delivered_latest),
+    .redirect_delivered (redirect_delivered),
     .rd_fetch           (rd_fetch),
     .rd_fetch_row       (rd_fetch_row),
     .f3_fetch           (f3_fetch),
@@ -211,7 +211,7 @@ module bpu #(
     .clk                (clk),
     .core_rst_n         (core_rst_n),
     .redirect_handshake (redirect_handshake),
-    .redirect_tag       (redirect_tag),
+    .redirect_delivered (redirect_delivered),
     .fetch_resp_ready   (fetch_resp_ready),
     .resp_valid_q       (resp_valid_q),
     .resp_taken         (fetch_resp_taken),
@@ -222,8 +222,6 @@ module bpu #(
     .push_low_conf      (f3_low_conf),
     .push_tag           (f3_fetch_tag),
     .flush              (flush),
-    .oldest_tag         (oldest_tag),
-    .delivered_latest   (delivered_latest),
     .deliver            (deliver),
     .deliver_low_conf   (deliver_low_conf),
     .deliver_q          (deliver_q)
@@ -249,7 +247,8 @@ module bpu #(
     .flush_tag        (flush_tag),
     .oldest_tag       (oldest_tag),
     .delivered_count  (delivered_count),
-    .delivered_latest (delivered_latest),
+    .redirect_tag     (redirect_tag),
+    .redirect_hit     (redirect_delivered),
     .repair_tag       (rd_repair_tag),
     .repair_row       (rd_repair_row),
     .oldest_row       (oldest_row),

@@ -20,7 +20,7 @@ module bpu_fetch (
   input  logic        flush,
   input  logic [5:0]  flush_tag,
   input  logic [5:0]  oldest_tag,
-  input  logic [6:0]  delivered_latest,
+  input  logic        redirect_delivered,
 
   // F1 weight read
   output logic        rd_fetch,
@@ -290,16 +290,12 @@ module bpu_fetch (
   // exists it is flushed with every undelivered one, so the next fetch finds
   // a tag and a queue entry even when the reserve is spent. Only compares
   // against registered state follow the late redirect_tag.
-  logic [5:0] window_offset;
   logic [5:0] newest_tag;
-  logic       redirect_delivered;
   logic       redirect_retiring;
   logic       redirect_newest;
   logic       redirect_frees;
 
-  assign window_offset      = redirect_tag - oldest_tag;
   assign newest_tag         = oldest_tag + inflight_q[5:0] - 6'd1;
-  assign redirect_delivered = ({1'b0, window_offset} < delivered_latest);
   assign redirect_retiring  = retire_hit & (redirect_tag == oldest_tag);
   assign redirect_newest    = ~accept & (redirect_tag == newest_tag);
   assign redirect_frees     = clear_done & ~flush & redirect_delivered & ~redirect_retiring & ~redirect_newest;

@@ -8,7 +8,7 @@ module bpu_response (
 
   // Ports
   input  logic       redirect_handshake,
-  input  logic [5:0] redirect_tag,
+  input  logic       redirect_delivered,
   input  logic       fetch_resp_ready,
   output logic       resp_valid_q,
   output logic [1:0] resp_taken,
@@ -21,10 +21,6 @@ module bpu_response (
   input  logic [1:0] push_low_conf,
   input  logic [5:0] push_tag,
   input  logic       flush,
-
-  // In-flight window
-  input  logic [5:0] oldest_tag,
-  input  logic [6:0] delivered_latest,
 
   // Delivery
   output logic       deliver,
@@ -108,13 +104,10 @@ module bpu_response (
 
   // The port pauses for the cycle after a redirect handshake on a tag that
   // was delivered before that cycle, the only redirects that the check can
-  // act on. redirect_tag arrives late, so it meets only registered window
-  // state on its way to the valid flop.
-  logic [5:0] window_offset;
-  logic       pause;
+  // act on.
+  logic pause;
 
-  assign window_offset = redirect_tag - oldest_tag;
-  assign pause         = redirect_handshake & ({1'b0, window_offset} < delivered_latest);
+  assign pause = redirect_handshake & redirect_delivered;
 
   // ==========================================================================
   // Port valid

@@ -22,7 +22,10 @@ module bpu_tag_table (
   input  logic [5:0] flush_tag,
   output logic [5:0] oldest_tag,
   output logic [6:0] delivered_count,
-  output logic [6:0] delivered_latest,
+
+  // Redirect port lookup
+  input  logic [5:0] redirect_tag,
+  output logic       redirect_hit,
 
   // Repair lookup
   input  logic [5:0] repair_tag,
@@ -116,8 +119,8 @@ module bpu_tag_table (
   // delivered in order, so the blocks in flight are a run of tags from the
   // oldest, and the delivered ones are its first delivered_count tags.
   // delivered_count counts deliveries made before the previous cycle, which
-  // is what the redirect and retire checks compare against. delivered_latest
-  // also counts the previous cycle's delivery, for the redirect pause.
+  // is what the redirect and retire checks compare against. latest_q
+  // also counts the previous cycle's delivery, for the redirect lookup.
   logic [5:0] oldest_q;
   logic [6:0] delivered_q;
   logic [6:0] latest_q;
@@ -164,7 +167,42 @@ module bpu_tag_table (
 
   assign oldest_tag       = oldest_q;
   assign delivered_count  = delivered_q;
-  assign delivered_latest = latest_q;
+
+  // ==========================================================================
+  // Redirect port lookup
+  // ==========================================================================
+
+  // True when redirect_tag names a block in flight whose response was
+  // delivered before this cycle, that is, lies in the ring interval from the
+  // oldest tag up to oldest + latest_q. redirect_tag arrives at 610 ps,
+  // so both bounds are decoded from registers into thermometer codes early in
+  // the cycle, and the port only selects from them through 8:1 muxes. A
+  // subtract-and-compare on the port mapped to a ripple chain 50 ps too long.
+  logic [6:0] window_end;
+  logic       window_wraps;
+  logic       at_or_after_oldest;
+  logic       at_or_after_end;
+  logic       before_end;
+
+  assign window_end   = {1'b0, oldest_q} + latest_q;
+  assign window_wraps = window_end[6];
+
+  bpu_tag_bound oldest_bound (
+    .bound       (oldest_q),
+    .tag         (redirect_tag),
+    .at_or_above (at_or_after_oldest)
+  );
+
+  bpu_tag_bound end_bound (
+    .bound       (window_end[5:0]),
+    .tag         (redirect_tag),
+    .at_or_above (at_or_after_end)
+  );
+
+  assign before_end = ~at_or_after_end;
+
+  assign redirect_hit = window_wraps ? (at_or_after_oldest | before_end)
+                                     : (at_or_after_oldest & before_end);
 
   // ==========================================================================
   // Lookups
