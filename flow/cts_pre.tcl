@@ -9,9 +9,11 @@ set_wire_rc -clock -layer M5
 
 # The tree builder gives macros a tree of their own, clocked well ahead
 # of the flops that feed their inputs. Their clock pins are taken off
-# here and hung on the register tree after it is built.
+# here, and after the tree each gets a buffer of its own at its pin edge.
 namespace eval bpu {
-    variable macro_clock_pins {}
+    variable macro_clock_pins  {}
+    variable macro_clock_buffer BUFx4_ASAP7_75t_L
+    variable macro_clock_reach  45.0
 }
 foreach inst [[bpu::block] getInsts] {
     if {![[$inst getMaster] isBlock]} {

@@ -1,11 +1,27 @@
 # ==================================================================
-# timing_report.tcl  Worst paths of a stage at the slow corner
+# timing_report.tcl  Worst paths of a stage at both corners
 # ==================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(BPU_TIMING_STAGE)
 load_design $stage.odb $stage.sdc
-estimate_parasitics -placement
+if {$stage ne "3_place"} {
+    set_propagated_clock [all_clocks]
+}
+
+# Clock wires are read as M5, as the tree step builds them; the
+# platform's clock model (51 ohm/um) reads them 2.7 times too resistive
+set_wire_rc -clock -layer M5
+
+# A routed stage is read from its extracted parasitics, once per corner
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+} else {
+    estimate_parasitics -placement
+}
 
 set report $::env(REPORTS_DIR)/${stage}_worst_paths.rpt
 
@@ -29,8 +45,10 @@ foreach corner {slow fast} {
     foreach path_end $failing {
         set total [expr {$total + [get_property $path_end slack]}]
     }
-    puts [format "Timing: %-4s setup WNS %8.1f ps  TNS %10.1f ps  %6d failing endpoints   hold WNS %7.1f ps" \
-        $corner [bpu_worst max $corner] $total [llength $failing] [bpu_worst min $corner]]
+    set hold_failing [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]
+    puts [format "Timing: %-4s setup WNS %8.1f ps  TNS %10.1f ps  %6d failing   hold WNS %7.1f ps  %6d failing" \
+        $corner [bpu_worst max $corner] $total [llength $failing] [bpu_worst min $corner] [llength $hold_failing]]
 }
 
 # ------------------------------------------------------------------
