@@ -50,14 +50,15 @@ FLOORPLAN_ID := $(shell $(HASH) --previous '$(SYNTH_ID)' --section Floorplan flo
 PLACE_ID     := $(shell $(HASH) --previous '$(FLOORPLAN_ID)' --section Placement flow/scan_stitch.tcl flow/place_checks.tcl \
                   flow/export_def.tcl)
 CTS_ID       := $(shell $(HASH) --previous '$(PLACE_ID)' --section 'Clock tree' flow/cts_pre.tcl flow/cts_post.tcl)
-ROUTE_ID     := $(shell $(HASH) --previous '$(CTS_ID)' --section Routing)
-FINAL_ID     := $(shell $(HASH) --previous '$(ROUTE_ID)' --section Final)
+GRT_ID       := $(shell $(HASH) --previous '$(CTS_ID)' --section Routing)
+ROUTE_ID     := $(shell $(HASH) --previous '$(GRT_ID)' --section Routing)
+FINAL_ID     := $(shell $(HASH) --previous '$(ROUTE_ID)' --section Final flow/timing_report.tcl)
 
 ifeq ($(strip $(FINAL_ID)),)
     $(error stage hashes could not be formed; see the messages above)
 endif
 
-STAGES := netlist synth floorplan place cts route final
+STAGES := netlist synth floorplan place cts grt route final
 
 stamp = $(STAMPS)/$(1)-$($(2)_ID)
 
@@ -67,7 +68,8 @@ define restart
 	rm -f $(foreach stage,$(wordlist $(1),99,$(STAGES)),$(STAMPS)/$(stage)-*)
 endef
 
-.PHONY: all synth floorplan place ci-place timing-place cts route final views signoff picture clean ci ci-function ci-early
+.PHONY: all synth floorplan place ci-place timing-place cts timing-cts grt route final views signoff picture clean \
+        ci ci-function ci-early
 
 all: final
 
@@ -138,17 +140,30 @@ $(call stamp,cts,CTS): | $(call stamp,place,PLACE)
 
 cts: $(call stamp,cts,CTS)
 
-$(call stamp,route,ROUTE): | $(call stamp,cts,CTS)
+timing-cts: cts
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=4_2_timing BPU_TIMING_STAGE=4_cts
+
+# Global route stops on any overflow, so a detailed route only ever
+# starts from a clean 5_1_grt.odb, and a failed one restarts there
+$(call stamp,grt,GRT): | $(call stamp,cts,CTS)
 	$(call restart,6)
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	touch $@
+
+grt: $(call stamp,grt,GRT)
+
+$(call stamp,route,ROUTE): | $(call stamp,grt,GRT)
+	$(call restart,7)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 route: $(call stamp,route,ROUTE)
 
 $(call stamp,final,FINAL): | $(call stamp,route,ROUTE)
-	$(call restart,7)
+	$(call restart,8)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=6_2_timing BPU_TIMING_STAGE=6_final
 	touch $@
 
 final: $(call stamp,final,FINAL)

@@ -100,6 +100,12 @@ export POST_CTS_TCL           = $(BPU_FLOW)/cts_post.tcl
 # The kit has no antenna rules
 export SKIP_ANTENNA_REPAIR    = 1
 
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -congestion_report_iter_step 5 \
+                                -critical_nets_percentage 10 -verbose
+
+# A detailed route that has not converged by then stops with its count
+export DETAILED_ROUTE_END_ITERATION = 30
+
 # ------------------------------------------------------------------
 # Final
 # ------------------------------------------------------------------
