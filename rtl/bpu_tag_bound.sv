@@ -8,9 +8,11 @@ module bpu_tag_bound (
   output logic       at_or_above
 );
 
-  logic [7:0] upper_above;
-  logic [7:0] upper_equal;
-  logic [7:0] lower_at_or_above;
+  // Kept as nets so that synthesis cannot fold the select back into a
+  // ripple compare on the late tag, as it did without them
+  (* keep *) logic [7:0] upper_above;
+  (* keep *) logic [7:0] upper_equal;
+  (* keep *) logic [7:0] lower_at_or_above;
 
   for (genvar i = 0; i < 8; i++) begin : code
     assign upper_above[i]       = (3'(i) > bound[5:3]);
