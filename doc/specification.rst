@@ -548,7 +548,7 @@ bpu_reset_sync           core reset synchronizer
 
 The outline is a 5:1 strip derived from the synthesized cell area at 52%
 starting utilization (section 11.2). At ``HISTORY`` 32 the die is 377.46 x
-77.22 um. It is fixed at RTL freeze (section 12). Fetch is to the north and
+77.22 um, which is also the outline of the frozen RTL (section 13). Fetch is to the north and
 decode to the south. The strip is divided along its length as follows, with x
 measured from the west die edge in the run place-h32.
 
@@ -897,5 +897,28 @@ timed.
 
 Each outline follows from a 52% starting utilization, standard cells and
 macros over the core, at 5:1 (section 11.2). The core of place-h32 is 375.30
-x 75.06 um. The outline is not yet frozen. It follows the synthesized netlist
-until RTL freeze, when it is fixed.
+x 75.06 um. The outline of the frozen RTL is given in section 13.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit d01bfd7, with ``HISTORY`` 32. From that commit
+on, a change under ``rtl/`` needs a reason from a report, a review finding or
+a failing test, and its commit message gives it. The function checks,
+coverage included, run at every landing.
+
+The frozen netlist gives the outline below, at 5:1 and 52% starting
+utilization of standard cells and macros over the core. The flow derives it
+from the synthesized area, and for the frozen RTL it gives exactly these
+values (run place-frz, the frozen RTL through placement).
+
+=====================  ==========================
+Figure                 Value
+=====================  ==========================
+Die                    377.46 x 77.22 um
+Die area               29,147 um2
+Core                   375.30 x 75.06 um (5.00:1)
+Core area              28,170 um2
+Starting utilization   52.0%
+=====================  ==========================
+

@@ -38,7 +38,7 @@ The table compares the targets with the measured results.
 | Hold at FF | no violation | -10.3 ps at the macro inputs, not repaired before the clock tree | place-ci |
 | Throughput | 1 fetch block per cycle | 1.000 | bench test=workload |
 | Direction latency | at most 4 cycles after the fetch | 4, asserted on every block | bench, all runs |
-| Resume after a redirect | at most 5 cycles | 5 at full rate, with a full queue or 63 blocks in flight; 6 in one listed corner | bench test=redirect, test=tagwrap |
+| Resume after a redirect | at most 5 cycles | 5 at full rate, with a full queue or 64 blocks in flight; 6 after back-to-back redirects with the reserve spent (listed) | bench test=redirect, test=tagwrap, test=full_resume |
 | Placed standard cells | about 48,000 | 48,113 at `HISTORY` 32 (fill, tap, decap excluded) | place-ci |
 | SRAM macros | 13 | 13 (9 weight banks, 4 checkpoints) | place-ci |
 | Outline | 5:1 from 52% starting utilization | core 375.30 x 75.06 um (5.00:1), die 377.46 x 77.22 um, 51.9% starting utilization | place-ci |
@@ -51,12 +51,12 @@ The table compares the targets with the measured results.
 
 ## Known weaknesses
 
-- After a redirect, one response-queue entry and one tag are held in reserve,
-  so predictions resume within 5 cycles even with a full queue or 63 blocks in
-  flight. The reserve covers one redirect handshake at a time: when the handshake
-  before an acted redirect already spent it (a redirect that was then dropped, or
-  an acted redirect on the youngest block with 63 in flight), resume takes
-  6 cycles.
+- Predictions resume within 5 cycles of an acted redirect with a full queue or
+  every tag in flight, through one reserved queue entry and tag and through a
+  redirect test on registered state that raises `fetch_ready` early. Two cases
+  still take longer: redirects in back-to-back cycles after the reserve was
+  spent (6 cycles), and a redirect on the newest block with all 64 tags in
+  flight, which frees no tag and waits for a retire.
 - The two-branch update is saturated once, so it differs from a per-branch
   predictor when a partial sum lies within 128 of its limit.
 - The redirect-tag path into the response-valid flop (610 ps input delay) has
