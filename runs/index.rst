@@ -11,19 +11,22 @@ with ideal clocks and parasitics estimated from the placement, before any
 hold repair. Overflow is the final overflow of global placement. Area is the
 design area with the macros, and its share of the core.
 
-==========  =========  ===========  ==============  =========  =============  ========  =========  ============
-Run         Stage      ``HISTORY``  Setup WNS (ps)  TNS (ps)   Hold WNS (ps)  Overflow  DRC count  Area (um2)
-==========  =========  ===========  ==============  =========  =============  ========  =========  ============
-place-h35   placement  35           +38.4           0          -12.2          0.19      n/a        15,462 (53%)
-place-h33   placement  33           not timed       not timed  not timed      0.19      n/a        15,242 (53%)
-place-h32   placement  32           +50.7           0          -10.0          0.19      n/a        15,115 (54%)
-place-ci    placement  32           +1.8            0          -10.3          0.19      n/a        15,104 (54%)
-cts-trial   CTS        32           -24             not read   -282           n/a       n/a        not read
-cts-trial2  CTS        32           +0.4            0          -99.1          n/a       n/a        15,728 (56%)
-==========  =========  ===========  ==============  =========  =============  ========  =========  ============
+===========  =========  ===========  ==============  =========  =============  ========  =========  ============
+Run          Stage      ``HISTORY``  Setup WNS (ps)  TNS (ps)   Hold WNS (ps)  Overflow  DRC count  Area (um2)
+===========  =========  ===========  ==============  =========  =============  ========  =========  ============
+place-h35    placement  35           +38.4           0          -12.2          0.19      n/a        15,462 (53%)
+place-h33    placement  33           not timed       not timed  not timed      0.19      n/a        15,242 (53%)
+place-h32    placement  32           +50.7           0          -10.0          0.19      n/a        15,115 (54%)
+place-ci     placement  32           +1.8            0          -10.3          0.19      n/a        15,104 (54%)
+cts-trial    CTS        32           -24             not read   -282           n/a       n/a        not read
+cts-trial2   CTS        32           +0.4            0          -99.1          n/a       n/a        15,728 (56%)
+route-trial  final      32           +7.1            0          -4.4           0         0          15,561 (55%)
+===========  =========  ===========  ==============  =========  =============  ========  =========  ============
 
 The cts-trial row is after the tree with propagated clocks and its own
-timing repair; it did not finish. There is no DRC count before routing. The macro timing views are
+timing repair; it did not finish. The route-trial row is read from the
+extracted parasitics of the final stage, with the overflow of global routing,
+the violations left by the detailed route and the area at global route. There is no DRC count before routing. The macro timing views are
 typical-only, so every timing figure is an estimate.
 
 2 Records
@@ -39,3 +42,6 @@ is the first clock-tree run, recorded in `First clock-tree trial
 <cts_trial.html>`_.
 cts-trial2 frees the hold cells for the repair after the tree and is recorded
 in `Second clock-tree trial <cts_trial2.html>`_.
+route-trial gives each macro clock its own buffer and takes the design through
+global and detailed routing, and is recorded in `Routing trial
+<route_trial.html>`_.
