@@ -69,7 +69,7 @@ define restart
 endef
 
 .PHONY: all synth floorplan place ci-place timing-place cts timing-cts grt route final views signoff picture clean \
-        ci ci-function ci-early
+        ci ci-function ci-early checks-final record
 
 all: final
 
@@ -204,8 +204,29 @@ ci-early: ci-place
 # Sign-off
 # ------------------------------------------------------------------
 
+# The project's own checks on the final database: targets, port-register
+# clocks, scan shift through every chain and the four-state reset run
+CHECKS := build/checks/$(VARIANT)
+
+checks-final: final
+	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/6_final.def --config $(CONFIG) \
+	    --outline $(OUTLINE) --lef $(PLATFORM_LEFS)
+	$(PYTHON) scripts/check_vt_mix.py $(RESULTS)/6_final.def
+	$(PYTHON) scripts/skew_ports.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --out $(CHECKS)/skew_ports
+	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.txt --out $(CHECKS)/scan_shift
+	$(PYTHON) scripts/four_state.py --rtl --out $(CHECKS)/four_state_rtl
+	$(PYTHON) scripts/four_state.py --netlist $(RESULTS)/6_final.v --out $(CHECKS)/four_state_final
+
+# Every sign-off check in both modes, then the own checks; the recipe
+# goes on after a failing sign-off and reports both results
 signoff: final
-	signoff run signoff/bpu.toml
+	status=0; \
+	signoff run signoff/bpu.toml -j $(NUM_CORES) || status=$$?; \
+	$(MAKE) --no-print-directory checks-final || status=$$?; \
+	exit $$status
+
+record: final
+	signoff run signoff/bpu.toml -j $(NUM_CORES) --record
 
 clean:
 	rm -rf $(BUILD) $(VIEWS)
