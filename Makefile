@@ -69,7 +69,7 @@ define restart
 endef
 
 .PHONY: all synth floorplan place ci-place timing-place cts timing-cts grt route final views signoff picture clean \
-        ci ci-function ci-early checks-final record
+        ci ci-function ci-early checks-final record picture-final
 
 all: final
 
@@ -128,6 +128,11 @@ picture: place
 	klayout -zz -r scripts/layout_picture.py -rd def=$(RESULTS)/3_place.def \
 	    -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(PLATFORM_LEFS)" \
 	    -rd out=runs/layout_place.png
+
+picture-final: final
+	klayout -zz -r scripts/layout_picture.py -rd def=$(RESULTS)/6_final.def \
+	    -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(PLATFORM_LEFS)" \
+	    -rd out=runs/layout_final.png
 
 # ------------------------------------------------------------------
 # Clock tree, routing, final

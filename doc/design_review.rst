@@ -118,11 +118,13 @@ Bench runs are named by their test, and the reference model's own tests are
      - The plan routed the east-west trunks on M6 and M7, but M7 is
        vertical. Over a macro only M6 is horizontal, with about 450 tracks
        left over a weight bank after the straps.
-     - The trunks get reserved M6 tracks, with their repeaters in the
-       channels between macros. M7 carries the north-south drops and the
-       supply straps.
+     - The trunks run on M6, with their repeaters in the channels between
+       macros. M7 carries the north-south drops and the supply straps. The
+       router cannot reserve tracks, so the long nets get priority in global
+       routing instead (Zambezi-BPU specification, section 7.5).
      - The first placement run, global-route congestion map and layer usage
-       over the macros. The route run, layer usage.
+       over the macros. route-trial, layer usage: 89% of the horizontal
+       wiring over the macros on M6.
    * - R9
      - minor
      - The F3 loop estimate mixed SLVT clock-to-Q with RVT setup and left out

@@ -612,9 +612,13 @@ East             none
 Three nets run along the strip: the sign and select broadcast (about 300 um,
 in the F3 loop), the row broadcast (F1) and the training bus. Over a macro,
 M1 to M4 are blocked and M5 and M7 are vertical, so M6 is the only horizontal
-layer left. These trunks get reserved M6 tracks and their repeaters stand in
-the channels between macros. M7 carries the north-south drops and the supply
-straps.
+layer left. These trunks run on M6 with their repeaters in the channels
+between macros, and M7 carries the north-south drops and the supply straps.
+The router cannot reserve tracks for them, because it takes a layer range
+only for clock nets and an M6 adjustment over the macros broke its capacity
+model. They are given priority in global routing instead, and in route-trial
+89% of the horizontal wiring over the macros lay on M6, with the nets longer
+than 100 um putting 62% of their horizontal length there.
 
 7.6 ECO provisions
 ------------------

@@ -21,6 +21,9 @@ place-ci     placement  32           +1.8            0          -10.3          0
 cts-trial    CTS        32           -24             not read   -282           n/a       n/a        not read
 cts-trial2   CTS        32           +0.4            0          -99.1          n/a       n/a        15,728 (56%)
 route-trial  final      32           +7.1            0          -4.4           0         0          15,561 (55%)
+place-frz    placement  32           -20.4           not read   not read       0.19      n/a        15,169 (54%)
+cts-frz      grt        32           -2.3            -2.3       -73.0          0         n/a        15,617 (55%)
+route-frz    final      32           -5.2            -7.0       -64.9          0         0          15,617 (55%)
 ===========  =========  ===========  ==============  =========  =============  ========  =========  ============
 
 The cts-trial row is after the tree with propagated clocks and its own
@@ -45,3 +48,9 @@ in `Second clock-tree trial <cts_trial2.html>`_.
 route-trial gives each macro clock its own buffer and takes the design through
 global and detailed routing, and is recorded in `Routing trial
 <route_trial.html>`_.
+place-frz, cts-frz and route-frz take the frozen RTL from synthesis to GDS
+with the scripts of route-trial, and are recorded together in `Frozen RTL
+from synthesis to GDS <flow_frz.html>`_. The cts-frz row is read after global
+routing with propagated clocks. The full sign-off of that layout is recorded
+in `Sign-off of the frozen RTL <signoff_frz.html>`_.
+
