@@ -98,6 +98,6 @@ unrouted estimate of section 3.
 =============
 
 The detailed route did not finish, so nothing after it ran: no extracted
-timing at either corner, no final router count, no sign-off run and no GDS. The hold
-misses that the edits added are not traced, and neither is the clock-pin
-slew at TT, which this session does not load.
+timing at either corner, no final router count, no sign-off run and no GDS.
+The hold misses that the edits added are not traced, and neither is the
+clock-pin slew at TT, which this session does not load.
