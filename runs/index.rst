@@ -54,3 +54,6 @@ from synthesis to GDS <flow_frz.html>`_. The cts-frz row is read after global
 routing with propagated clocks. The full sign-off of that layout is recorded
 in `Sign-off of the frozen RTL <signoff_frz.html>`_.
 
+eco-trial takes a copy of route-frz through the timing ECO of
+``flow/eco_timing.tcl``. Its detailed route was stopped before the end, and it
+is recorded in `Timing ECO trial <eco_trial.html>`_.

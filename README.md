@@ -78,6 +78,10 @@ The table compares the targets with the measured results.
   registers, the 60 ps clock-pin slew limit at TT on 19 pins (65.9 ps) and
   the signal slew limit at SS on 4 pins (0.362 ns against 0.32 ns), in both
   modes (signoff-frz). They are left for an ECO on the routed database.
+  `flow/eco_timing.tcl` met setup, both redirect hold misses and the signal
+  slews before rerouting in a first trial (eco-trial, `runs/eco_trial.rst`),
+  but its clock-net split gained only 3 ps, other hold endpoints fell to
+  -26.6 ps, and its detailed route was stopped unfinished.
 - The redirect window test on `redirect_tag` (610 ps input delay) has the
   least margin of the input paths: synthesis folds part of its select into a
   compare chain, and only the repair after the tree closes it (+3.3 ps into
