@@ -1218,6 +1218,18 @@ foreach net [lsort -unique [concat [dict keys $pins_before] [dict keys $pins_aft
     }
 }
 
+# Held nets whose wires lie over a shape of a placed, moved or resized
+# cell are rerouted too: the router holds them as they are and would
+# leave the short (a new flop's M2 obstruction under scan_in[7] in
+# eco-cl1e)
+set placed [concat [dict get $counts added] [dict get $counts moved] [dict get $counts resized]]
+set covered [bpu::covered_nets $placed $rerouted]
+dict for {name cells} $covered {
+    puts "ECO: held net $name lies over [join $cells {, }], so it is rerouted"
+    dict set rerouted $name 1
+}
+puts "ECO: [dict size $covered] held nets lie over placed cells"
+
 # ------------------------------------------------------------------
 # Incremental route of the touched nets
 # ------------------------------------------------------------------

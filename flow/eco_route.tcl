@@ -128,6 +128,140 @@ proc bpu::write_parts {net parts type} {
 }
 
 # ------------------------------------------------------------------
+# Held wires under placed cells
+# ------------------------------------------------------------------
+
+# Boxes of a wire's parts by layer name: {layer xl yl xh yh} each. A
+# segment is grown by its end extension or half its width, whichever is
+# larger, on all sides; a via gives the boxes of all its layers.
+proc bpu::wire_boxes {wire} {
+    set tech [[bpu::block] getTech]
+    set boxes {}
+    foreach part [bpu::wire_parts $wire] {
+        set rest [lassign $part kind name]
+        switch -- $kind {
+            segment {
+                lassign $rest x1 y1 ext1 x2 y2 ext2
+                set grow [expr {[[$tech findLayer $name] getWidth] / 2}]
+                foreach ext [list $ext1 $ext2] {
+                    if {$ext ne "" && $ext > $grow} {
+                        set grow $ext
+                    }
+                }
+                lappend boxes [list $name [expr {min($x1, $x2) - $grow}] [expr {min($y1, $y2) - $grow}] \
+                    [expr {max($x1, $x2) + $grow}] [expr {max($y1, $y2) + $grow}]]
+            }
+            via - tech_via {
+                lassign $rest x y
+                set via [expr {$kind eq "via" ? [[bpu::block] findVia $name] : [$tech findVia $name]}]
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL"} {
+                        continue
+                    }
+                    lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            }
+            rect {
+                lassign $rest x y dx1 dy1 dx2 dy2
+                lappend boxes [list $name [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Shapes of a placed cell on routing layers (pins and obstructions), by
+# layer, each grown by one pitch of its layer
+proc bpu::cell_boxes {inst} {
+    set transform [$inst getTransform]
+    set master [$inst getMaster]
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            lappend shapes {*}[$mpin getGeometry]
+        }
+    }
+    set boxes {}
+    foreach shape $shapes {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            continue
+        }
+        # The Tcl interface transforms points, not rectangles
+        set corners {}
+        foreach {x y} [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+            set point [odb::Point]
+            $point setX $x
+            $point setY $y
+            $transform apply $point
+            lappend corners [$point x] [$point y]
+        }
+        lassign $corners x1 y1 x2 y2
+        set grow [$layer getPitch]
+        lappend boxes [list [$layer getName] [expr {min($x1, $x2) - $grow}] [expr {min($y1, $y2) - $grow}] \
+            [expr {max($x1, $x2) + $grow}] [expr {max($y1, $y2) + $grow}]]
+    }
+    return $boxes
+}
+
+# Routed signal nets, other than those named in skip, whose wires come
+# within a pitch of a shape of the named cells on the same layer. The
+# legalizer places an ECO's cells between held wires, and a wire over a
+# cell's M1 pins or M2 obstructions is a short that the router never
+# sees, since it holds that wire as it is.
+proc bpu::covered_nets {inst_names skip} {
+    set block [bpu::block]
+    set cells {}
+    foreach name $inst_names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "ECO route: no cell $name"
+        }
+        set bbox [$inst getBBox]
+        lappend cells [list [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] [bpu::cell_boxes $inst] $name]
+    }
+    set found [dict create]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip $name]} {
+            continue
+        }
+        # Guides cover a net's wires; a cell that no guide reaches is clear
+        set near {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set guide_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            foreach cell $cells {
+                if {[lsearch -exact $near $cell] < 0 && [bpu::overlaps $guide_box [lindex $cell 0]]} {
+                    lappend near $cell
+                }
+            }
+        }
+        if {[llength $near] == 0} {
+            continue
+        }
+        foreach wire_box [bpu::wire_boxes [$net getWire]] {
+            set wire_layer [lindex $wire_box 0]
+            foreach cell $near {
+                foreach cell_box [lindex $cell 1] {
+                    if {[lindex $cell_box 0] eq $wire_layer \
+                            && [bpu::overlaps [lrange $wire_box 1 4] [lrange $cell_box 1 4]]} {
+                        dict lappend found $name [lindex $cell 2]
+                        break
+                    }
+                }
+            }
+        }
+    }
+    dict for {name over} $found {
+        dict set found $name [lsort -unique $over]
+    }
+    return $found
+}
+
+# ------------------------------------------------------------------
 # Guides and the gcell grid
 # ------------------------------------------------------------------
 
