@@ -112,3 +112,58 @@ mix (SLVT 17.5%), the clock tree against the base's
 moved or resized), port-register clocks, scan shift through all 16 chains
 (4,711 flops) and the four-state reset run on the synthesized and final
 netlists.
+
+6 Rerun with held wires under new cells rerouted (eco-cl1f)
+============================================================
+
+``make eco-revision`` at flow commit 01b3e23 ran the script again on the
+same base, on 6 threads. Before the route, the script now looks for held
+nets whose wires come within one pitch of a shape of a placed, moved or
+resized cell on the same layer (M1 pins, and the M2 obstructions of the scan
+flops), and routes them with the touched nets. Nine held nets were found,
+``scan_in[7]`` over ``fetch.starvation_count_q[2]`` among them::
+
+   ECO: held net scan_in[7] lies over fetch.starvation_count_q\[2\]$_SDFFE_PN0P_, so it is rerouted
+   ECO: 9 held nets lie over placed cells
+   ECO: 139 nets touched, 67 wires removed
+   ECO route: window 0 gcells 0 0 151 134 (20520 gcells), 114 nets
+   ECO route: 1 windows, 4050 neighbour nets released (7 rerouted), 0 of 49255 frozen nets changed
+   ECO route: 0 violations, 0 unrouted nets, 1617.3 s
+   ECO: 47 cells added, 25 removed, 0 resized, 0 moved; 139 nets touched; 1842 s
+
+The window now reaches the west edge, where the port of ``scan_in[7]``
+lies, and took 27 minutes on 6 threads. The change list is the same as in
+eco-cl1e.
+
+``make signoff-eco`` then failed only the ``lvs`` and ``routing`` rows of
+``signoff/pending``, on which nothing failed any more, and ``record``. With
+those rows removed, ``signoff run signoff/bpu_eco.toml --record``
+(signoff-eco-cl1f, 55 minutes on 6 cores) ended in SIGNOFF PASS in ``func``
+and ``shift`` at SS, TT and FF, 30 checks passed and 4 not applicable, and
+wrote the revision's rows of ``runs/signoff.csv``::
+
+   PASS  frozen       7 of 7 items passed
+   PASS  lvs          8 of 8 items passed
+   PASS  routing      6 of 6 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bpu_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+=======================  ==================
+Figure                   signoff-eco-cl1f
+=======================  ==================
+Setup WNS, SS            +0.4 ps
+Setup WNS, TT / FF       +167.8 / +247.8 ps
+Hold WNS, SS / TT / FF   +13.3 / +9.8 / +2.3 ps
+Clock-pin slew, TT       59.0 ps
+Static IR drop           1.68% (11.8 mV)
+Power                    97.4 mW
+Placed cells             52,186
+Registers                4,713
+=======================  ==================
+
+The project's own checks (``make checks-eco``) passed on the same database:
+floorplan and targets, Vt mix, the clock tree against the base's (no clock
+cell added, moved, resized or rewired; the four new flops on the base leaf
+``clknet_leaf_36_clk_regs``, 12 sinks before and 16 after), port-register
+clocks, scan shift through all 16 chains (4,711 flops), the four-state reset
+run and the checkpoint clock gate.

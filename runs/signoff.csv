@@ -14,3 +14,19 @@ bpu,setup_slack_ns,0.000575
 bpu,synth_cells,49109
 bpu,timed_endpoints,23219
 bpu,wire_length_um,342652
+bpu_eco,bench_cycles,5139
+bpu_eco,bench_fetch_blocks_per_cycle,1
+bpu_eco,cell_area_um2,6803.61
+bpu_eco,core_area_um2,28170
+bpu_eco,die_area_um2,29147.5
+bpu_eco,eco_cells_added_or_moved,47
+bpu_eco,excepted_endpoints,6250
+bpu_eco,exceptions,8
+bpu_eco,hold_slack_ns,0.002269
+bpu_eco,max_delays_ns,11.111
+bpu_eco,period_ns,1.111
+bpu_eco,power_mw,97.4082
+bpu_eco,setup_slack_ns,0.000385
+bpu_eco,synth_cells,48600
+bpu_eco,timed_endpoints,23235
+bpu_eco,wire_length_um,343319
