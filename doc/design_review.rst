@@ -166,8 +166,8 @@ unchanged by it.
 4 Later decisions
 =================
 
-The specification was reviewed a second time, from outside the design and
-against the requirements alone, before the decisions below were built. The
+The specification was read a second time against the requirements alone,
+before the decisions below were built. The
 findings are listed below with their fixes and the tests that cover them.
 
 .. list-table::

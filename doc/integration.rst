@@ -23,14 +23,18 @@ revision is described first. The ECO revision adds the training starvation
 limit of the Zambezi-BPU interface, section 10 (ECO revision), and is built
 from the base's routed database by a script (section 8).
 
-The figures in these notes come from the closure run cl1e of the base
-revision: the routed layout of run cl1 (route-cl1) after the route-eco stage
-(eco-cl1s), and its full sign-off in ``func`` and ``shift`` at SS, TT and FF
-with extracted parasitics (signoff-cl1e). Every
+The figures in these notes come from the release run rel1 of the base
+revision: ``make signoff`` from a clean checkout, which routed the layout
+(route-rel1), ran the route-eco stage (eco-rel1s) and the full sign-off in
+``func`` and ``shift`` at SS, TT and FF with extracted parasitics
+(signoff-rel1). It reproduced the closure run cl1e, whose records are in the
+project's run records. The ECO revision's figures come from
+``make signoff-eco`` on that layout (eco-rel1, signoff-eco-rel1). Every
 figure names the run that made it, and every table whose title names a run is
 generated from that run's layout, reports and sign-off output (section 10.3).
-The base revision is signed off (SIGNOFF PASS in signoff-cl1e). The open
-items are listed in section 11.
+Both revisions are signed off (SIGNOFF PASS in signoff-rel1 and
+signoff-eco-rel1, and the release bars in release-rel1 and
+release-eco-rel1). The open items are listed in section 11.
 
 2 Pins
 ======
@@ -176,7 +180,9 @@ given in the flow's chain report of each revision (``scan_chains.txt``),
 which is not yet among the hand-off views. In the ECO revision each of the
 four new flops joins one of the shortest core chains, so four core chains
 grow by one flop, and each of them changes its polarity. The ECO revision's
-chain table must be generated from its own netlist (section 10.3).
+chains, generated from its own netlist, are listed below.
+
+.. include:: handoff/eco/scan_chains.rst
 
 6 Power
 =======
@@ -238,13 +244,15 @@ below.
 
 The block does not meet its share yet. It has a static drop of 1.68%
 (11.8 mV at the typical corner's 0.7 V) with M7 straps every 2.7 um per net
-(signoff-cl1e). The worst drop lies on the north edge, 24 um north of the
+(signoff-rel1). The worst drop lies on the north edge, 24 um north of the
 last assumed VDD feed row. Until the block meets its share, the top can
 spend only 1.32% of the 3% on its own path to the feed points. A grid with
 M5 straps every 1.8 um and one more M6 pair along the north edge read 0.88%
 (6.19 mV) on VDD and 0.65% on VSS on a copy of the same layout, with the same
 feed points. It is described in the run record Closure run of the frozen RTL
-(cl1), section 11.1, and is not yet in the delivered layout.
+(cl1), section 11.1. A trial from the floorplan with that grid passed
+global routing with no overflow, but its detailed route was not shown to
+close, so the grid is not in release 1.0.
 
 6.4 Power
 ---------
@@ -301,7 +309,7 @@ column is the bound of one core period.
 .. include:: handoff/port_slack_func.rst
 
 The fetch and redirect inputs have the least margin, about 20 ps at SS on
-``fetch_resp_ready`` and ``redirect_valid`` (signoff-cl1e), so their budgets
+``fetch_resp_ready`` and ``redirect_valid`` (signoff-rel1), so their budgets
 leave the top no room beyond them. The same groups in ``shift`` are listed
 below.
 
@@ -320,7 +328,7 @@ constraints assume:
   that the block's hold analysis assumes.
 
 On ``scan_in[9]`` the block's hold slack at FF is only +2.2 ps
-(signoff-cl1e), so the top's path into that input should keep a few
+(signoff-rel1), so the top's path into that input should keep a few
 picoseconds beyond the mean clock arrival (section 11).
 
 8 ECO revision
@@ -363,10 +371,12 @@ At most 300 cells may be added or moved, which is a goal of that sign-off.
 ---------------
 
 The change list is generated from the report of the ECO script on the
-base's final database of run cl1e (eco-cl1e, flow commit 8ec6420). The
-script ran in 24 minutes on 8 cores, 21 of them in the windowed route of
+base's final database of the release run (eco-rel1, flow commit e2fdd94).
+The script ran in 28 minutes on 8 cores, 25 of them in the windowed route of
 the touched nets, which ended with no violation and no unrouted net, and
-changed none of the 49,597 nets that it held. No cell was resized or moved.
+changed none of the 49,255 nets that it held. Nine of the rerouted nets
+were held nets whose wires lay over a placed cell. No cell was resized or
+moved.
 The counts are listed below against the 300-cell goal.
 
 .. include:: handoff/eco_summary.rst
@@ -431,14 +441,23 @@ command:
 
 .. code-block:: text
 
-   python3 scripts/handoff_tables.py --run cl1e --layout-run route-cl1 \
-       --signoff-run signoff-cl1e --eco-run eco-cl1e \
+   python3 scripts/handoff_tables.py --run rel1 --layout-run route-rel1 \
+       --signoff-run signoff-rel1 --eco-run eco-rel1 \
        --variant-dir build/flow/results/asap7/bpu/base \
        --reports build/flow/reports/asap7/bpu/base \
        --signoff build/signoff/bpu
 
-The tables in this version were written from run cl1e, with the layout
-variant ``base`` and the output of signoff-cl1e. The script checks that the layout
+   python3 scripts/handoff_tables.py --run rel1 --layout-run eco-rel1 \
+       --signoff-run signoff-eco-rel1 --eco-run eco-rel1 \
+       --variant-dir build/flow/results/asap7/bpu/eco \
+       --reports build/flow/reports/asap7/bpu/eco \
+       --signoff build/signoff/bpu_eco --only scan_chains \
+       --out doc/handoff/eco
+
+The tables in this version were written from the release run rel1, with
+the layout variant ``base`` and the output of signoff-rel1, and the ECO
+revision's chain table from the variant ``eco`` and the output of
+signoff-eco-rel1. The script checks that the layout
 is the database that the sign-off read, and that the constraints have not
 changed since. It runs one OpenSTA session for each mode at SS and FF for the
 port slack (about a minute each on 4 threads). A missing or unreadable input
@@ -452,7 +471,7 @@ command from its variant and sign-off output into a folder of their own
 11 Known weaknesses and open items
 ==================================
 
-The items below are open in run cl1e. Each one is listed with its figure and
+The items below are open in release 1.0 (run rel1). Each one is listed with its figure and
 what it means for the top.
 
 .. list-table::
@@ -465,17 +484,18 @@ what it means for the top.
    * - Hold at FF on one scan input
      - +2.2 ps from ``scan_in[9]`` into
        ``datapath.bank[2].weight_bank.weight[45]``, in ``func`` and
-       ``shift`` (signoff-cl1e)
+       ``shift`` (signoff-rel1)
      - Met, but under the 6 ps that flat timing at the top can take from a
        block. The path's input buffer and its two hold buffers are RVT
        already, so a further repair needs a delay cell and a route of its
        nets. The worst path inside the block has +6.1 ps.
    * - Block share of the static IR drop
-     - 1.68% (11.8 mV) against the 1% share (signoff-cl1e)
+     - 1.68% (11.8 mV) against the 1% share (signoff-rel1)
      - The top has 1.32% for its own path (section 6.3). A denser M5 grid
        with one more M6 pair on the north edge read 0.88% on the same layout.
        It passed global routing with no overflow in a trial from the
-       floorplan and is not yet in the flow.
+       floorplan, but its detailed route was not shown to close, so it is
+       not in release 1.0.
    * - Typical-only SRAM timing views
      - 10% derate on the macros instead of 5%
      - Every timing figure on a macro path, in these notes and in the Liberty
@@ -483,20 +503,14 @@ what it means for the top.
    * - SRAM macros without layout
      - empty GDS cells for all 13 macros
      - The GDS holds the macros as empty cells, and the sign-off's DRC and LVS
-       took them as black boxes by their LEF pins (signoff-cl1e).
+       took them as black boxes by their LEF pins (signoff-rel1).
    * - Power and IR drop of the macros
-     - 76.0 mW of the 98.0 mW are macro power (signoff-cl1e)
+     - 76.0 mW of the 98.0 mW are macro power (signoff-rel1)
      - The macro power rests on the platform's views and on the specification's
        macro figures, so the power and the IR drop are estimates.
    * - Clock-pin slew at TT
-     - 59.0 ps against the 60 ps limit on a weight-bank flop (signoff-cl1e)
+     - 59.0 ps against the 60 ps limit on a weight-bank flop (signoff-rel1)
      - Passes with 1 ps to spare. It was 42.2 ps after the tree (cts-cl1).
-   * - ECO revision on the routed base
-     - one short between the new flop ``fetch.starvation_count_q[2]`` and a
-       held M2 wire of ``scan_in[7]``, SIGNOFF FAIL (signoff-eco-cl1e)
-     - The ECO revision's views are written, but the revision is not signed
-       off. A held net whose wire crosses a new cell must join the touched
-       nets of the script's route.
    * - DRC coverage
-     - 61 of the die's 304 windows (signoff-cl1e)
+     - 61 of the die's 304 windows (signoff-rel1)
      - The sign-off samples the DRC windows. The router left no violation.

@@ -30,6 +30,10 @@ cts-cl1      CTS        32           +9.5            0          -8.7           n
 route-cl1    final      32           +0.6            0          +1.1           0         0          15,705 (56%)
 eco-cl1s     final      32           +0.6            0          +4.8           0         0          15,705 (56%)
 eco-cl1e     final      32           +9.1            0          +10.4          0         0          15,705 (56%)
+eco-cl1f     final      32           +9.1            0          +10.4          0         0          15,705 (56%)
+route-rel1   final      32           +0.6            0          +1.1           0         0          15,705 (56%)
+eco-rel1s    final      32           +0.6            0          +4.8           0         0          15,705 (56%)
+eco-rel1     final      32           +9.1            0          +10.4          0         0          15,705 (56%)
 ===========  =========  ===========  ==============  =========  =============  ========  =========  ============
 
 The cts-trial row is after the tree with propagated clocks and its own
@@ -76,6 +80,16 @@ eco-cl1e is the ECO revision made by ``flow/eco_revision.tcl`` on the final
 database of eco-cl1s, read from the script's report with parasitics
 estimated from the routing guides, and recorded with its sign-off
 signoff-eco-cl1e in `ECO revision on the routed base <eco_cl1e.html>`_.
+
+eco-cl1f is the same ECO revision with the script's fix for held wires
+under new cells, recorded with its passing sign-off signoff-eco-cl1f in the
+same record, section 6.
+
+route-rel1, eco-rel1s and eco-rel1 are the release run of version 1.0:
+``make signoff`` and ``make signoff-eco`` from a clean checkout, which
+reproduced route-cl1, eco-cl1s and eco-cl1f. They are recorded with their
+sign-offs signoff-rel1 and signoff-eco-rel1, the release runs release-rel1
+and release-eco-rel1 and the run times in `Release 1.0 <release_1_0.html>`_.
 
 eco-trial takes a copy of route-frz through the timing ECO of
 ``flow/eco_timing.tcl``. Its detailed route was stopped before the end, and it
