@@ -237,6 +237,202 @@ puts "Clock: $rehung register clock pins moved from branch nets to leaves, $spli
 detailed_placement
 
 # ------------------------------------------------------------------
+# Late port-register branches hang one level higher
+# ------------------------------------------------------------------
+
+# The builder's level-1 buffers stand near the middle of the strip and
+# its level-2 buffers 40 to 140 um east of the west control area, where
+# the port registers are. In route-cl4 that area hung on the level-2 net
+# clknet_2_2_0 (387 um routed, 79 ps of wire to one leaf at FF) and on
+# repair buffers behind clkbuf_2_3_0, clkbuf_2_1_0 and clkbuf_2_0_0, and
+# its port registers reached the clock 55 to 68 ps after the register
+# mean at FF, against 5% of the period. A tree buffer that hangs on a
+# level-2 buffer and has a port register more than bpu_port_late ps after
+# the mean below it on this estimate is late. A late repeater (one that
+# drives tree buffers) moves to the nearest level-1 net of its tree, which
+# takes one buffer and the long level-2 wire out of its path. A late leaf
+# then joins the nearest repeater so moved, level with the leaves around
+# it; on a level-1 net of its own it would come 40 to 60 ps early at SS.
+# A level-2 buffer left with only dummy loads is removed with them.
+set bpu_port_late 35.0
+
+proc bpu::port_registers {} {
+    set cells {}
+    foreach pattern {fetch_* redirect_* retire_*} {
+        set inputs [get_ports -quiet $pattern -filter "direction==input"]
+        set outputs [get_ports -quiet $pattern -filter "direction==output"]
+        set pins {}
+        if {[llength $inputs]} {
+            lappend pins {*}[get_fanout -from $inputs -flat -endpoints_only]
+        }
+        if {[llength $outputs]} {
+            lappend pins {*}[get_fanin -to $outputs -flat -startpoints_only]
+        }
+        foreach pin $pins {
+            if {![get_property $pin is_port]} {
+                dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+            }
+        }
+    }
+    return $cells
+}
+
+# Mean clock arrival of the clk registers, and each port register's
+# offset from it, on the placement estimate at the latest corner
+proc bpu::port_offsets {port_cells} {
+    set sum 0.0
+    set count 0
+    set ports {}
+    foreach pin [get_pins [all_registers -clock clk -clock_pins]] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match fake* $master] || [string match ICG* $master]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set sum [expr {$sum + $arrival}]
+        incr count
+        if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend ports [list $pin $arrival]
+        }
+    }
+    set mean [expr {$sum / $count}]
+    return [lmap item $ports {list [lindex $item 0] [expr {[lindex $item 1] - $mean}]}]
+}
+
+proc bpu::input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set port_cells [bpu::port_registers]
+set offsets [bpu::port_offsets $port_cells]
+set worst [tcl::mathfunc::max {*}[lmap item $offsets {lindex $item 1}]]
+set earliest [tcl::mathfunc::min {*}[lmap item $offsets {lindex $item 1}]]
+set to_move [dict create]
+foreach item $offsets {
+    lassign $item pin offset
+    if {$offset <= $bpu_port_late} {
+        continue
+    }
+    # Up the chain from the register: the tree buffer whose driver is a
+    # level-2 buffer of the builder (clkbuf_2_*); none behind a clock gate
+    set child ""
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        lassign [bpu::net_driver $net] kind driver
+        if {$kind ne "inst" || ![bpu::tree_cell [$driver getInst]]} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[regexp {^clkbuf_2_\d+_\d+_(.+)$} [$inst getName]]} {
+            if {$child ne ""} {
+                dict set to_move [$child getName] [list $child $inst]
+            }
+            break
+        }
+        set child $inst
+        set net [bpu::input_net $inst]
+    }
+}
+
+proc bpu::distance {inst_a inst_b} {
+    lassign [$inst_a getLocation] ax ay
+    lassign [$inst_b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc bpu::nearest {inst candidates} {
+    set best ""
+    set best_distance 1e18
+    foreach candidate $candidates {
+        set distance [bpu::distance $inst $candidate]
+        if {$distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc bpu::move_input {inst net} {
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            set old [$term getNet]
+            $term disconnect
+            $term connect $net
+            puts "Clock: [$inst getName] moved from [$old getName] to [$net getName]"
+            return $old
+        }
+    }
+}
+
+# The level-1 buffers of a tree are the drivers of its level-2 buffers
+proc bpu::level1_buffers {level2} {
+    regexp {^clkbuf_2_\d+_\d+_(.+)$} [$level2 getName] -> tree
+    set buffers {}
+    foreach inst [[bpu::block] getInsts] {
+        if {[regexp {^clkbuf_2_\d+_\d+_(.+)$} [$inst getName] -> other] && $other eq $tree} {
+            lassign [bpu::net_driver [bpu::input_net $inst]] kind driver
+            if {$kind eq "inst" && [lsearch -exact $buffers [$driver getInst]] < 0} {
+                lappend buffers [$driver getInst]
+            }
+        }
+    }
+    return $buffers
+}
+
+set emptied {}
+set moved_repeaters {}
+dict for {name item} $to_move {
+    lassign $item child level2
+    if {[bpu::tree_loads [[$child findITerm Y] getNet]] eq {}} {
+        continue
+    }
+    set level1 [bpu::nearest $child [bpu::level1_buffers $level2]]
+    lappend emptied [list [bpu::move_input $child [[$level1 findITerm Y] getNet]] $level2]
+    lappend moved_repeaters $child
+}
+dict for {name item} $to_move {
+    lassign $item child level2
+    if {[bpu::tree_loads [[$child findITerm Y] getNet]] ne {}} {
+        continue
+    }
+    if {$moved_repeaters ne {}} {
+        set target [[[bpu::nearest $child $moved_repeaters] findITerm Y] getNet]
+    } else {
+        set target [[[bpu::nearest $child [bpu::level1_buffers $level2]] findITerm Y] getNet]
+    }
+    lappend emptied [list [bpu::move_input $child $target] $level2]
+}
+set removed 0
+foreach item [lsort -unique $emptied] {
+    lassign $item old_net level2
+    if {[bpu::tree_loads $old_net] ne {} || [lsearch -not -inline -all \
+            [lmap term [$old_net getITerms] {expr {[$term isInputSignal] ? [[$term getInst] getName] : [continue]}}] clkload*] ne {}} {
+        continue
+    }
+    foreach term [$old_net getITerms] {
+        if {[$term isInputSignal]} {
+            odb::dbInst_destroy [$term getInst]
+        }
+    }
+    puts "Clock: [$level2 getName] removed, with its dummy loads"
+    odb::dbInst_destroy $level2
+    odb::dbNet_destroy $old_net
+    incr removed
+}
+estimate_parasitics -placement
+set offsets [lmap item [bpu::port_offsets $port_cells] {lindex $item 1}]
+puts [format "Clock: %d branches of late port registers moved up a level, %d level-2 buffers removed; port registers %+.1f to %+.1f ps from the mean before, %+.1f to %+.1f ps after (placement estimate, latest corner)" \
+    [dict size $to_move] $removed $earliest $worst [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+# ------------------------------------------------------------------
 # Macro clock pins, each behind its own buffer at the pin edge
 # ------------------------------------------------------------------
 
