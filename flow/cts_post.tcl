@@ -410,9 +410,15 @@ dict for {name item} $to_move {
     }
     lappend emptied [list [bpu::move_input $child $target] $level2]
 }
+# By name, so that the order of removal (and with it the database's reuse
+# of the freed entries) does not follow the handles' addresses
+set by_name [dict create]
+foreach item $emptied {
+    dict set by_name [[lindex $item 1] getName] $item
+}
 set removed 0
-foreach item [lsort -unique $emptied] {
-    lassign $item old_net level2
+foreach name [lsort [dict keys $by_name]] {
+    lassign [dict get $by_name $name] old_net level2
     if {[bpu::tree_loads $old_net] ne {} || [lsearch -not -inline -all \
             [lmap term [$old_net getITerms] {expr {[$term isInputSignal] ? [[$term getInst] getName] : [continue]}}] clkload*] ne {}} {
         continue
