@@ -293,6 +293,115 @@ At FF the swap gains 8.5 ps, which would leave the worst register at about
 ``clkbuf_2_2_0_clk_regs`` to ``clkbuf_leaf_18_clk_regs`` sets most of its
 delay there. It was not made in the flow.
 
+6.4 Shorter long-wire buffering (probe)
+---------------------------------------
+
+The tree builder buffers long clock wires itself (``wire8396`` to
+``wire8399``), at its own longest wire. A shorter one was read on a copy of
+the post-tree database of cl4 with ``repair_clock_nets -max_wire_length``,
+on the placement estimate at FF, without writing the database:
+
+=============  ================  =====================  =====================================
+Longest wire   Buffers added     Latest port register   Register offsets from the mean
+=============  ================  =====================  =====================================
+(as built)     0                 +51.1 ps               -36.3 to +51.1 ps
+90 um          9                 +54.4 ps               -35.9 to +54.4 ps
+60 um          25                +56.1 ps               -40.7 to +56.1 ps
+40 um          93                +34.8 ps               -90.4 to +66.7 ps
+=============  ================  =====================  =====================================
+
+The command warns that a wire under 122 um gains delay from another buffer
+(RSZ-0065). At 60 and 90 um the port registers come later; at 40 um the
+mean moves by 42 ps and the registers spread over 157 ps. Not taken.
+
+6.5 Clock branches on M6 and M7 (grt-m6)
+----------------------------------------
+
+The routed branch net ``clknet_2_2_0_clk_regs`` of cl4 is 387 um long and
+lies mostly on M4 (192.5 um) and M5 (126.9 um), at 20.3 and 19.3 ohm/um in
+the platform's layer table; M6 and M7 have 11.9 and 12.5. The global route
+of cl4's tree was run again with ``set_routing_layers -clock M6-M7`` at the
+start of the stage (the floorplan keeps the clock range from M4, which the
+global router applies to branch nets only). Its first global route needed
+more than 75 extra congestion iterations, against 5 in cl4, and switched off
+the non-default rule of ``clknet_0_datapath.bank[6].weight_bank.data_clk``
+to relieve it (GRT-0273). It had not converged after 21 minutes and was
+stopped. Not taken.
+
+6.6 Late branches one level higher (cts-t4a, cts-t4)
+----------------------------------------------------
+
+The late port registers of cl4 hang on three repeaters (``wire8396``,
+``wire8397``, ``wire8399``) and one leaf (``clkbuf_leaf_18_clk_regs``), each
+driven by a level-2 buffer 40 to 140 um away. Read on the routed database
+of cl4 at FF (Liberty views, SPEF), the latest port register behind each
+was:
+
+======================================  ===================  ==========================
+Branch                                  Latest port reg.     Level-2 driver
+======================================  ===================  ==========================
+``clkbuf_leaf_18_clk_regs`` (86, 43)    +68.4 ps             ``clkbuf_2_2_0`` (198, 71)
+``wire8399`` (116, 61), 7 leaves        +58.9 ps             ``clkbuf_2_3_0`` (198, 70)
+``wire8396`` (69, 41), 11 leaves        +48.5 ps             ``clkbuf_2_1_0`` (112, 11)
+``wire8397`` (70, 24), 6 leaves         +36.2 ps             ``clkbuf_2_0_0`` (114, 14)
+======================================  ===================  ==========================
+
+A step after the tree's leaf moves now takes each tree buffer below a
+level-2 buffer that has a port register more than 35 ps after the register
+mean on the placement estimate (latest corner) one level up, and removes a
+level-2 buffer that is left with dummy loads only. Its first form
+(cts-t4a) hung each such buffer on its level-2 buffer's input net. It
+brought the latest port register from +49.4 to +34.4 ps at the latest
+corner, but at FF only from +51.1 to +44.5 ps, and ``clkbuf_leaf_18`` came
+47.2 ps early at SS, since ``wire8399`` and the leaf then hung on
+``clknet_1_1_0_clk_regs`` (185, 48 um), far from both. It was stopped in its
+global route. Where each branch should hang was then read on the post-tree
+database of cl4 (placement estimate, Liberty views of the corner, latest
+and earliest port register):
+
+====================================================  ===============  ===============
+Repeaters to / leaf 18 to                             FF late / early  SS late / early
+====================================================  ===============  ===============
+(as built)                                            +51.1 / -27.0    +47.7 / -43.4
+level-2 input nets / level-2 input net (cts-t4a)      +45.3 / -23.6    +33.6 / -46.0
+``clknet_1_0_0`` / ``clknet_1_1_0``                   +27.3 / -38.9    +13.9 / -63.5
+``clknet_1_0_0`` / behind ``wire8396`` (cts-t4)       +28.8 / -23.7    +16.5 / -36.4
+``clknet_1_0_0`` / behind ``wire8399``                +27.3 / -21.2    +14.1 / -32.1
+====================================================  ===============  ===============
+
+The flow's form (cts-t4, commit 5e4bcc1) moves a late repeater to the
+nearest level-1 net of its tree and a late leaf beside the nearest repeater
+so moved, level with the leaves around it. On the placement of cl4 it
+moved ``wire8396``, ``wire8397`` and ``wire8399`` to ``clknet_1_0_0_clk_regs``
+and ``clkbuf_leaf_18_clk_regs`` behind ``wire8396``, and removed
+``clkbuf_2_1_0`` and ``clkbuf_2_3_0``::
+
+   Clock: 4 branches of late port registers moved up a level, 2 level-2 buffers removed; port registers -41.7 to +49.4 ps from the mean before, -36.0 to +17.0 ps after (placement estimate, latest corner)
+
+The repairs after the tree met their targets: setup from 57 violating
+endpoints to +10.6 ps, and hold from -77.5 ps over 2,281 endpoints (cl4:
+-91.8 ps over 2,336) to +15.0 ps with 1,330 hold buffers (cl4: 657), for
+1.5% more cell area (cl4: 1.7%). Its global route had no overflow (M2 32.67%, M3
+28.83%, M4 14.81%, M5 9.67%, M6 19.05%, M7 2.15%; 430,889 um against
+431,309 um in cl4), the setup repair there met +10.2 ps, and the hold repair
+took 422 endpoints from -24.6 ps to +13.4 ps with 2 buffers. The port
+registers read as follows on the global-route estimate (a global route of
+the stage's database run again in a timing session, with the Liberty views
+of the corner), which on cl4 read the latest register 17 ps later at FF
+than its routed database did (+85.3 against +68.4 ps):
+
+======  ==============================  ==============================
+Corner  cl4, late / early               cts-t4, late / early
+======  ==============================  ==============================
+SS      +59.3 / -51.5 ps                +16.8 / -49.3 ps
+FF      +85.3 / -34.3 ps                +31.4 / -33.0 ps
+======  ==============================  ==============================
+
+The latest port register is now ``tag_table.latest_q[1]`` and the earliest
+``response.entry_q[1][7]`` on leaf 18. The global route took 15 min 10 s
+with its repairs (cl4: 10 min 49 s). cts-t4 is the flow of the closure run
+cl5 (run record Closure run cl5).
+
 7 ECO revision (eco-cl4)
 ========================
 
