@@ -1129,8 +1129,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 bpu::hold_untouched $before $touched_insts 0
 repair_design_helper
 
+# Buffering, cloning and pin swaps connect pins to nets, and the resizer
+# stops with ODB-0373 where such a move reaches a held net (eco-cl5, on
+# fetch_ready_q at -26.7 ps on the placement estimate), so the repair takes
+# threshold and size changes only, which keep every connection
 bpu::hold_untouched $before $touched_insts 1
-repair_timing -setup -setup_margin $setup_target -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $setup_target -skip_buffer_removal -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -verbose
 
 # Hold: a delay cell ahead of each data and scan input of the changed
 # and new registers, while its setup allows; the timer's own hold repair
