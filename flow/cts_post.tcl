@@ -248,7 +248,10 @@ detailed_placement
 # its port registers reached the clock 55 to 68 ps after the register
 # mean at FF, against 5% of the period. A tree buffer that hangs on a
 # level-2 buffer and has a port register more than bpu_port_late ps after
-# the mean below it on this estimate is late. A late repeater (one that
+# the mean below it on this estimate is late. The port registers are those
+# of the fetch, redirect and retire ports and the scan-chain ends, whose
+# ports have budgets in func (signoff-cl5 failed at SS on the head of chain
+# 8, datapath.bank[2].weight_bank.weight[31], behind a clock gate). A late repeater (one that
 # drives tree buffers) moves to the nearest level-1 net of its tree, which
 # takes one buffer and the long level-2 wire out of its path. A late leaf
 # then joins the nearest repeater so moved, level with the leaves around
@@ -258,7 +261,7 @@ set bpu_port_late 35.0
 
 proc bpu::port_registers {} {
     set cells {}
-    foreach pattern {fetch_* redirect_* retire_*} {
+    foreach pattern {fetch_* redirect_* retire_* scan_in* scan_out*} {
         set inputs [get_ports -quiet $pattern -filter "direction==input"]
         set outputs [get_ports -quiet $pattern -filter "direction==output"]
         set pins {}
@@ -315,6 +318,7 @@ set offsets [bpu::port_offsets $port_cells]
 set worst [tcl::mathfunc::max {*}[lmap item $offsets {lindex $item 1}]]
 set earliest [tcl::mathfunc::min {*}[lmap item $offsets {lindex $item 1}]]
 set to_move [dict create]
+set pin_moves {}
 foreach item $offsets {
     lassign $item pin offset
     if {$offset <= $bpu_port_late} {
@@ -323,6 +327,7 @@ foreach item $offsets {
     # Up the chain from the register: the tree buffer whose driver is a
     # level-2 buffer of the builder (clkbuf_2_*); none behind a clock gate
     set child ""
+    set found 0
     set net [[sta::sta_to_db_pin $pin] getNet]
     for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
         lassign [bpu::net_driver $net] kind driver
@@ -333,11 +338,15 @@ foreach item $offsets {
         if {[regexp {^clkbuf_2_\d+_\d+_(.+)$} [$inst getName]]} {
             if {$child ne ""} {
                 dict set to_move [$child getName] [list $child $inst]
+                set found 1
             }
             break
         }
         set child $inst
         set net [bpu::input_net $inst]
+    }
+    if {!$found} {
+        lappend pin_moves $pin
     }
 }
 
@@ -433,10 +442,39 @@ foreach name [lsort [dict keys $by_name]] {
     odb::dbNet_destroy $old_net
     incr removed
 }
+# A late port register that no such branch carries (one behind a clock
+# gate, such as a scan-chain end in a weight bank) moves alone to the
+# input net of its leaf, one buffer earlier
+estimate_parasitics -placement
+set still [dict create]
+foreach item [bpu::port_offsets $port_cells] {
+    dict set still [get_full_name [lindex $item 0]] [lindex $item 1]
+}
+set pins_moved 0
+foreach pin $pin_moves {
+    set name [get_full_name $pin]
+    if {![dict exists $still $name] || [dict get $still $name] <= $bpu_port_late} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [bpu::net_driver [$iterm getNet]] kind driver
+    if {$kind ne "inst" || ![bpu::tree_cell [$driver getInst]]} {
+        continue
+    }
+    set target [bpu::input_net [$driver getInst]]
+    if {$target eq "NULL"} {
+        continue
+    }
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $target
+    puts [format "Clock: %s moved from %s to %s (%+.1f ps)" $name [$old getName] [$target getName] [dict get $still $name]]
+    incr pins_moved
+}
 estimate_parasitics -placement
 set offsets [lmap item [bpu::port_offsets $port_cells] {lindex $item 1}]
-puts [format "Clock: %d branches of late port registers moved up a level, %d level-2 buffers removed; port registers %+.1f to %+.1f ps from the mean before, %+.1f to %+.1f ps after (placement estimate, latest corner)" \
-    [dict size $to_move] $removed $earliest $worst [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+puts [format "Clock: %d branches of late port registers moved up a level, %d level-2 buffers removed, %d registers moved alone; port registers %+.1f to %+.1f ps from the mean before, %+.1f to %+.1f ps after (placement estimate, latest corner)" \
+    [dict size $to_move] $removed $pins_moved $earliest $worst [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # ------------------------------------------------------------------
 # Macro clock pins, each behind its own buffer at the pin edge
