@@ -23,17 +23,17 @@ revision is described first. The ECO revision adds the training starvation
 limit of the Zambezi-BPU interface, section 10 (ECO revision), and is built
 from the base's routed database by a script (section 8).
 
-The figures in these notes come from run cl4 of the base revision:
-``make signoff`` from a clean checkout of flow commit 37b4a96, which routed
-the layout (route-cl4), ran the route-eco stage (eco-cl4s) and the full
-sign-off in ``func`` and ``shift`` at SS, TT and FF with extracted
-parasitics (signoff-cl4). The ECO revision's figures come from
-``make eco-revision`` and ``make record-eco`` on that layout (eco-cl4,
-signoff-eco-cl4). Every figure names the run that made it, and every table
+The figures in these notes come from run cl5 of the base revision:
+``make final`` from a clean checkout of flow commit 5e4bcc1, which routed
+the layout (route-cl5) with its route-eco stage, then ``make record-base``,
+the full sign-off in ``func`` and ``shift`` at SS, TT and FF with extracted
+parasitics, at commit 1ff74b8, whose flow gives the same databases
+(signoff-cl5). The ECO revision's figures come from ``make eco-revision``
+and ``make record-eco`` on that layout (eco-cl5, signoff-eco-cl5). Every figure names the run that made it, and every table
 whose title names a run is generated from that run's layout, reports and
 sign-off output (section 10.3). Neither revision of this version is signed
-off: both sign-offs fail on the clock arrival at two port registers, and
-pass every other check (section 11). Release 1.0 (commit 1a43e6f) is the
+off: both sign-offs fail on the clock arrival at three registers on port
+paths, by up to 0.85 ps at SS, and pass every other check (section 11). Release 1.0 (commit 1a43e6f) is the
 last signed-off version.
 
 2 Pins
@@ -111,7 +111,7 @@ block, with a source latency of 0.
 
 The registers that capture the inputs and launch the outputs lie close to
 the mean arrival, so the budgets of section 7 hold for each port, with the
-exception of two fetch response registers (section 11). The
+exception of three weight-bank registers at the scan ports at SS (section 11). The
 furthest port register of each clock and its offset from the mean are listed
 below against the sign-off limit, which is 5% of the period.
 
@@ -307,9 +307,11 @@ column is the bound of one core period.
 
 .. include:: handoff/port_slack_func.rst
 
-The redirect and fetch inputs have the least setup margin at SS, +30.4 ps on
-``redirect_tag[5]`` and +44.8 ps on ``fetch_resp_ready`` (signoff-cl4), so
-their budgets leave the top little room beyond them. The same groups in ``shift`` are listed
+The redirect and fetch inputs have the least setup margin at SS, +16.7 ps on
+``redirect_tag[3]`` and +31.4 ps on ``fetch_valid`` (signoff-cl5), so
+their budgets leave the top little room beyond them. The tree step of cl5
+clocks their capture registers in the west control area about 20 ps
+earlier than in cl4, which took that much from these margins. The same groups in ``shift`` are listed
 below.
 
 .. include:: handoff/port_slack_shift.rst
@@ -326,8 +328,8 @@ constraints assume:
   clock arrival at the FF corner, which is the minimum input and output delay
   that the block's hold analysis assumes.
 
-Every input has at least +8.6 ps of hold slack at FF (``scan_in[6]``,
-signoff-cl4), more than the 6 ps that flat timing at the top can take from
+Every input has at least +13.8 ps of hold slack at FF (``scan_in[7]``,
+signoff-cl5), more than the 6 ps that flat timing at the top can take from
 a block.
 
 8 ECO revision
@@ -370,10 +372,13 @@ At most 300 cells may be added or moved, which is a goal of that sign-off.
 ---------------
 
 The change list is generated from the report of the ECO script on the
-base's final database of run cl4 (eco-cl4, flow commit 37b4a96). The script
+base's final database of run cl5 (eco-cl5, flow commit 2eaf37a). The script
 ran in 25 minutes on 8 threads, 21 of them in the windowed route of the
 touched nets, which ended with no violation and no unrouted net, and
-changed none of the 48,981 nets that it held. Fourteen of the rerouted nets
+changed none of the 49,052 nets that it held. Its setup repair took the new
+next state of ``fetch.fetch_ready_q`` from -26.7 ps to +0.4 ps at SS on the
+placement estimate by threshold and size changes of the new cells, and the
+final report read +5.7 ps on the extracted parasitics. Fourteen of the rerouted nets
 were held nets whose wires lay over a placed cell. No cell was resized or
 moved.
 The counts are listed below against the 300-cell goal.
@@ -475,22 +480,22 @@ command:
 
 .. code-block:: text
 
-   python3 scripts/handoff_tables.py --run cl4 --layout-run route-cl4 \
-       --signoff-run signoff-cl4 --eco-run eco-cl4 \
+   python3 scripts/handoff_tables.py --run cl5 --layout-run route-cl5 \
+       --signoff-run signoff-cl5 --eco-run eco-cl5 \
        --variant-dir build/flow/results/asap7/bpu/base \
        --reports build/flow/reports/asap7/bpu/base \
        --signoff build/signoff/bpu
 
-   python3 scripts/handoff_tables.py --run cl4 --layout-run eco-cl4 \
-       --signoff-run signoff-eco-cl4 --eco-run eco-cl4 \
+   python3 scripts/handoff_tables.py --run cl5 --layout-run eco-cl5 \
+       --signoff-run signoff-eco-cl5 --eco-run eco-cl5 \
        --variant-dir build/flow/results/asap7/bpu/eco \
        --reports build/flow/reports/asap7/bpu/eco \
        --signoff build/signoff/bpu_eco --only scan_chains \
        --out doc/handoff/eco
 
-The tables in this version were written from run cl4, with the layout
-variant ``base`` and the output of signoff-cl4, and the ECO revision's
-chain table from the variant ``eco`` and the output of signoff-eco-cl4. The script checks that the layout
+The tables in this version were written from run cl5, with the layout
+variant ``base`` and the output of signoff-cl5, and the ECO revision's
+chain table from the variant ``eco`` and the output of signoff-eco-cl5. The script checks that the layout
 is the database that the sign-off read, and that the constraints have not
 changed since. It runs one OpenSTA session for each mode at SS and FF for the
 port slack (about a minute each on 4 threads). A missing or unreadable input
@@ -504,9 +509,9 @@ command from its variant and sign-off output into a folder of their own
 11 Known weaknesses and open items
 ==================================
 
-The views of this version come from run cl4, which is not signed off. The
+The views of this version come from run cl5, which is not signed off. The
 last signed-off version is release 1.0 (commit 1a43e6f), whose own notes
-list its open items. The items below are open for run cl4. Each one is
+list its open items. The items below are open for run cl5. Each one is
 listed with its figure and what it means for the top.
 
 .. list-table::
@@ -517,15 +522,23 @@ listed with its figure and what it means for the top.
      - Figure
      - Effect and next step
    * - Port registers late on the core clock
-     - 63.9 ps after the tree's mean at FF (61.4 ps at SS) on
-       ``response.entry_q[1][7]`` and ``response.entry_q[1][8]``, against
-       the 55.6 ps limit (signoff-cl4)
+     - 56.4 ps after the tree's mean at SS on the scan-chain head
+       ``datapath.bank[2].weight_bank.weight[31]``, 3 of 194 port registers
+       over the 55.6 ps limit; FF and TT pass (signoff-cl5)
      - The sign-off fails on this item alone in both revisions. The
-       block's own port slack (section 7.2) already includes the late
-       launch of those two fetch response outputs. The leaves of the west
-       control area hang on branch buffers 100 to 170 um east of them, and
-       the tree build must give that area a branch of its own (run record
-       Closure run cl4, section 6).
+       registers are scan-chain ends on the gated trees of the weight banks,
+       so the item touches the ``func`` budgets of the scan ports, whose
+       slack in section 7.2 already includes it. The tree step for late port
+       registers (run record Closure run cl5) brought the fetch, redirect
+       and retire registers within the bar; it must also cover the scan
+       ports and the registers behind clock gates.
+   * - ECO revision against its RTL
+     - 20 of 4,852 registers: ``response.entry_q[0][0..9]`` unmatched and
+       ``response.entry_q[1][0..9]`` differing (signoff-eco-cl5)
+     - The ECO revision of this version fails the sign-off's ``rtl`` check,
+       while the base passes it and ``equiv`` passes on the ECO revision.
+       Until the cause is found, the ECO revision's netlist must not be
+       taken for the top; the ECO revision of release 1.0 passed.
    * - Typical-only SRAM timing views
      - 10% derate on the macros instead of 5%
      - Every timing figure on a macro path, in these notes and in the Liberty
@@ -533,11 +546,11 @@ listed with its figure and what it means for the top.
    * - SRAM macros without layout
      - empty GDS cells for all 13 macros
      - The GDS holds the macros as empty cells, and the sign-off's DRC and LVS
-       took them as black boxes by their LEF pins (signoff-cl4).
+       took them as black boxes by their LEF pins (signoff-cl5).
    * - Power and IR drop of the macros
-     - 76.0 mW of the 98.0 mW are macro power (signoff-cl4)
+     - 76.0 mW of the 97.9 mW are macro power (signoff-cl5)
      - The macro power rests on the platform's views and on the specification's
        macro figures, so the power and the IR drop are estimates.
    * - DRC coverage
-     - 61 of the die's 304 windows (signoff-cl4)
+     - 61 of the die's 304 windows (signoff-cl5)
      - The sign-off samples the DRC windows. The router left no violation.

@@ -45,6 +45,13 @@ grt-s2       grt        32           +10.5           0          +15.0          0
 route-s2     route      32           +15.6           0          +5.6           0         0          15,723 (56%)
 cts-t2       CTS        32           +10.3           0          -94.3          n/a       n/a        not read
 cts-t3       CTS        32           +10.3           0          -128.0         n/a       n/a        not read
+grt-m6       grt        32           not read        not read   not read       n/a       n/a        not read
+cts-t4a      CTS        32           +11.0           0          +15.0          n/a       n/a        not read
+grt-t4       grt        32           +10.2           0          +13.4          0         n/a        15,662 (56%)
+route-t4     route      32           +10.2           0          +13.4          0         20,086     15,662 (56%)
+route-cl5    final      32           +12.4           0          +8.4           0         0          15,662 (56%)
+eco-cl5      final      32           +5.7            0          +6.1           0         0          15,665 (56%)
+grt-t5       grt        32           +10.6           0          +15.0          0         n/a        not read
 ===========  =========  ===========  ==============  =========  =============  ========  =========  ============
 
 The cts-trial row is after the tree with propagated clocks and its own
@@ -135,6 +142,22 @@ its own for the late west leaves, and was stopped in its hold repair; it is
 recorded in `Closure run cl4 <closure_cl4.html>`_, section 6.1. cts-t3
 moved only the late port registers onto leaves of their own, was stopped in
 the same repair, and is recorded in section 6.2 of that record.
+
+grt-m6 ran the global route of cl4's tree again with the clock branch nets
+on M6 and M7, and was stopped when it had not converged after 21 minutes.
+cts-t4a and cts-t4 took the placement of cl4 through the clock tree with the
+late port-register branches one level up, in two forms; cts-t4a was stopped
+in its global route, and cts-t4 continued as grt-t4 and route-t4 (on 7
+threads), which was stopped after the first pass of its detailed route to
+leave the machine to cl5. The grt-t4 and route-t4 rows are read from the
+repair at the end of global routing. All are recorded in `Closure run cl4
+<closure_cl4.html>`_, sections 6.4 to 6.6. route-cl5 and eco-cl5 are the
+closure run cl5 from a clean checkout, read from the sign-off signoff-cl5
+and from the ECO revision's final report, and recorded in `Closure run cl5
+<closure_cl5.html>`_. grt-t5 took the placement of cl4 through the clock
+tree and global route with the step extended to the scan-chain ends, read
+from the repair at the end of global routing, and is recorded in section 9
+of that record.
 
 eco-trial takes a copy of route-frz through the timing ECO of
 ``flow/eco_timing.tcl``. Its detailed route was stopped before the end, and it

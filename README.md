@@ -20,7 +20,7 @@ The routed strip above shows the nine weight banks along the north edge in
 path-distance order and the four checkpoint macros along the south edge, with
 the control and fabric logic at the west end. Flops are drawn in orange. The
 picture is drawn by `scripts/layout_picture.py` (`make picture-final`) from
-the DEF of run route-cl4.
+the DEF of run route-cl5.
 
 ## Status
 
@@ -31,56 +31,68 @@ passed on both (runs rel1, `runs/release_1_0.rst`).
 
 This version is **not signed off**. It carries the flow for release 1.1: a
 denser core grid for the block's 1% share of the IR drop, clock leaf buffers
-moved across the macros to their registers, and a port margin in the repair
-after global routing. Its closure run cl4, from a clean checkout of commit
-37b4a96 on 8 threads, met the three figures that release 1.0 missed and
-passed every sign-off check but one, in both revisions (signoff-cl4,
-signoff-eco-cl4). Two fetch response registers receive the core clock
-63.9 ps after the tree's mean at FF, against the 55.6 ps (5% of the period)
-that the sign-off allows at port registers. The sign-off of cl4 failed on
-that item alone, and it is listed in `signoff/pending`. The run
-record is `runs/closure_cl4.rst`. The committed views, the hand-off tables,
-the ECO revision's `[frozen]` list and `runs/signoff.csv` come from cl4.
+moved across the macros to their registers, a port margin in the repair
+after global routing, and, since this version, the late port-register
+branches of the clock tree taken one level up. Its closure run cl5, from a
+clean checkout of commit 5e4bcc1 on 8 threads (stamps carried to 1ff74b8,
+whose clock tree stage gives the same database), passed every sign-off
+check but one (signoff-cl5). The registers on port paths now pass that check
+at FF and TT (63.9 ps at FF in cl4), but at SS the scan-chain head `datapath.bank[2].weight_bank.weight[31]` and
+two others lie 56.4 ps after it, 0.85 ps over the 55.6 ps (5% of the period)
+that the sign-off allows. They hang on the gated tree of a weight bank,
+which the new tree step does not reach. The item is listed in
+`signoff/pending`, and the run record is `runs/closure_cl5.rst`. Commit
+a35ad29 extends the step to the scan-chain ends and to registers behind a
+clock gate; on the global-route estimate of the same placement (grt-t5) the
+194 port registers then lie within -45.6 to +36.5 ps of the mean, but that
+flow has not been routed or signed off. The
+committed views, the hand-off tables, the ECO revision's `[frozen]` list and
+`runs/signoff.csv` come from cl5.
 
 The RTL is frozen at commit d01bfd7, as declared in the specification,
 section 13 (RTL freeze); a later change under `rtl/` needs a reason from a
 report, a review finding or a failing test. The ECO revision's change
 (training starvation limit) is `eco/rtl.patch` on that RTL. The ECO
-revision on the cl4 base adds 45 cells and removes 23, with 140 nets
-rerouted in one window while every other routed net is held (eco-cl4).
+revision on the cl5 base adds 45 cells and removes 21, with 138 nets
+rerouted in one window while every other routed net is held (eco-cl5). Its
+sign-off fails on the base's port-register item and also on `rtl`: 20
+registers of the response queue do not match the ECO RTL, although the
+base passes that check on the same registers and the ECO's removed cells
+drive nothing else (signoff-eco-cl5). The cause is not yet found, and the
+item is listed in `signoff/pending`.
 `bpu` is one flat level, so the sign-off's timing is already the flat
 timing of the block.
 
-The table compares the targets with the results of cl4, all on the RTL of
+The table compares the targets with the results of cl5, all on the RTL of
 d01bfd7. place-cl1 is the closure run at flow commit 9366d13, whose netlist
-and placement targets cl4 shares.
+and placement targets cl5 shares.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1111 ps (900 MHz) | WNS +19.6 ps, extracted parasitics; +177.5 ps at TT, +254.0 ps at FF | signoff-cl4 |
-| Fabric clock | 4 ns (250 MHz) | met | signoff-cl4 |
-| Hold at every corner | no violation | +8.9 ps at SS, +10.2 ps at TT, +8.2 ps at FF; every input at least +8.6 ps at FF (`scan_in[6]`) | signoff-cl4 |
-| Clock-pin slew at TT | at most 60 ps | 40.7 ps | signoff-cl4 |
-| Port-register clocks | within 5% of the period of the tree's mean | 63.9 ps at FF on `response.entry_q[1][8]` against 55.6 ps; **fails**, listed | signoff-cl4 |
+| Core clock, setup at SS with 5% OCV | 1111 ps (900 MHz) | WNS +12.4 ps, extracted parasitics; +160.5 ps at TT, +238.1 ps at FF | signoff-cl5 |
+| Fabric clock | 4 ns (250 MHz) | met | signoff-cl5 |
+| Hold at every corner | no violation | +11.5 ps at SS, +11.3 ps at TT, +8.4 ps at FF; every input at least +13.8 ps at FF (`scan_in[7]`) | signoff-cl5 |
+| Clock-pin slew at TT | at most 60 ps | 41.4 ps | signoff-cl5 |
+| Port-register clocks | within 5% of the period of the tree's mean | 56.4 ps at SS on the scan-chain head `datapath.bank[2].weight_bank.weight[31]` against 55.6 ps; **fails**, listed (FF and TT pass) | signoff-cl5 |
 | Throughput | 1 fetch block per cycle | 1.000 | bench test=workload |
 | Direction latency | at most 4 cycles after the fetch | 4, asserted on every block | bench, all runs |
 | Resume after a redirect | at most 5 cycles | 5 at full rate, with a full queue or 64 blocks in flight; 6 after back-to-back redirects with the reserve spent (listed) | bench test=redirect, test=tagwrap, test=full_resume |
-| Placed standard cells | about 48,000 | 48,130 at placement (+0.3%), 51,795 after the tree, hold repair and routing; fill, tap and decap excluded | place-cl1, route-cl4 (check_floorplan.py) |
-| Synthesized cells | at most 1.5 times the plan | 49,109 (`synth_cells` in `runs/signoff.csv`) | signoff-cl4 |
-| SRAM macros | 13 | 13 (9 weight banks, 4 checkpoints) | route-cl4 (check_floorplan.py) |
-| Outline | 29,140 to 29,150 um2, 5:1 from 52% starting utilization | die 377.46 x 77.22 um (29,147 um2), core 375.30 x 75.06 um (5.00:1), 52.0% | signoff-cl4 (goals), route-cl4 |
-| SLVT share | at most 35% of cells | 17.5% | route-cl4 (check_vt_mix.py) |
-| Pin sides | fetch north, redirect and retire south, AHB and test west | as planned | route-cl4 (check_floorplan.py) |
-| Scan | 16 chains, 15 on clk and 1 on hclk | 16 chains, 4,707 flops, every chain shifts | route-cl4 (scan_shift.py) |
-| Control outputs after reset | never unknown | no X or Z on the RTL or the final netlist | route-cl4 (four_state.py) |
+| Placed standard cells | about 48,000 | 48,130 at placement (+0.3%), 51,813 after the tree, hold repair and routing; fill, tap and decap excluded | place-cl1, route-cl5 (check_floorplan.py) |
+| Synthesized cells | at most 1.5 times the plan | 49,109 (`synth_cells` in `runs/signoff.csv`) | signoff-cl5 |
+| SRAM macros | 13 | 13 (9 weight banks, 4 checkpoints) | route-cl5 (check_floorplan.py) |
+| Outline | 29,140 to 29,150 um2, 5:1 from 52% starting utilization | die 377.46 x 77.22 um (29,147 um2), core 375.30 x 75.06 um (5.00:1), 52.0% | signoff-cl5 (goals), route-cl5 |
+| SLVT share | at most 35% of cells | 17.4% | route-cl5 (check_vt_mix.py) |
+| Pin sides | fetch north, redirect and retire south, AHB and test west | as planned | route-cl5 (check_floorplan.py) |
+| Scan | 16 chains, 15 on clk and 1 on hclk | 16 chains, 4,707 flops, every chain shifts | route-cl5 (scan_shift.py) |
+| Control outputs after reset | never unknown | no X or Z on the RTL or the final netlist | route-cl5 (four_state.py) |
 | Clock gating | gated registers clocked only when loaded | the checkpoint read-data gate pulses in exactly the 93 cycles due of 1,401 | clock_gates.py on the RTL |
-| Static IR drop | 3% per rail, of which the block's share is 1% | 0.71% on VDD (4.95 mV), 0.65% on VSS (4.53 mV), with the top's assumed M8 grid | signoff-cl4 |
-| Power | | 98.0 mW on the workload | signoff-cl4 |
-| Routing layers | signals M1 to M7, nothing on M8/M9 | signals on M2 to M7, no signal net above M7; routing and DRC pass | signoff-cl4 |
-| Coverage | 90% lines and branches | 100% of lines, 100% of branches | signoff-cl4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 90% (18 of 20) in control | signoff-cl4 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the port-register clocks alone (28 passed, 5 not applicable); listed in `signoff/pending` | signoff-cl4 |
-| ECO revision sign-off | SIGNOFF PASS, at most 300 cells added or moved | SIGNOFF FAIL on the port-register clocks alone (29 passed, 4 not applicable), listed; 45 cells added, 23 removed, none moved or resized; setup +19.7 ps at SS, hold +4.4 ps at FF | signoff-eco-cl4 |
+| Static IR drop | 3% per rail, of which the block's share is 1% | 0.71% on VDD (4.95 mV), 0.65% on VSS (4.53 mV), with the top's assumed M8 grid | signoff-cl5 |
+| Power | | 97.9 mW on the workload | signoff-cl5 |
+| Routing layers | signals M1 to M7, nothing on M8/M9 | signals on M2 to M7, no signal net above M7; routing and DRC pass | signoff-cl5 |
+| Coverage | 90% lines and branches | 100% of lines, 100% of branches | signoff-cl5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 90% (18 of 20) in control | signoff-cl5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the port-register clocks alone (28 passed, 5 not applicable); listed in `signoff/pending` | signoff-cl5 |
+| ECO revision sign-off | SIGNOFF PASS, at most 300 cells added or moved | SIGNOFF FAIL on the port-register clocks (56.4 ps at SS, the base's tree) and on `rtl`: 20 response-queue registers (`response.entry_q[0][0..9]` unmatched, `response.entry_q[1][0..9]` differing) against the ECO RTL, listed; 45 cells added, 21 removed, none moved or resized; setup +3.0 ps at SS, hold +6.1 ps at FF | signoff-eco-cl5 |
 
 ## Release notes
 
@@ -116,30 +128,42 @@ and placement targets cl4 shares.
   flight, which frees no tag and waits for a retire.
 - The two-branch update is saturated once, so it differs from a per-branch
   predictor when a partial sum lies within 128 of its limit.
-- The core clock reaches two fetch response registers,
-  `response.entry_q[1][7]` and `response.entry_q[1][8]`, 63.9 ps after the
-  register tree's mean at FF (61.4 ps at SS), against the sign-off's 55.6 ps
-  at port registers (signoff-cl4); the fetch address registers lie a few
-  picoseconds under that bar. The leaves of the west control area hang on two
-  level-2 buffers that the tree builder placed 100 to 170 um east of them, one
-  branch behind a long-wire buffer. Release 1.0 had 50.1 ps. The tree build
-  needs a shorter branch for those port registers. Two forms were tried from
-  the clock tree on the placement of cl4 and stopped in the hold repair after
-  the tree: every late leaf of the west area on a new branch (cts-t2, port
-  registers within 23 ps of the mean on the estimate, 400 registers moved by
-  up to 50 ps, hold at -94 ps), and the 100 late port registers alone on
-  leaves of their own (cts-t3, within 43 ps, hold at -128 ps). Both moved the
-  registers far more than the 10 ps excess, and the scan and data paths that
-  they launch lost the hold, so neither is in the flow
-  (`runs/closure_cl4.rst`, section 6).
+- The core clock reaches three registers on port paths 56.4 ps after the
+  register tree's mean at SS, against the sign-off's 55.6 ps (signoff-cl5):
+  the scan-chain head `datapath.bank[2].weight_bank.weight[31]` and two
+  others, on the gated trees of the weight banks. FF and TT pass. In cl4 two
+  fetch response registers were 63.9 ps late at FF, because the west control
+  area hung on level-2 buffers 40 to 140 um east of it; the tree step added
+  for cl5 takes such branches one level up and brought the fetch, redirect
+  and retire registers within +30.6 / -33.8 ps of the mean at FF. It moved
+  the tree's mean 4.5 ps earlier at SS, which put the late weight-bank
+  registers at the scan ports over the bar. The step does not yet look at the
+  scan ports or through clock gates. Attempts recorded so far: a new branch
+  for the west leaves (cts-t2) and leaves of their own for the port registers
+  (cts-t3), both stopped in the hold repair; SLVT swaps of the west branch
+  (probe, 8.5 ps at FF); shorter long-wire buffering (probe); the clock
+  branches on M6 and M7 (grt-m6, global route not converged); and the
+  branches taken one level up (cts-t4, in the flow, cl5). The records are
+  `runs/closure_cl4.rst`, section 6, and `runs/closure_cl5.rst`.
+- The ECO revision on the cl5 base fails the sign-off's `rtl` check on 20
+  registers: `response.entry_q[0][0..9]` are unmatched and
+  `response.entry_q[1][0..9]` differ from the ECO RTL, while the final
+  netlist holds `response.entry_q[0][10..19]` (signoff-eco-cl5). The base
+  passes the same check, `equiv` passes on the ECO revision, and the 21
+  cells that the ECO script removed drive no other logic. The ECO revision
+  on the cl4 base passed `rtl` (signoff-eco-cl4). Not yet explained.
 - The redirect window test on `redirect_tag` was the input path with the
   least margin. With `bpu_tag_bound` kept as its own hierarchy it has
-  +177.5 ps at TT and +254.0 ps at FF after routing (signoff-cl4).
+  +160.5 ps at TT and +238.1 ps at FF after routing (signoff-cl5), and
+  +19.4 ps at SS in the flow's final report of route-cl5 (`redirect_tag[3]`
+  into `fetch.fetch_ready_q`), since the tree step of cl5 clocks
+  `fetch_ready_q` earlier. The ECO revision's new logic into that register
+  then needed its setup repair (eco-cl5).
 - The block's 1% share of the IR drop is met with the denser M5 grid (0.71%
-  on VDD, signoff-cl4), whose via stacks to the M2 rails take M3 tracks
+  on VDD, signoff-cl5), whose via stacks to the M2 rails take M3 tracks
   between the macros: the first three passes of the detailed route left 14%,
-  46% and 74% more markers than in route-rel1, and the router still ended
-  clean in the same time (1 h 48 min). Spreading the logic between the macros
+  50% and 65% more markers than in route-rel1 (route-cl5), and the router
+  still ended clean in less time (1 h 37 min against 1 h 50 min). Spreading the logic between the macros
   was tried twice, with a detail-placement pad of one site and with a global
   placement density of 0.50. Neither removed more than 7% of the first
   pass's markers, and the lower density cost 21 ps of setup at SS after
@@ -165,8 +189,8 @@ and placement targets cl4 shares.
   `shift`, where every flop loads its scan input instead.
 - Sign-off records 49,109 synthesized cells (`synth_cells`) and counts 45,209
   logic cells, while the project's own count of placed standard cells is
-  48,130 at placement (cl1) and 51,795 after the tree, repair and routing (fill,
-  tap and decap excluded, cl4). The planned 48,000 is taken against the count
+  48,130 at placement (cl1) and 51,813 after the tree, repair and routing (fill,
+  tap and decap excluded, cl5). The planned 48,000 is taken against the count
   at placement.
 
 ## Layout of the repository
@@ -201,7 +225,8 @@ lock,design,bench,coverage,mutants`, the flow through placement with its
 floorplan, scan and Vt checks, and `signoff run --early` on the placed database.
 The function checks (on 7 cores) and the flow (on 8 threads) run side by side.
 On a clean checkout `.ci/run` took 28 min (run ci-1.1a, on the 15-core machine
-beside about 4 threads of other work), against the 20 minutes that CI aims at.
+beside about 4 threads of other work), and 24 min 51 s (1,491 s) in the CI of
+the landing of commit c3a43b2, against the 20 minutes that CI aims at.
 The flow is the longer branch: 4 min of synthesis, 3 min of floorplan, 18 min
 of placement and 2 min of early sign-off. The function checks ended after
 about 14 min, 13 of them in the mutant run.
@@ -247,8 +272,13 @@ threads) `make signoff` built the base to its final database in 2 h 39 min,
 because the changed layout needed its views and the ECO revision's
 `[frozen]` list renewed before the sign-offs: the base's sign-off and own
 checks in 44 min on 7 cores, and the ECO revision in 39 min (`make
-eco-revision`) and its sign-off on 8 threads. One `make signoff` has not yet
-run both revisions from start to end.
+eco-revision`) and its sign-off on 8 threads. In run cl5 the base reached
+its final database in 2 h 39 min from a clean checkout, 1 h 38 min of it in
+the detailed route; its views, sign-off and own checks then took 37 min on
+8 threads beside the ECO revision (5 min of ECO synthesis and 32 min of the
+ECO script and final stage, after a first try of the script stopped in its
+setup repair, `runs/closure_cl5.rst`, section 7). One `make signoff` has not yet run
+both revisions from start to end.
 
 The `[frozen]` exceptions of `signoff/bpu_eco.toml` name the cells that the
 ECO removed or moved, and these names come from the base's layout. When a
