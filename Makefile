@@ -366,10 +366,14 @@ BASE_FINAL    := $(BUILD)/stamps/base/final-$(FINAL_ID)
 # Registers whose next state the ECO changes or adds
 ECO_REGISTERS := fetch.fetch_ready_q fetch.starvation_count_q*
 
+# Memories whose widened word names the revision replaces by the RTL's
+# (name:RTL word width), see flow/eco_revision.tcl
+ECO_RTL_NAMES := response.entry_q:10
+
 ECO_SYNTH_ID    := $(shell $(HASH) --previous '$(ECO_SRC_ID)' --section Design --section Synthesis \
                      --setting 'DONT_USE=$(DONT_USE)' $(SDC) flow/setup.tcl flow/checks.tcl flow/synth_hooks.tcl)
 ECO_REVISION_ID := $(shell $(HASH) --previous '$(FINAL_ID) $(ECO_SYNTH_ID)' --section ECO --section Final \
-                     --setting 'ECO_REGISTERS=$(ECO_REGISTERS)' flow/setup.tcl flow/eco_revision.tcl flow/eco_route.tcl \
+                     --setting 'ECO_REGISTERS=$(ECO_REGISTERS)' --setting 'ECO_RTL_NAMES=$(ECO_RTL_NAMES)' flow/setup.tcl flow/eco_revision.tcl flow/eco_route.tcl \
                      flow/eco_route.py flow/timing_report.tcl)
 
 ifeq ($(strip $(ECO_REVISION_ID)),)
@@ -395,7 +399,7 @@ $(ECO_STAMPS)/revision-$(ECO_REVISION_ID): | $(BASE_FINAL) eco-synth
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_route.py) BPU_ECO_SCRIPT=$(abspath flow/eco_revision.tcl) \
 	    RUN_LOG_NAME_STEM=5_5_eco_revision \
 	    CORNERS="slow fast typ" BPU_ECO_START=6_0_base.odb BPU_ECO_START_SDC=5_route.sdc \
-	    BPU_ECO_NETLIST=$(abspath $(ECO_RESULTS)/1_synth.v) BPU_ECO_REGISTERS='$(ECO_REGISTERS)' \
+	    BPU_ECO_NETLIST=$(abspath $(ECO_RESULTS)/1_synth.v) BPU_ECO_REGISTERS='$(ECO_REGISTERS)' BPU_ECO_RTL_NAMES='$(ECO_RTL_NAMES)' \
 	    BPU_BASE_CHAINS=$(abspath $(BASE_REPORTS)/scan_chains.txt)
 	$(ORFS_ECO) do-6_final.sdc do-6_report elapsed
 	$(ORFS_ECO) do-gds

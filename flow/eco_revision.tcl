@@ -1258,6 +1258,92 @@ if {$route} {
     puts "ECO: BPU_ECO_ROUTE is 0, so the touched nets are left unrouted"
 }
 
+# ------------------------------------------------------------------
+# Register names of widened memories
+# ------------------------------------------------------------------
+
+# Synthesis maps an RTL array that it infers as a memory to flip-flops
+# named after the memory's words, and it widens those words: the base
+# names the response queue's entries 0 to 3 response.entry_q[0][0..39]
+# and entries 4 to 6 response.entry_q[1][0..29]. The name
+# response.entry_q[1][3] is then entry 4's bit 3 in the netlist and
+# entry 1's bit 3 in the RTL. The sign-off's rtl check of eco-cl5 paired
+# the registers by those names and failed on 20 of them, while it passed
+# the same registers with the RTL's names. Each memory named in
+# BPU_ECO_RTL_NAMES (name:RTL word width) therefore takes the RTL's
+# names here, after the route, so that no net or wire changes: word w,
+# bit b of a memory whose first word holds F RTL words of width W
+# becomes entry w*F + b/W, bit b%W.
+set renamed {}
+if {[info exists ::env(BPU_ECO_RTL_NAMES)]} {
+    foreach item $::env(BPU_ECO_RTL_NAMES) {
+        if {![regexp {^([^:]+):(\d+)$} $item -> memory width] || $width < 1} {
+            error "ECO: BPU_ECO_RTL_NAMES entry '$item' is not name:width"
+        }
+        set escaped [string map {. \\.} $memory]
+        set pattern "^$escaped"
+        append pattern {\\\[(\d+)\\\]\\\[(\d+)\\\](.*)$}
+        set found {}
+        foreach inst [$block getInsts] {
+            if {[regexp $pattern [$inst getName] -> word bit suffix]} {
+                lappend found [list $inst $word $bit $suffix]
+            }
+        }
+        if {$found eq {}} {
+            error "ECO: no register of the memory $memory in the database"
+        }
+        set first_bits 0
+        foreach entry $found {
+            lassign $entry inst word bit
+            if {$word == 0 && $bit + 1 > $first_bits} {
+                set first_bits [expr {$bit + 1}]
+            }
+        }
+        if {$first_bits % $width} {
+            error "ECO: the first word of $memory holds $first_bits bits, no multiple of $width"
+        }
+        set factor [expr {$first_bits / $width}]
+        set pairs {}
+        set taken [dict create]
+        foreach entry $found {
+            lassign $entry inst word bit suffix
+            set new "$memory\\\[[expr {$word * $factor + $bit / $width}]\\\]\\\[[expr {$bit % $width}]\\\]$suffix"
+            if {[dict exists $taken $new]} {
+                error "ECO: two registers of $memory would be named $new"
+            }
+            dict set taken $new 1
+            if {$new ne [$inst getName]} {
+                lappend pairs $inst $new
+            }
+        }
+        # Through names of their own first, since the new names are
+        # old names of other registers
+        set index 0
+        foreach {inst new} $pairs {
+            lappend renamed [$inst getName] $new
+            $inst rename "bpu_eco_renaming_$index"
+            incr index
+        }
+        foreach {inst new} $pairs {
+            $inst rename $new
+        }
+        puts "ECO: $memory: [llength $found] registers, $factor RTL words in a word of the netlist, [expr {[llength $pairs] / 2}] renamed"
+    }
+}
+
+# The scan chains as the renamed database has them
+if {$renamed ne {}} {
+    set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+    foreach chain $chains {
+        lassign $chain index domain members
+        puts $report "chain $index $domain [llength $members]"
+        foreach member $members {
+            puts $report "  [expr {[dict exists $renamed $member] ? [dict get $renamed $member] : $member}]"
+        }
+    }
+    close $report
+}
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
@@ -1271,6 +1357,10 @@ foreach kind {added removed resized moved} {
     foreach name [lsort [dict get $counts $kind]] {
         puts $report "  $name"
     }
+}
+puts $report "renamed [expr {[llength $renamed] / 2}]"
+foreach {old new} $renamed {
+    puts $report "  $old $new"
 }
 puts $report "nets [dict size $rerouted]"
 foreach name [lsort [dict keys $rerouted]] {

@@ -2,7 +2,7 @@
 # ==================================================================
 # eco_frozen.py  Frozen-table exceptions from the ECO change list
 # ==================================================================
-"""Check or write the cells of [frozen].except that the ECO removed or moved."""
+"""Check or write the cells of [frozen].except that the ECO removed, moved or renamed."""
 
 # Only the names between the two marker lines of the except array are
 # written, and every other entry of the array is kept as it stands.
@@ -19,8 +19,11 @@ ROOT = Path(__file__).resolve().parents[1]
 REPORT = ROOT / "build" / "flow" / "reports" / "asap7" / "bpu" / "eco" / "eco_revision.txt"
 CONFIG = ROOT / "signoff" / "bpu_eco.toml"
 
-KINDS = ("added", "removed", "resized", "moved", "nets")
-EXCEPTED = ("removed", "moved")
+KINDS = ("added", "removed", "resized", "moved", "renamed", "nets")
+# A renamed register is a removed cell under its old name and an added
+# one under its new name, so both names are needed
+EXCEPTED = ("removed", "moved", "renamed")
+PAIRED = ("renamed",)
 BEGIN = "# Removed or moved by the ECO, written by make eco-frozen"
 END = "# End of the written names"
 RENEW = "make eco-frozen (python3 scripts/eco_frozen.py --write)"
@@ -41,7 +44,8 @@ def say(message):
 
 
 # ------------------------------------------------------------------
-# ECO report: a count line for each kind, then one name a line
+# ECO report: a count line for each kind, then one name a line, or
+# for a renamed register its old and its new name
 # ------------------------------------------------------------------
 
 def read_report(path):
@@ -53,8 +57,10 @@ def read_report(path):
             kind = match.group(1)
             if kind not in KINDS or kind in sections:
                 raise InputError(f"{shown(path)}:{number}: unexpected section '{line}'")
-            current = sections[kind] = {"count": int(match.group(2)), "names": []}
-        elif (match := re.fullmatch(r"  (\S+)", line)) and current is not None:
+            current = sections[kind] = {"count": int(match.group(2)), "names": [], "kind": kind}
+        elif current is not None and current["kind"] in PAIRED and (match := re.fullmatch(r"  (\S+) (\S+)", line)):
+            current["names"].append((match.group(1), match.group(2)))
+        elif current is not None and current["kind"] not in PAIRED and (match := re.fullmatch(r"  (\S+)", line)):
             current["names"].append(match.group(1))
         elif line.strip():
             raise InputError(f"{shown(path)}:{number}: cannot parse '{line}'")
@@ -132,7 +138,11 @@ def quote(name):
 # ------------------------------------------------------------------
 
 def needed(sections, fixed):
-    names = sorted({name for kind in EXCEPTED for name in sections[kind]["names"]})
+    names = set()
+    for kind in EXCEPTED:
+        for entry in sections[kind]["names"]:
+            names.update(entry if kind in PAIRED else (entry,))
+    names = sorted(names)
     names = [name for name in names if not any(fnmatchcase(name, pattern) for pattern in fixed)]
     special = [name for name in names if re.search(r'[*?\[\]\\"]', name)]
     if special:

@@ -28,8 +28,8 @@ def copy(tmp_path, text, name="bpu_eco.toml"):
 def test_matching_list_passes():
     result = run_script()
     assert result.returncode == 0, result.stdout
-    assert "3 removed, 1 moved" in result.stdout
-    assert "4 written names, 2 kept entries" in result.stdout
+    assert "3 removed, 1 moved, 1 renamed" in result.stdout
+    assert "4 written names, 3 kept entries" in result.stdout
     assert result.stdout.splitlines()[-1] == "eco_frozen: ok: the [frozen] exceptions match the ECO report"
 
 
@@ -60,7 +60,8 @@ def test_written_list_keeps_other_entries(tmp_path):
     report = copy(tmp_path, REPORT.read_text().replace("moved 1\n  _89500_\n", "moved 0\n"), "eco_revision.txt")
     assert run_script("--write", report=report, config=config).returncode == 0
     table = tomllib.loads(config.read_text())["frozen"]
-    assert table["except"] == ["fetch.starvation_count_q*", "_89306_", "_89307_", "hold8686", "spare_*"]
+    assert table["except"] == ["fetch.starvation_count_q*", "_89306_", "_89307_", "hold8686", "spare_*",
+                               "response.entry_q*"]
     assert table["reason"] == tomllib.loads(CONFIG.read_text())["frozen"]["reason"]
 
 
@@ -83,6 +84,35 @@ def test_escaped_name_fails(tmp_path):
     result = run_script(report=report)
     assert result.returncode == 1
     assert "can't be listed exactly" in result.stdout
+
+
+def test_renamed_register_needs_both_names(tmp_path):
+    # Without the pattern, the old and the new name of the renamed
+    # register are needed, and escaped names can't be listed exactly
+    config = copy(tmp_path, CONFIG.read_text().replace('    "response.entry_q*",\n', ""))
+    result = run_script(config=config)
+    assert result.returncode == 1
+    assert "response.entry_q\\[0\\]\\[10\\]$_DFFE_PP_, response.entry_q\\[1\\]\\[0\\]$_DFFE_PP_" in result.stdout
+    assert "can't be listed exactly" in result.stdout
+
+
+def test_renamed_plain_names_are_written(tmp_path):
+    report = copy(tmp_path, REPORT.read_text().replace(
+        "renamed 1\n", "renamed 2\n  queue_a queue_b\n"), "eco_revision.txt")
+    config = copy(tmp_path, CONFIG.read_text())
+    assert run_script("--write", report=report, config=config).returncode == 0
+    table = tomllib.loads(config.read_text())["frozen"]
+    assert "queue_a" in table["except"] and "queue_b" in table["except"]
+    assert run_script(report=report, config=config).returncode == 0
+    assert run_script(config=config).returncode == 1
+
+
+def test_renamed_line_with_one_name_fails(tmp_path):
+    report = copy(tmp_path, REPORT.read_text().replace(
+        "renamed 1\n", "renamed 2\n  queue_a\n"), "eco_revision.txt")
+    result = run_script(report=report)
+    assert result.returncode == 1
+    assert "cannot parse '  queue_a'" in result.stdout
 
 
 def test_garbled_report_fails(tmp_path):
@@ -130,7 +160,7 @@ def test_committed_configuration_is_marked(tmp_path):
     end = lines.index("    # End of the written names")
     names = tomllib.loads("names = [" + "".join(lines[begin + 1:end]) + "]")["names"]
     assert names
-    text = "added 0\nremoved {}\n{}resized 0\nmoved 0\nnets 0\n".format(
+    text = "added 0\nremoved {}\n{}resized 0\nmoved 0\nrenamed 0\nnets 0\n".format(
         len(names), "".join(f"  {name}\n" for name in names))
     report = copy(tmp_path, text, "eco_revision.txt")
     result = run_script(report=report, config=config)
