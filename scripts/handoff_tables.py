@@ -49,7 +49,9 @@ UNTIMED = {
     ("shift", "retire", "output", "min"): "none, ``rst_n`` only",
 }
 
-ECO_KINDS = ("added", "removed", "resized", "moved", "nets")
+ECO_KINDS = ("added", "removed", "resized", "moved", "renamed", "nets")
+# Sections whose lines give an old and a new name
+ECO_PAIRED = ("renamed",)
 ECO_GOAL = "eco_cells_added_or_moved"
 
 
@@ -844,8 +846,12 @@ def read_eco_report(path):
             kind, count = match.group(1), int(match.group(2))
             if kind not in ECO_KINDS or kind in sections:
                 raise InputError(f"{shown(path)}:{number}: unexpected section '{line}'")
-            current = sections[kind] = {"count": count, "names": []}
-        elif (match := re.fullmatch(r"  (\S+)", line)) and current is not None:
+            current = sections[kind] = {"count": count, "names": [], "kind": kind}
+        elif (current is not None and current["kind"] in ECO_PAIRED
+              and (match := re.fullmatch(r"  (\S+) (\S+)", line))):
+            current["names"].append(tuple(name.replace("\\", "") for name in match.groups()))
+        elif (current is not None and current["kind"] not in ECO_PAIRED
+              and (match := re.fullmatch(r"  (\S+)", line))):
             current["names"].append(match.group(1).replace("\\", ""))
         elif line.strip():
             raise InputError(f"{shown(path)}:{number}: cannot parse '{line}'")
@@ -877,11 +883,12 @@ def eco_tables(context):
     limit = eco_goal(context.eco_config)
     title = f"ECO revision on the routed base ({context.eco_run})"
     counted = sections["added"]["count"] + sections["moved"]["count"]
-    summary = [(kind, grouped(sections[kind]["count"])) for kind in ("added", "removed", "resized", "moved")]
+    summary = [(kind, grouped(sections[kind]["count"])) for kind in ("added", "removed", "resized", "moved", "renamed")]
     summary.append(("added or moved", f"{grouped(counted)} of at most {grouped(limit)}"))
     summary.append(("nets rerouted", grouped(sections["nets"]["count"])))
     changes = [(kind, literal(name)) for kind in ("added", "removed", "resized", "moved")
                for name in sections[kind]["names"]]
+    changes += [("renamed", f"{literal(old)} to {literal(new)}") for old, new in sections["renamed"]["names"]]
     if not changes:
         changes = [("none", "the report lists no changed cell")]
     return {"eco_summary": simple_table(f"Cell counts of the {title}", ("Change", "Cells"), summary),

@@ -109,6 +109,9 @@ def test_tables_from_fixture(tmp_path):
 
     assert "added or moved  5 of at most 300" in table(run, "eco_summary")
     assert "``fetch.starvation_count_q[0]$_SDFFE_PN0P_``" in table(run, "eco_changes")
+    assert ("renamed  ``response.entry_q[0][10]$_DFFE_PP_`` to ``response.entry_q[1][0]$_DFFE_PP_``"
+            in table(run, "eco_changes"))
+    assert "renamed         1" in table(run, "eco_summary")
 
 
 def test_missing_eco_report_fails_that_table_only(tmp_path):
@@ -128,6 +131,16 @@ def test_short_eco_report_fails(tmp_path):
     result = run_script(run, "--only", "eco_changes", eco=CASES / "eco_revision_short.txt")
     assert result.returncode == 1
     assert "'added' states 3 and lists 2" in result.stderr
+
+
+def test_eco_report_without_renamed_section_fails(tmp_path):
+    run = fixture_run(tmp_path)
+    report = tmp_path / "eco_revision.txt"
+    report.write_text((CASES / "eco_revision.txt").read_text().split("renamed ")[0]
+                      + "nets 2\n  _00000_\n  _00001_\n")
+    result = run_script(run, "--only", "eco_changes", eco=report)
+    assert result.returncode == 1
+    assert "no 'renamed' section" in result.stderr
 
 
 def test_feed_point_off_its_strap_fails(tmp_path):
