@@ -293,5 +293,39 @@ FF      +38.9 / -33.0 ps                +36.5 / -33.5 ps
 On cl5 this estimate read the latest register 5 ps later at SS than the
 routed database did. The hold repair after its global route inserted 313
 buffers (grt-t4: 2). cts-t5 was not routed. A clean-checkout run of commit
-a35ad29 was started at the end of this run's session and is not part of
+a35ad29 was started at the end of this run's session; it was stopped when
+the machine went down during its detailed route, and it is not part of
 this record.
+
+10 Cause of the ``rtl`` failure (probe rtl-ren)
+===============================================
+
+The base's synthesis keeps the RTL array ``response.entry_q`` (7 entries of
+10 bits) as a memory, widens it to words of four entries and maps it to
+flops named after the words: the final netlist holds
+``response.entry_q[0][0..39]`` for entries 0 to 3 and
+``response.entry_q[1][0..29]`` for entries 4 to 6, where bit ``b`` of word
+``w`` is bit ``b mod 10`` of entry ``4w + b/10``. The sign-off's ``rtl``
+check pairs the netlist's registers with the RTL's by name, so it compared
+the netlist's entry 4 (``[1][0..9]``) with the RTL's entry 1. In the base
+the pairs still meet, since every entry's logic has the same form; the ECO
+patch changes what the queue's entries hold, and there they differ. A rerun
+of the ECO sign-off's ``rtl`` check on the unchanged eco-cl5 database failed
+again on the same 20 registers (168 s).
+
+The probe (not committed) changed the 60 names in a copy of the eco-cl5
+database to ``response.entry_q[entry][bit]`` and ran the sign-off's checks on
+it: ``rtl`` passed every register (91 s) and ``equiv`` passed (125 s). The
+``frozen`` check then counted 60 cells removed at placement and 120
+changes at the clock tree, one for each old and each new name, so the
+renamed registers need an exception of their own.
+
+Commit c17a715 makes the rename a section of the ECO script, after its
+route and before the database is written (``BPU_ECO_RTL_NAMES``, with the
+array's name and its RTL word width), lists each old and new name in a
+``renamed`` section of the ECO report, writes the scan chains with the new
+names, and covers ``response.entry_q*`` in the ``[frozen]`` exceptions of
+``signoff/bpu_eco.toml``, with its reason. The retire unit's history
+memories are widened the same way, but their widened names do not collide
+with the RTL's and ``rtl`` passed on them, so they keep their names.
+

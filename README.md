@@ -56,10 +56,16 @@ report, a review finding or a failing test. The ECO revision's change
 revision on the cl5 base adds 45 cells and removes 21, with 138 nets
 rerouted in one window while every other routed net is held (eco-cl5). Its
 sign-off fails on the base's port-register item and also on `rtl`: 20
-registers of the response queue do not match the ECO RTL, although the
-base passes that check on the same registers and the ECO's removed cells
-drive nothing else (signoff-eco-cl5). The cause is not yet found, and the
-item is listed in `signoff/pending`.
+registers of the response queue do not match the ECO RTL (signoff-eco-cl5).
+The cause is in the base's synthesis: it keeps the RTL array
+`response.entry_q` (7 entries of 10 bits) as a memory, widens it to words
+of four entries and maps it to flops named after those words, so the
+netlist's `response.entry_q[1][0..9]` is the RTL's entry 4, and the check,
+which pairs registers by name, compares it with entry 1. Since commit
+c17a715 the ECO script gives those 60 flops the RTL's names after its
+route and lists each old and new name in its report. On a copy of the
+eco-cl5 database with the names changed (probe rtl-ren), `rtl` and `equiv`
+passed; no ECO revision built by the script has been signed off yet.
 `bpu` is one flat level, so the sign-off's timing is already the flat
 timing of the block.
 
@@ -145,13 +151,18 @@ and placement targets cl5 shares.
   branches on M6 and M7 (grt-m6, global route not converged); and the
   branches taken one level up (cts-t4, in the flow, cl5). The records are
   `runs/closure_cl4.rst`, section 6, and `runs/closure_cl5.rst`.
-- The ECO revision on the cl5 base fails the sign-off's `rtl` check on 20
-  registers: `response.entry_q[0][0..9]` are unmatched and
-  `response.entry_q[1][0..9]` differ from the ECO RTL, while the final
-  netlist holds `response.entry_q[0][10..19]` (signoff-eco-cl5). The base
-  passes the same check, `equiv` passes on the ECO revision, and the 21
-  cells that the ECO script removed drive no other logic. The ECO revision
-  on the cl4 base passed `rtl` (signoff-eco-cl4). Not yet explained.
+- The base's synthesis names the flops of the response queue
+  (`response.entry_q`, 7 entries of 10 bits) after widened memory words of
+  four entries, not after the RTL's entries. The base's `rtl` check passes
+  on them, but on the ECO revision the names paired the netlist's entry 4
+  with the RTL's entry 1 and the check failed on 20 registers
+  (signoff-eco-cl5). The ECO script renames the 60 flops after its route
+  (commit c17a715), so the sign-off counts them as cells added and removed
+  by the ECO, and `scripts/check_eco_clock.py` counts them as new flops on
+  the base's clock leaves. Naming them in the base's synthesis would need a
+  new base layout and has not been done. The history memories of the retire
+  unit are widened the same way, but their names do not collide with the
+  RTL's, and `rtl` passes on them.
 - The redirect window test on `redirect_tag` was the input path with the
   least margin. With `bpu_tag_bound` kept as its own hierarchy it has
   +160.5 ps at TT and +238.1 ps at FF after routing (signoff-cl5), and
