@@ -307,9 +307,9 @@ flops named after the words: the final netlist holds
 ``response.entry_q[1][0..29]`` for entries 4 to 6, where bit ``b`` of word
 ``w`` is bit ``b mod 10`` of entry ``4w + b/10``. The sign-off's ``rtl``
 check pairs the netlist's registers with the RTL's by name, so it compared
-the netlist's entry 4 (``[1][0..9]``) with the RTL's entry 1. In the base
-the pairs still meet, since every entry's logic has the same form; the ECO
-patch changes what the queue's entries hold, and there they differ. A rerun
+the netlist's entry 4 (``[1][0..9]``) with the RTL's entry 1. The base's
+``rtl`` check passed on the same names; why the pairs meet there and not
+in the ECO revision was not examined. A rerun
 of the ECO sign-off's ``rtl`` check on the unchanged eco-cl5 database failed
 again on the same 20 registers (168 s).
 
