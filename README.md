@@ -236,8 +236,9 @@ lock,design,bench,coverage,mutants`, the flow through placement with its
 floorplan, scan and Vt checks, and `signoff run --early` on the placed database.
 The function checks (on 7 cores) and the flow (on 8 threads) run side by side.
 On a clean checkout `.ci/run` took 28 min (run ci-1.1a, on the 15-core machine
-beside about 4 threads of other work), and 24 min 51 s (1,491 s) in the CI of
-the landing of commit c3a43b2, against the 20 minutes that CI aims at.
+beside about 4 threads of other work), 24 min 51 s (1,491 s) in the CI of
+the landing of commit c3a43b2, and 18 min 16 s (1,096 s) in the CI of the
+landing of commit 790e375, against the 20 minutes that CI aims at.
 The flow is the longer branch: 4 min of synthesis, 3 min of floorplan, 18 min
 of placement and 2 min of early sign-off. The function checks ended after
 about 14 min, 13 of them in the mutant run.
