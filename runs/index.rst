@@ -52,6 +52,7 @@ route-t4     route      32           +10.2           0          +13.4          0
 route-cl5    final      32           +12.4           0          +8.4           0         0          15,662 (56%)
 eco-cl5      final      32           +5.7            0          +6.1           0         0          15,665 (56%)
 grt-t5       grt        32           +10.6           0          +15.0          0         n/a        not read
+route-cl7    final      32           +13.0           0          +5.7           0         0          not read
 ===========  =========  ===========  ==============  =========  =============  ========  =========  ============
 
 The cts-trial row is after the tree with propagated clocks and its own
@@ -157,7 +158,9 @@ and from the ECO revision's final report, and recorded in `Closure run cl5
 <closure_cl5.html>`_. grt-t5 took the placement of cl4 through the clock
 tree and global route with the step extended to the scan-chain ends, read
 from the repair at the end of global routing, and is recorded in section 9
-of that record.
+of that record. route-cl7 is the closure run cl7 from a clean checkout of
+cd8fc9f, read from its sign-off signoff-cl7, and is recorded in `Closure
+run cl7 <closure_cl7.html>`_.
 
 eco-trial takes a copy of route-frz through the timing ECO of
 ``flow/eco_timing.tcl``. Its detailed route was stopped before the end, and it

@@ -1,19 +1,19 @@
 name,figure,value
 bpu,bench_cycles,4955
 bpu,bench_fetch_blocks_per_cycle,1
-bpu,cell_area_um2,6757.28
+bpu,cell_area_um2,6754.1
 bpu,core_area_um2,28170
 bpu,die_area_um2,29147.5
 bpu,excepted_endpoints,6242
 bpu,exceptions,8
-bpu,hold_slack_ns,0.008364
+bpu,hold_slack_ns,0.005692
 bpu,max_delays_ns,11.111
 bpu,period_ns,1.111
-bpu,power_mw,97.8897
-bpu,setup_slack_ns,0.012391
+bpu,power_mw,97.8834
+bpu,setup_slack_ns,0.012974
 bpu,synth_cells,49109
 bpu,timed_endpoints,23219
-bpu,wire_length_um,343023
+bpu,wire_length_um,342915
 bpu_eco,bench_cycles,5139
 bpu_eco,bench_fetch_blocks_per_cycle,1
 bpu_eco,cell_area_um2,6760.47
