@@ -43,11 +43,19 @@ that the sign-off allows. They hang on the gated tree of a weight bank,
 which the new tree step does not reach. The item is listed in
 `signoff/pending`, and the run record is `runs/closure_cl5.rst`. Commit
 a35ad29 extends the step to the scan-chain ends and to registers behind a
-clock gate; on the global-route estimate of the same placement (grt-t5) the
-194 port registers then lie within -45.6 to +36.5 ps of the mean, but that
-flow has not been routed or signed off. The
-committed views, the hand-off tables, the ECO revision's `[frozen]` list and
-`runs/signoff.csv` come from cl5.
+clock gate. Its closure run cl7, from a clean checkout of commit cd8fc9f on
+8 threads, routed clean (router 43 min 38 s on an idle machine) and its
+sign-off (signoff-cl7) passed every check, the port registers within
+42.3 / 35.0 / 31.4 ps of the mean at SS / TT / FF, and failed only on the
+pending row that no longer had a failure to cover; the row was removed and
+the sign-off was not run again, so the base is not yet signed off. In cl7
+the worst clock-pin slew at TT is 57.7 ps (on the register that the step
+moved alone), under the 60 ps bar but over the 55 ps that release 1.1 aims
+at, and hold at FF is +5.7 ps. The ECO revision on cl7 was built but not
+signed off. The committed base views and `runs/signoff.csv` come from cl7;
+the table below, the hand-off tables, the ECO views and the ECO revision's
+`[frozen]` list still come from cl5. The run record is
+`runs/closure_cl7.rst`.
 
 The RTL is frozen at commit d01bfd7, as declared in the specification,
 section 13 (RTL freeze); a later change under `rtl/` needs a reason from a
