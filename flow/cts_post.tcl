@@ -443,14 +443,28 @@ foreach name [lsort [dict keys $by_name]] {
     incr removed
 }
 # A late port register that no such branch carries (one behind a clock
-# gate, such as a scan-chain end in a weight bank) moves alone to the
-# input net of its leaf, one buffer earlier
+# gate, such as a scan-chain end in a weight bank) moves one buffer
+# earlier: to a buffer of its own that stands beside the driver of its
+# leaf's input net and hangs on that driver's input. In cl7 such
+# registers hung on that input net itself, the root net of bank[2]'s
+# gated tree (a BUFx24 driving eight BUFx24 over 45 um), 27 um from its
+# driver, and read 57.7 ps of clock-pin slew at TT after routing (44.4 ps
+# on the estimate after the tree), against the 55 ps aim. On the same
+# tree (probe port-buf, on the tree stage of run cl8), a BUFx6f beside
+# the root buffer gave the three registers 17.0 ps of slew at TT and
+# +9.7 ps from the mean at SS on the estimate, where on the root net
+# they read 44.4 ps and +20.1 ps. Where the driver is not
+# a plain buffer (an inverter, or the clock gate itself), the register
+# joins the input net as before, since a buffer beside it would invert
+# or bypass it.
+set port_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 estimate_parasitics -placement
 set still [dict create]
 foreach item [bpu::port_offsets $port_cells] {
     dict set still [get_full_name [lindex $item 0]] [lindex $item 1]
 }
 set pins_moved 0
+set port_buffers [dict create]
 foreach pin $pin_moves {
     set name [get_full_name $pin]
     if {![dict exists $still $name] || [dict get $still $name] <= $bpu_port_late} {
@@ -465,6 +479,26 @@ foreach pin $pin_moves {
     if {$target eq "NULL"} {
         continue
     }
+    lassign [bpu::net_driver $target] target_kind target_driver
+    set source NULL
+    if {$target_kind eq "inst" && [regexp {^BUF} [[[$target_driver getInst] getMaster] getName]]} {
+        set source [bpu::input_net [$target_driver getInst]]
+    }
+    if {$source ne "NULL"} {
+        if {![dict exists $port_buffers [$target getName]]} {
+            set buffer_name clkbuf_port_[dict size $port_buffers]
+            set buffer [odb::dbInst_create [bpu::block] $port_buffer $buffer_name]
+            set branch [odb::dbNet_create [bpu::block] ${buffer_name}_net]
+            $branch setSigType CLOCK
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $branch
+            lassign [[$target_driver getInst] getLocation] driver_x driver_y
+            $buffer setLocation $driver_x [expr {$driver_y + [bpu::dbu [expr {4 * $bpu::row_pair}]]}]
+            $buffer setPlacementStatus PLACED
+            dict set port_buffers [$target getName] $branch
+        }
+        set target [dict get $port_buffers [$target getName]]
+    }
     set old [$iterm getNet]
     $iterm disconnect
     $iterm connect $target
@@ -473,8 +507,8 @@ foreach pin $pin_moves {
 }
 estimate_parasitics -placement
 set offsets [lmap item [bpu::port_offsets $port_cells] {lindex $item 1}]
-puts [format "Clock: %d branches of late port registers moved up a level, %d level-2 buffers removed, %d registers moved alone; port registers %+.1f to %+.1f ps from the mean before, %+.1f to %+.1f ps after (placement estimate, latest corner)" \
-    [dict size $to_move] $removed $pins_moved $earliest $worst [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+puts [format "Clock: %d branches of late port registers moved up a level, %d level-2 buffers removed, %d registers moved alone, %d buffers added for them; port registers %+.1f to %+.1f ps from the mean before, %+.1f to %+.1f ps after (placement estimate, latest corner)" \
+    [dict size $to_move] $removed $pins_moved [dict size $port_buffers] $earliest $worst [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # ------------------------------------------------------------------
 # Macro clock pins, each behind its own buffer at the pin edge
