@@ -23,18 +23,16 @@ revision is described first. The ECO revision adds the training starvation
 limit of the Zambezi-BPU interface, section 10 (ECO revision), and is built
 from the base's routed database by a script (section 8).
 
-The figures in these notes come from run cl5 of the base revision:
-``make final`` from a clean checkout of flow commit 5e4bcc1, which routed
-the layout (route-cl5) with its route-eco stage, then ``make record-base``,
-the full sign-off in ``func`` and ``shift`` at SS, TT and FF with extracted
-parasitics, at commit 1ff74b8, whose flow gives the same databases
-(signoff-cl5). The ECO revision's figures come from ``make eco-revision``
-and ``make record-eco`` on that layout (eco-cl5, signoff-eco-cl5). Every figure names the run that made it, and every table
-whose title names a run is generated from that run's layout, reports and
-sign-off output (section 10.3). Neither revision of this version is signed
-off: both sign-offs fail on the clock arrival at three registers on port
-paths, by up to 0.85 ps at SS, and pass every other check (section 11). Release 1.0 (commit 1a43e6f) is the
-last signed-off version.
+The figures in these notes come from the release run of release 1.1
+(rel11): ``make final`` from a clean checkout of flow commit 165ac97, which
+routed the layout (route-rel11) with its route-eco stage, then ``make
+record-base``, the full sign-off in ``func`` and ``shift`` at SS, TT and FF
+with extracted parasitics (signoff-rel11). The ECO revision's figures come
+from ``make eco-revision`` and ``make record-eco`` on that layout
+(eco-rel11, signoff-eco-rel11). Every figure names the run that made it,
+and every table whose title names a run is generated from that run's
+layout, reports and sign-off output (section 10.3). Both revisions of
+release 1.1 (commit abfda5c) are signed off, with the release bars.
 
 2 Pins
 ======
@@ -110,8 +108,7 @@ block, with a source latency of 0.
 ------------------
 
 The registers that capture the inputs and launch the outputs lie close to
-the mean arrival, so the budgets of section 7 hold for each port, with the
-exception of three weight-bank registers at the scan ports at SS (section 11). The
+the mean arrival, so the budgets of section 7 hold for each port. The
 furthest port register of each clock and its offset from the mean are listed
 below against the sign-off limit, which is 5% of the period.
 
@@ -307,11 +304,13 @@ column is the bound of one core period.
 
 .. include:: handoff/port_slack_func.rst
 
-The redirect and fetch inputs have the least setup margin at SS, +16.7 ps on
-``redirect_tag[3]`` and +31.4 ps on ``fetch_valid`` (signoff-cl5), so
-their budgets leave the top little room beyond them. The tree step of cl5
-clocks their capture registers in the west control area about 20 ps
-earlier than in cl4, which took that much from these margins. The same groups in ``shift`` are listed
+The redirect and fetch inputs have the least setup margin at SS, +18.3 ps on
+``redirect_tag[3]`` and +35.7 ps on ``fetch_valid`` (signoff-rel11), so
+their budgets leave the top little room beyond them. The clock tree's step
+for late port registers clocks their capture registers in the west control
+area about 20 ps earlier than the stock tree did, which took that much
+from these margins. In the ECO revision ``redirect_tag[3]`` keeps +8.7 ps
+at SS (signoff-eco-rel11). The same groups in ``shift`` are listed
 below.
 
 .. include:: handoff/port_slack_shift.rst
@@ -328,9 +327,9 @@ constraints assume:
   clock arrival at the FF corner, which is the minimum input and output delay
   that the block's hold analysis assumes.
 
-Every input has at least +13.8 ps of hold slack at FF (``scan_in[7]``,
-signoff-cl5), more than the 6 ps that flat timing at the top can take from
-a block.
+Every input has at least +11.8 ps of hold slack at FF (``scan_in[7]``,
+signoff-rel11), and +12.1 ps in the ECO revision (signoff-eco-rel11),
+more than the 6 ps that flat timing at the top can take from a block.
 
 8 ECO revision
 ==============
@@ -372,15 +371,18 @@ At most 300 cells may be added or moved, which is a goal of that sign-off.
 ---------------
 
 The change list is generated from the report of the ECO script on the
-base's final database of run cl5 (eco-cl5, flow commit 2eaf37a). The script
-ran in 25 minutes on 8 threads, 21 of them in the windowed route of the
-touched nets, which ended with no violation and no unrouted net, and
-changed none of the 49,052 nets that it held. Its setup repair took the new
-next state of ``fetch.fetch_ready_q`` from -26.7 ps to +0.4 ps at SS on the
+base's final database of release 1.1 (eco-rel11, flow commit 165ac97). The
+script ran in 12 minutes on 8 threads, 10 of them in the windowed route of
+the touched nets, which ended with no violation and no unrouted net, and
+changed none of the 48,940 nets that it held. Its setup repair took the new
+next state of ``fetch.fetch_ready_q`` from -25.7 ps to +0.3 ps at SS on the
 placement estimate by threshold and size changes of the new cells, and the
-final report read +5.7 ps on the extracted parasitics. Fourteen of the rerouted nets
-were held nets whose wires lay over a placed cell. No cell was resized or
-moved.
+sign-off read +8.7 ps on the extracted parasitics (signoff-eco-rel11).
+Sixteen of the rerouted nets were held nets whose wires lay over a placed
+cell. No cell was resized or moved. After its route the script gives the
+60 flops of the response queue that the base's synthesis named after
+widened memory words the RTL's names, in place; the sign-off counts each
+of them as added and removed.
 The counts are listed below against the 300-cell goal.
 
 .. include:: handoff/eco_summary.rst
@@ -480,22 +482,23 @@ command:
 
 .. code-block:: text
 
-   python3 scripts/handoff_tables.py --run cl5 --layout-run route-cl5 \
-       --signoff-run signoff-cl5 --eco-run eco-cl5 \
+   python3 scripts/handoff_tables.py --run rel11 --layout-run route-rel11 \
+       --signoff-run signoff-rel11 --eco-run eco-rel11 \
        --variant-dir build/flow/results/asap7/bpu/base \
        --reports build/flow/reports/asap7/bpu/base \
        --signoff build/signoff/bpu
 
-   python3 scripts/handoff_tables.py --run cl5 --layout-run eco-cl5 \
-       --signoff-run signoff-eco-cl5 --eco-run eco-cl5 \
+   python3 scripts/handoff_tables.py --run rel11 --layout-run eco-rel11 \
+       --signoff-run signoff-eco-rel11 --eco-run eco-rel11 \
        --variant-dir build/flow/results/asap7/bpu/eco \
        --reports build/flow/reports/asap7/bpu/eco \
        --signoff build/signoff/bpu_eco --only scan_chains \
        --out doc/handoff/eco
 
-The tables in this version were written from run cl5, with the layout
-variant ``base`` and the output of signoff-cl5, and the ECO revision's
-chain table from the variant ``eco`` and the output of signoff-eco-cl5. The script checks that the layout
+The tables in this version were written from the release run rel11, with
+the layout variant ``base`` and the output of signoff-rel11, and the ECO
+revision's chain table from the variant ``eco`` and the output of
+signoff-eco-rel11. The script checks that the layout
 is the database that the sign-off read, and that the constraints have not
 changed since. It runs one OpenSTA session for each mode at SS and FF for the
 port slack (about a minute each on 4 threads). A missing or unreadable input
@@ -509,10 +512,9 @@ command from its variant and sign-off output into a folder of their own
 11 Known weaknesses and open items
 ==================================
 
-The views of this version come from run cl5, which is not signed off. The
-last signed-off version is release 1.0 (commit 1a43e6f), whose own notes
-list its open items. The items below are open for run cl5. Each one is
-listed with its figure and what it means for the top.
+The views of this version come from the release run rel11 of release 1.1.
+The items below are open for it. Each one is listed with its figure and
+what it means for the top.
 
 .. list-table::
    :header-rows: 1
@@ -521,24 +523,22 @@ listed with its figure and what it means for the top.
    * - Item
      - Figure
      - Effect and next step
-   * - Port registers late on the core clock
-     - 56.4 ps after the tree's mean at SS on the scan-chain head
-       ``datapath.bank[2].weight_bank.weight[31]``, 3 of 194 port registers
-       over the 55.6 ps limit; FF and TT pass (signoff-cl5)
-     - The sign-off fails on this item alone in both revisions. The
-       registers are scan-chain ends on the gated trees of the weight banks,
-       so the item touches the ``func`` budgets of the scan ports, whose
-       slack in section 7.2 already includes it. The tree step for late port
-       registers (run record Closure run cl5) brought the fetch, redirect
-       and retire registers within the bar; it must also cover the scan
-       ports and the registers behind clock gates.
-   * - ECO revision against its RTL
-     - 20 of 4,852 registers: ``response.entry_q[0][0..9]`` unmatched and
-       ``response.entry_q[1][0..9]`` differing (signoff-eco-cl5)
-     - The ECO revision of this version fails the sign-off's ``rtl`` check,
-       while the base passes it and ``equiv`` passes on the ECO revision.
-       Until the cause is found, the ECO revision's netlist must not be
-       taken for the top; the ECO revision of release 1.0 passed.
+   * - Hold at FF on internal scan paths
+     - +4.9 ps in the base (``train.head_row_q[15]``, scan input) and
+       +3.4 ps in the ECO revision (``counters.prediction_count_q[16]``,
+       scan input), signoff-rel11 and signoff-eco-rel11
+     - No port lies on these paths, but they are under the 6 ps by which
+       flat timing at the top can read hold inside a block worse than the
+       block alone (section 7.3), so a flat run at the top may show them at
+       or below zero and should read them. The input ports keep at least
+       +11.8 ps (section 7.3).
+   * - Response-queue flops renamed by the ECO
+     - 60 flops, counted as added and removed by the ECO revision's
+       sign-off (105 of at most 300 cells added or moved,
+       signoff-eco-rel11)
+     - The ECO revision's netlist names them after the RTL, the base's
+       after widened memory words of four entries, so a tool that pairs the
+       two netlists by name sees 60 flops removed and 60 added in place.
    * - Typical-only SRAM timing views
      - 10% derate on the macros instead of 5%
      - Every timing figure on a macro path, in these notes and in the Liberty
@@ -546,11 +546,11 @@ listed with its figure and what it means for the top.
    * - SRAM macros without layout
      - empty GDS cells for all 13 macros
      - The GDS holds the macros as empty cells, and the sign-off's DRC and LVS
-       took them as black boxes by their LEF pins (signoff-cl5).
+       took them as black boxes by their LEF pins (signoff-rel11).
    * - Power and IR drop of the macros
-     - 76.0 mW of the 97.9 mW are macro power (signoff-cl5)
+     - 76.0 mW of the 97.9 mW are macro power (signoff-rel11)
      - The macro power rests on the platform's views and on the specification's
        macro figures, so the power and the IR drop are estimates.
    * - DRC coverage
-     - 61 of the die's 304 windows (signoff-cl5)
+     - 61 of the die's 304 windows (signoff-rel11)
      - The sign-off samples the DRC windows. The router left no violation.

@@ -53,6 +53,9 @@ route-cl5    final      32           +12.4           0          +8.4           0
 eco-cl5      final      32           +5.7            0          +6.1           0         0          15,665 (56%)
 grt-t5       grt        32           +10.6           0          +15.0          0         n/a        not read
 route-cl7    final      32           +13.0           0          +5.7           0         0          not read
+route-cl8    final      32           +13.0           0          +5.7           0         0          15,659 (56%)
+route-rel11  final      32           +11.4           0          +4.9           0         0          15,654 (56%)
+eco-rel11    final      32           +8.7            0          +3.4           0         0          15,657 (56%)
 ===========  =========  ===========  ==============  =========  =============  ========  =========  ============
 
 The cts-trial row is after the tree with propagated clocks and its own
@@ -160,7 +163,12 @@ tree and global route with the step extended to the scan-chain ends, read
 from the repair at the end of global routing, and is recorded in section 9
 of that record. route-cl7 is the closure run cl7 from a clean checkout of
 cd8fc9f, read from its sign-off signoff-cl7, and is recorded in `Closure
-run cl7 <closure_cl7.html>`_.
+run cl7 <closure_cl7.html>`_. route-cl8 is cl7 again from a clean checkout of 45a17df, read from its
+flow's final report; every stage came out with cl7's hashes. route-rel11
+and eco-rel11 are the release run of version 1.1, read from the sign-offs
+signoff-rel11 and signoff-eco-rel11. Both are recorded, with the probe on
+the tree of cl8 that led to the release's tree step, in `Release 1.1
+<release_1_1.html>`_.
 
 eco-trial takes a copy of route-frz through the timing ECO of
 ``flow/eco_timing.tcl``. Its detailed route was stopped before the end, and it

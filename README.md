@@ -20,95 +20,99 @@ The routed strip above shows the nine weight banks along the north edge in
 path-distance order and the four checkpoint macros along the south edge, with
 the control and fabric logic at the west end. Flops are drawn in orange. The
 picture is drawn by `scripts/layout_picture.py` (`make picture-final`) from
-the DEF of run route-cl5.
+the DEF of run route-rel11.
 
 ## Status
 
-Release 1.0 (commit 1a43e6f) is the block's signed-off release: from a clean
-checkout, `make signoff` and `make signoff-eco` ended in SIGNOFF PASS for
-`bpu` and `bpu_eco` in `func` and `shift`, and `signoff run --release`
-passed on both (runs rel1, `runs/release_1_0.rst`).
+Release 1.1 (commit abfda5c) is the block's signed-off release. In the
+release run rel11, from a clean checkout of commit 165ac97 on 8 threads,
+`make record-base` and `make record-eco` (the two halves of `make record`,
+run side by side) ended in SIGNOFF PASS for `bpu` and `bpu_eco` in `func`
+and `shift`, with the own checks passing on both final databases, and
+`signoff run --release` passed on both configurations (release-rel11,
+release-eco-rel11). Commit abfda5c adds to 165ac97 only what that run
+wrote: the views, the run table's sign-off rows, the hand-off tables and
+the layout picture. The run record is `runs/release_1_1.rst`. Release 1.0
+(commit 1a43e6f) stays buildable from its commit (`runs/release_1_0.rst`).
 
-This version is **not signed off**. It carries the flow for release 1.1: a
-denser core grid for the block's 1% share of the IR drop, clock leaf buffers
-moved across the macros to their registers, a port margin in the repair
-after global routing, and, since this version, the late port-register
-branches of the clock tree taken one level up. Its closure run cl5, from a
-clean checkout of commit 5e4bcc1 on 8 threads (stamps carried to 1ff74b8,
-whose clock tree stage gives the same database), passed every sign-off
-check but one (signoff-cl5). The registers on port paths now pass that check
-at FF and TT (63.9 ps at FF in cl4), but at SS the scan-chain head `datapath.bank[2].weight_bank.weight[31]` and
-two others lie 56.4 ps after it, 0.85 ps over the 55.6 ps (5% of the period)
-that the sign-off allows. They hang on the gated tree of a weight bank,
-which the new tree step does not reach. The item is listed in
-`signoff/pending`, and the run record is `runs/closure_cl5.rst`. Commit
-a35ad29 extends the step to the scan-chain ends and to registers behind a
-clock gate. Its closure run cl7, from a clean checkout of commit cd8fc9f on
-8 threads, routed clean (router 43 min 38 s on an idle machine) and its
-sign-off (signoff-cl7) passed every check, the port registers within
-42.3 / 35.0 / 31.4 ps of the mean at SS / TT / FF, and failed only on the
-pending row that no longer had a failure to cover; the row was removed and
-the sign-off was not run again, so the base is not yet signed off. In cl7
-the worst clock-pin slew at TT is 57.7 ps (on the register that the step
-moved alone), under the 60 ps bar but over the 55 ps that release 1.1 aims
-at, and hold at FF is +5.7 ps. The ECO revision on cl7 was built but not
-signed off. The committed base views and `runs/signoff.csv` come from cl7;
-the table below, the hand-off tables, the ECO views and the ECO revision's
-`[frozen]` list still come from cl5. The run record is
-`runs/closure_cl7.rst`.
+Release 1.1 meets the block's 1% share of the IR drop (0.707% on VDD,
+0.647% on VSS), every input port keeps at least +11.8 ps of hold at FF
+(`scan_in[7]`), and the worst clock-pin slew at TT is 42.5 ps, against the
+55 ps that it aims at (signoff-rel11). The ECO revision on this base adds
+45 cells and removes 21, with 141 nets rerouted in one window while every
+other routed net is held, and it gives the response queue's 60 widened
+flops the RTL's names, so that `rtl` passes (eco-rel11,
+signoff-eco-rel11).
 
 The RTL is frozen at commit d01bfd7, as declared in the specification,
 section 13 (RTL freeze); a later change under `rtl/` needs a reason from a
 report, a review finding or a failing test. The ECO revision's change
-(training starvation limit) is `eco/rtl.patch` on that RTL. The ECO
-revision on the cl5 base adds 45 cells and removes 21, with 138 nets
-rerouted in one window while every other routed net is held (eco-cl5). Its
-sign-off fails on the base's port-register item and also on `rtl`: 20
-registers of the response queue do not match the ECO RTL (signoff-eco-cl5).
-The cause is in the base's synthesis: it keeps the RTL array
-`response.entry_q` (7 entries of 10 bits) as a memory, widens it to words
-of four entries and maps it to flops named after those words, so the
-netlist's `response.entry_q[1][0..9]` is the RTL's entry 4, and the check,
-which pairs registers by name, compares it with entry 1. Since commit
-c17a715 the ECO script gives those 60 flops the RTL's names after its
-route and lists each old and new name in its report. On a copy of the
-eco-cl5 database with the names changed (probe rtl-ren), `rtl` and `equiv`
-passed; no ECO revision built by the script has been signed off yet.
-`bpu` is one flat level, so the sign-off's timing is already the flat
-timing of the block.
+(training starvation limit) is `eco/rtl.patch` on that RTL. `bpu` is one
+flat level, so the sign-off's timing is already the flat timing of the
+block.
 
-The table compares the targets with the results of cl5, all on the RTL of
-d01bfd7. place-cl1 is the closure run at flow commit 9366d13, whose netlist
-and placement targets cl5 shares.
+The table compares the targets with the results of rel11, all on the RTL
+of d01bfd7. place-cl1 is the closure run at flow commit 9366d13, whose
+netlist and placement targets rel11 shares.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1111 ps (900 MHz) | WNS +12.4 ps, extracted parasitics; +160.5 ps at TT, +238.1 ps at FF | signoff-cl5 |
-| Fabric clock | 4 ns (250 MHz) | met | signoff-cl5 |
-| Hold at every corner | no violation | +11.5 ps at SS, +11.3 ps at TT, +8.4 ps at FF; every input at least +13.8 ps at FF (`scan_in[7]`) | signoff-cl5 |
-| Clock-pin slew at TT | at most 60 ps | 41.4 ps | signoff-cl5 |
-| Port-register clocks | within 5% of the period of the tree's mean | 56.4 ps at SS on the scan-chain head `datapath.bank[2].weight_bank.weight[31]` against 55.6 ps; **fails**, listed (FF and TT pass) | signoff-cl5 |
+| Core clock, setup at SS with 5% OCV | 1111 ps (900 MHz) | WNS +11.4 ps, extracted parasitics; +162.0 ps at TT, +238.7 ps at FF | signoff-rel11 |
+| Fabric clock | 4 ns (250 MHz) | met | signoff-rel11 |
+| Hold at every corner | no violation | +11.9 ps at SS, +12.2 ps at TT, +4.9 ps at FF; every input at least +11.8 ps at FF (`scan_in[7]`) | signoff-rel11 |
+| Clock-pin slew at TT | at most 60 ps | 42.5 ps (`datapath.slice[2].sum_slice.restore`) | signoff-rel11 |
+| Port-register clocks | within 5% of the period of the tree's mean | 41.9 ps at SS, 34.5 ps at TT, 31.8 ps at FF against 55.6 ps; 0 of 194 over | signoff-rel11 |
 | Throughput | 1 fetch block per cycle | 1.000 | bench test=workload |
 | Direction latency | at most 4 cycles after the fetch | 4, asserted on every block | bench, all runs |
 | Resume after a redirect | at most 5 cycles | 5 at full rate, with a full queue or 64 blocks in flight; 6 after back-to-back redirects with the reserve spent (listed) | bench test=redirect, test=tagwrap, test=full_resume |
-| Placed standard cells | about 48,000 | 48,130 at placement (+0.3%), 51,813 after the tree, hold repair and routing; fill, tap and decap excluded | place-cl1, route-cl5 (check_floorplan.py) |
-| Synthesized cells | at most 1.5 times the plan | 49,109 (`synth_cells` in `runs/signoff.csv`) | signoff-cl5 |
-| SRAM macros | 13 | 13 (9 weight banks, 4 checkpoints) | route-cl5 (check_floorplan.py) |
-| Outline | 29,140 to 29,150 um2, 5:1 from 52% starting utilization | die 377.46 x 77.22 um (29,147 um2), core 375.30 x 75.06 um (5.00:1), 52.0% | signoff-cl5 (goals), route-cl5 |
-| SLVT share | at most 35% of cells | 17.4% | route-cl5 (check_vt_mix.py) |
-| Pin sides | fetch north, redirect and retire south, AHB and test west | as planned | route-cl5 (check_floorplan.py) |
-| Scan | 16 chains, 15 on clk and 1 on hclk | 16 chains, 4,707 flops, every chain shifts | route-cl5 (scan_shift.py) |
-| Control outputs after reset | never unknown | no X or Z on the RTL or the final netlist | route-cl5 (four_state.py) |
+| Placed standard cells | about 48,000 | 48,130 at placement (+0.3%), 51,708 after the tree, hold repair and routing; fill, tap and decap excluded | place-cl1, route-rel11 (check_floorplan.py) |
+| Synthesized cells | at most 1.5 times the plan | 49,109 (`synth_cells` in `runs/signoff.csv`) | signoff-rel11 |
+| SRAM macros | 13 | 13 (9 weight banks, 4 checkpoints) | route-rel11 (check_floorplan.py) |
+| Outline | 29,140 to 29,150 um2, 5:1 from 52% starting utilization | die 377.46 x 77.22 um (29,147 um2), core 375.30 x 75.06 um (5.00:1), 52.0% | signoff-rel11 (goals), route-rel11 |
+| SLVT share | at most 35% of cells | 17.5% | route-rel11 (check_vt_mix.py) |
+| Pin sides | fetch north, redirect and retire south, AHB and test west | as planned | route-rel11 (check_floorplan.py) |
+| Scan | 16 chains, 15 on clk and 1 on hclk | 16 chains, 4,707 flops, every chain shifts | route-rel11 (scan_shift.py) |
+| Control outputs after reset | never unknown | no X or Z on the RTL or the final netlist | route-rel11 (four_state.py) |
 | Clock gating | gated registers clocked only when loaded | the checkpoint read-data gate pulses in exactly the 93 cycles due of 1,401 | clock_gates.py on the RTL |
-| Static IR drop | 3% per rail, of which the block's share is 1% | 0.71% on VDD (4.95 mV), 0.65% on VSS (4.53 mV), with the top's assumed M8 grid | signoff-cl5 |
-| Power | | 97.9 mW on the workload | signoff-cl5 |
-| Routing layers | signals M1 to M7, nothing on M8/M9 | signals on M2 to M7, no signal net above M7; routing and DRC pass | signoff-cl5 |
-| Coverage | 90% lines and branches | 100% of lines, 100% of branches | signoff-cl5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 90% (18 of 20) in control | signoff-cl5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the port-register clocks alone (28 passed, 5 not applicable); listed in `signoff/pending` | signoff-cl5 |
-| ECO revision sign-off | SIGNOFF PASS, at most 300 cells added or moved | SIGNOFF FAIL on the port-register clocks (56.4 ps at SS, the base's tree) and on `rtl`: 20 response-queue registers (`response.entry_q[0][0..9]` unmatched, `response.entry_q[1][0..9]` differing) against the ECO RTL, listed; 45 cells added, 21 removed, none moved or resized; setup +3.0 ps at SS, hold +6.1 ps at FF | signoff-eco-cl5 |
+| Static IR drop | 3% per rail, of which the block's share is 1% | 0.71% on VDD (4.95 mV), 0.65% on VSS (4.53 mV), with the top's assumed M8 grid | signoff-rel11 |
+| Power | | 97.9 mW on the workload | signoff-rel11 |
+| Routing layers | signals M1 to M7, nothing on M8/M9 | signals on M2 to M7, no signal net above M7; routing and DRC pass | signoff-rel11 |
+| Coverage | 90% lines and branches | 100% of lines, 100% of branches | signoff-rel11 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 90% (18 of 20) in control | signoff-rel11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | signoff-rel11, release-rel11 |
+| ECO revision sign-off | SIGNOFF PASS, at most 300 cells added or moved | SIGNOFF PASS, and the release bars pass; 45 cells added, 21 removed, none moved or resized, and 60 flops renamed, which the sign-off counts as added (105 of 300); setup +8.7 ps at SS, hold +3.4 ps at FF, every input at least +12.1 ps at FF | signoff-eco-rel11, release-eco-rel11 |
 
 ## Release notes
+
+### 1.1
+
+Release 1.1 is commit abfda5c, on the RTL of 1.0 (d01bfd7); what changed
+from 1.0:
+
+- Power grid: M5 pairs across the weight-bank span and in the channels
+  between the banks, and one M6 pair along the north edge (specification,
+  section 8). The block's static drop fell from 1.68% to
+  0.71% on VDD and from 1.42% to 0.65% on VSS, within its 1% share, and
+  both sign-off configurations hold that share as a goal on the drop.
+- Clock tree: leaf buffers that stood across a macro from their registers
+  move to them, so that the leaf no longer runs round the macro on M2 and
+  M3 (59.0 ps of clock-pin slew at TT in 1.0); late port-register
+  branches hang one level higher, which brings the fetch, redirect, retire
+  and scan-port registers within 42 ps of the tree's mean at SS; and a
+  late scan-chain register behind a clock gate gets a buffer of its own
+  beside the gated tree's root buffer (42.5 ps of worst clock-pin slew at
+  TT, was 57.7 ps in cl7).
+- Hold repair after global routing keeps a margin at the input ports, so
+  that every input has at least +11.8 ps of hold at FF (+2.2 ps on
+  `scan_in[9]` in 1.0).
+- ECO revision: the script gives the response queue's flops, which the
+  base's synthesis names after widened memory words, the RTL's names, so
+  the sign-off's `rtl` check pairs them correctly; the `[frozen]` list is
+  written from the ECO report by `make eco-frozen` and checked before the
+  sign-off.
+- `make signoff` builds and signs off the base and then the ECO revision,
+  and reports both verdicts; `make record` does so with `--record`.
+- CI runs the function checks and the flow through placement side by side.
 
 ### 1.0
 
@@ -142,47 +146,34 @@ and placement targets cl5 shares.
   flight, which frees no tag and waits for a retire.
 - The two-branch update is saturated once, so it differs from a per-branch
   predictor when a partial sum lies within 128 of its limit.
-- The core clock reaches three registers on port paths 56.4 ps after the
-  register tree's mean at SS, against the sign-off's 55.6 ps (signoff-cl5):
-  the scan-chain head `datapath.bank[2].weight_bank.weight[31]` and two
-  others, on the gated trees of the weight banks. FF and TT pass. In cl4 two
-  fetch response registers were 63.9 ps late at FF, because the west control
-  area hung on level-2 buffers 40 to 140 um east of it; the tree step added
-  for cl5 takes such branches one level up and brought the fetch, redirect
-  and retire registers within +30.6 / -33.8 ps of the mean at FF. It moved
-  the tree's mean 4.5 ps earlier at SS, which put the late weight-bank
-  registers at the scan ports over the bar. The step does not yet look at the
-  scan ports or through clock gates. Attempts recorded so far: a new branch
-  for the west leaves (cts-t2) and leaves of their own for the port registers
-  (cts-t3), both stopped in the hold repair; SLVT swaps of the west branch
-  (probe, 8.5 ps at FF); shorter long-wire buffering (probe); the clock
-  branches on M6 and M7 (grt-m6, global route not converged); and the
-  branches taken one level up (cts-t4, in the flow, cl5). The records are
-  `runs/closure_cl4.rst`, section 6, and `runs/closure_cl5.rst`.
 - The base's synthesis names the flops of the response queue
   (`response.entry_q`, 7 entries of 10 bits) after widened memory words of
   four entries, not after the RTL's entries. The base's `rtl` check passes
   on them, but on the ECO revision the names paired the netlist's entry 4
   with the RTL's entry 1 and the check failed on 20 registers
   (signoff-eco-cl5). The ECO script renames the 60 flops after its route
-  (commit c17a715), so the sign-off counts them as cells added and removed
-  by the ECO, and `scripts/check_eco_clock.py` counts them as new flops on
-  the base's clock leaves. Naming them in the base's synthesis would need a
-  new base layout and has not been done. The history memories of the retire
-  unit are widened the same way, but their names do not collide with the
-  RTL's, and `rtl` passes on them.
-- The redirect window test on `redirect_tag` was the input path with the
+  (commit c17a715), and `rtl` passes on the ECO revision
+  (signoff-eco-rel11). The sign-off therefore counts them as cells added
+  and removed by the ECO (105 cells added or moved, of which 60 are
+  renamed, against the goal of 300), and `scripts/check_eco_clock.py`
+  counts them as new flops on the base's clock leaves. Naming them in the
+  base's synthesis would need a new base layout and has not been done. The
+  history memories of the retire unit are widened the same way, but their
+  names do not collide with the RTL's, and `rtl` passes on them.
+- The redirect window test on `redirect_tag` is the input path with the
   least margin. With `bpu_tag_bound` kept as its own hierarchy it has
-  +160.5 ps at TT and +238.1 ps at FF after routing (signoff-cl5), and
-  +19.4 ps at SS in the flow's final report of route-cl5 (`redirect_tag[3]`
-  into `fetch.fetch_ready_q`), since the tree step of cl5 clocks
-  `fetch_ready_q` earlier. The ECO revision's new logic into that register
-  then needed its setup repair (eco-cl5).
+  +18.3 ps at SS and +238.7 ps at FF after routing (`redirect_tag[3]`
+  into `fetch.fetch_ready_q`, hand-off tables of signoff-rel11), since the
+  tree step clocks `fetch_ready_q` earlier. In the ECO revision the new
+  logic into that register leaves +8.7 ps at SS after its setup repair
+  (signoff-eco-rel11).
 - The block's 1% share of the IR drop is met with the denser M5 grid (0.71%
-  on VDD, signoff-cl5), whose via stacks to the M2 rails take M3 tracks
-  between the macros: the first three passes of the detailed route left 14%,
-  50% and 65% more markers than in route-rel1 (route-cl5), and the router
-  still ended clean in less time (1 h 37 min against 1 h 50 min). Spreading the logic between the macros
+  on VDD, signoff-rel11), whose via stacks to the M2 rails take M3 tracks
+  between the macros: the first three passes of the detailed route left
+  16%, 45% and 66% more markers than in route-rel1 (20,412, 3,267 and
+  2,658 in route-rel11), and the router still ended clean, in 42 min 45 s
+  against 1 h 49 min 46 s in route-rel1, which shared the machine with a
+  heavier load. Spreading the logic between the macros
   was tried twice, with a detail-placement pad of one site and with a global
   placement density of 0.50. Neither removed more than 7% of the first
   pass's markers, and the lower density cost 21 ps of setup at SS after
@@ -208,8 +199,8 @@ and placement targets cl5 shares.
   `shift`, where every flop loads its scan input instead.
 - Sign-off records 49,109 synthesized cells (`synth_cells`) and counts 45,209
   logic cells, while the project's own count of placed standard cells is
-  48,130 at placement (cl1) and 51,813 after the tree, repair and routing (fill,
-  tap and decap excluded, cl5). The planned 48,000 is taken against the count
+  48,130 at placement (cl1) and 51,708 after the tree, repair and routing (fill,
+  tap and decap excluded, rel11). The planned 48,000 is taken against the count
   at placement.
 
 ## Layout of the repository
@@ -246,7 +237,8 @@ The function checks (on 7 cores) and the flow (on 8 threads) run side by side.
 On a clean checkout `.ci/run` took 28 min (run ci-1.1a, on the 15-core machine
 beside about 4 threads of other work), 24 min 51 s (1,491 s) in the CI of
 the landing of commit c3a43b2, and 18 min 16 s (1,096 s) in the CI of the
-landing of commit 790e375, against the 20 minutes that CI aims at.
+landing of commit 790e375 and 11 min 15 s (675 s) in the CI of the landing
+of commit a935cea, against the 20 minutes that CI aims at.
 The flow is the longer branch: 4 min of synthesis, 3 min of floorplan, 18 min
 of placement and 2 min of early sign-off. The function checks ended after
 about 14 min, 13 of them in the mutant run.
@@ -297,8 +289,13 @@ its final database in 2 h 39 min from a clean checkout, 1 h 38 min of it in
 the detailed route; its views, sign-off and own checks then took 37 min on
 8 threads beside the ECO revision (5 min of ECO synthesis and 32 min of the
 ECO script and final stage, after a first try of the script stopped in its
-setup repair, `runs/closure_cl5.rst`, section 7). One `make signoff` has not yet run
-both revisions from start to end.
+setup repair, `runs/closure_cl5.rst`, section 7). In the release run rel11
+(8 threads, beside another run of 8 threads) the base reached its final
+database in 1 h 16 min, 46 min of it in the detailed route; `make
+record-base` (views, sign-off and own checks) then took 24 min, beside
+`make eco-revision` (17 min) and `make record-eco` (25 min), which started
+once the ECO revision's views were committed (`runs/release_1_1.rst`).
+One `make signoff` has not yet run both revisions from start to end.
 
 The `[frozen]` exceptions of `signoff/bpu_eco.toml` name the cells that the
 ECO removed or moved, and these names come from the base's layout. When a
