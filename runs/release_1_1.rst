@@ -37,14 +37,28 @@ eco-rel11          ``make eco-revision`` on the final database of rel11
 signoff-eco-rel11  ``make record-eco``: ECO views, sign-off of ``signoff/bpu_eco.toml``, own checks
 release-rel11      ``signoff run signoff/bpu.toml --release`` on 7 cores
 release-eco-rel11  ``signoff run signoff/bpu_eco.toml --release`` on 7 cores
+signoff-all-rel11  ``make signoff`` on a copy of rel11's build folder (both revisions)
 =================  ==================================================================
 
 ``make record-base`` and ``make record-eco`` are the two halves of ``make
 record`` (``make signoff`` with ``--record``). They ran side by side, once
 ``make eco-frozen`` had checked the ECO revision's ``[frozen]`` list
 against the ECO report (it wrote the same 21 names) and the ECO views were
-committed, so one ``make signoff`` did not run both revisions in this
-release.
+committed, so one ``make signoff`` did not build both revisions in this
+release. Afterwards, one ``make signoff`` ran in a clone of commit abfda5c
+whose ``build/`` was a copy of rel11's, so that every stage stamp matched
+and no stage was rebuilt (signoff-all-rel11). It wrote both revisions'
+views again, ran both sign-offs without ``--record`` and both sets of own
+checks, in 44 min 44 s (2,684 s) on 8 threads, beside the two release
+runs for its first 15 minutes, and ended::
+
+   Revision  Own checks  Sign-off
+   base      pass        SIGNOFF PASS bpu: 30 passed; not applicable: frozen, antenna, levels, faults
+   eco       pass        SIGNOFF PASS bpu_eco: 31 passed; not applicable: antenna, levels, faults
+
+Its record checks passed 17 of 17 and 18 of 18 against the rows of
+signoff-rel11 and signoff-eco-rel11, so the sign-offs repeat their
+figures.
 
 2 Clock-pin slew at the moved scan-chain registers (probe port-buf)
 ====================================================================

@@ -295,7 +295,13 @@ database in 1 h 16 min, 46 min of it in the detailed route; `make
 record-base` (views, sign-off and own checks) then took 24 min, beside
 `make eco-revision` (17 min) and `make record-eco` (25 min), which started
 once the ECO revision's views were committed (`runs/release_1_1.rst`).
-One `make signoff` has not yet run both revisions from start to end.
+One `make signoff` then ran both revisions in a clone of commit abfda5c
+that took over rel11's stage results (every stage hash the same, so no
+stage was rebuilt): views, both sign-offs and both sets of own checks took
+44 min 44 s on 8 threads, and it ended in SIGNOFF PASS for `bpu` and
+`bpu_eco`, with the record checks passing against rel11's rows
+(signoff-all-rel11). One `make signoff` has not yet built both revisions
+from a clean checkout in a single command.
 
 The `[frozen]` exceptions of `signoff/bpu_eco.toml` name the cells that the
 ECO removed or moved, and these names come from the base's layout. When a
