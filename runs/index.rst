@@ -173,3 +173,7 @@ the tree of cl8 that led to the release's tree step, in `Release 1.1
 eco-trial takes a copy of route-frz through the timing ECO of
 ``flow/eco_timing.tcl``. Its detailed route was stopped before the end, and it
 is recorded in `Timing ECO trial <eco_trial.html>`_.
+
+The run times of ``make signoff`` and of CI, the release notes of each
+version and the background of the open items are collected in `Run times
+and release history <history.html>`_.
