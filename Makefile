@@ -43,11 +43,16 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.le
 
 HASH := $(PYTHON) scripts/stage_hash.py --config $(CONFIG)
 
-NETLIST_ID   := $(shell $(HASH) --section Design --section Synthesis --setting 'DONT_USE=$(DONT_USE)' $(RTL))
+# Memories whose widened words take the RTL's register names (name:RTL
+# word width), see scripts/memory_names.py
+MEMORY_NAMES := response.entry_q:10
+
+NETLIST_ID   := $(shell $(HASH) --section Design --section Synthesis --setting 'DONT_USE=$(DONT_USE)' \
+                  --setting 'MEMORY_NAMES=$(MEMORY_NAMES)' $(RTL) scripts/memory_names.py)
 SYNTH_ID     := $(shell $(HASH) --previous '$(NETLIST_ID)' $(SDC) flow/setup.tcl flow/checks.tcl flow/synth_hooks.tcl)
 FLOORPLAN_ID := $(shell $(HASH) --previous '$(SYNTH_ID)' --section Floorplan flow/outline.tcl flow/scan_replace.tcl \
-                  flow/pins.tcl flow/floorplan.tcl flow/eco_space.tcl flow/pdn.tcl flow/floorplan_checks.tcl)
-PLACE_ID     := $(shell $(HASH) --previous '$(FLOORPLAN_ID)' --section Placement flow/scan_stitch.tcl flow/place_checks.tcl \
+                  flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/floorplan_checks.tcl)
+PLACE_ID     := $(shell $(HASH) --previous '$(FLOORPLAN_ID)' --section Placement flow/spares.tcl flow/scan_stitch.tcl flow/place_checks.tcl \
                   flow/export_def.tcl)
 CTS_ID       := $(shell $(HASH) --previous '$(PLACE_ID)' --section 'Clock tree' flow/cts_pre.tcl flow/cts_post.tcl)
 GRT_ID       := $(shell $(HASH) --previous '$(CTS_ID)' --section Routing flow/grt_hold_pre.tcl flow/grt_hold_post.tcl)
@@ -81,6 +86,7 @@ all: final
 $(call stamp,netlist,NETLIST):
 	$(call restart,1)
 	$(ORFS) do-yosys-canonicalize do-yosys
+	$(PYTHON) scripts/memory_names.py --netlist $(RESULTS)/1_2_yosys.v $(addprefix --memory ,$(MEMORY_NAMES))
 	$(PYTHON) scripts/check_vt_mix.py $(RESULTS)/1_2_yosys.v
 	touch $@
 

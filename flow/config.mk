@@ -74,7 +74,6 @@ export FOOTPRINT_TCL         = $(BPU_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL   = $(BPU_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X     = 1.08
 export MACRO_ROWS_HALO_Y     = 1.08
-export POST_TAPCELL_TCL      = $(BPU_FLOW)/eco_space.tcl
 export PDN_TCL               = $(BPU_FLOW)/pdn.tcl
 export POST_PDN_TCL          = $(BPU_FLOW)/floorplan_checks.tcl
 
@@ -91,6 +90,27 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BPU_FLOW)/scan_stitch.tcl
+
+# Spare cells, MASTER:COUNT. The fetch_ready mix is the 1.1 starvation
+# change list with half as many again, its hold delay cells included.
+export BPU_SPARES_TIE         = TIELOx1_ASAP7_75t_L
+export BPU_SPARES_FETCH_READY = SDFHx1_ASAP7_75t_L:6 NAND2x1_ASAP7_75t_R:6 OA211x2_ASAP7_75t_R:6 \
+                                OA211x2_ASAP7_75t_SL:2 OR3x1_ASAP7_75t_R:6 INVx1_ASAP7_75t_R:6 \
+                                INVx1_ASAP7_75t_L:3 AO21x1_ASAP7_75t_R:5 OR4x1_ASAP7_75t_R:3 \
+                                OR4x1_ASAP7_75t_SL:2 AOI211x1_ASAP7_75t_R:3 AOI21x1_ASAP7_75t_R:3 \
+                                HB1xp67_ASAP7_75t_R:6 OA33x2_ASAP7_75t_R:2 OAI21x1_ASAP7_75t_R:2 \
+                                MAJx2_ASAP7_75t_R:2 OR2x2_ASAP7_75t_L:2 AND4x1_ASAP7_75t_R:2 \
+                                OA21x2_ASAP7_75t_SL:2 OA21x2_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 \
+                                BUFx2_ASAP7_75t_R:2 AO32x1_ASAP7_75t_SL:2
+export BPU_SPARES_BANK        = SDFHx1_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:1 \
+                                INVx1_ASAP7_75t_R:2 AO21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 \
+                                BUFx2_ASAP7_75t_R:1 HB1xp67_ASAP7_75t_R:2
+export BPU_SPARES_SPREAD      = SDFHx1_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 \
+                                INVx1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 \
+                                AO22x1_ASAP7_75t_R:1 BUFx2_ASAP7_75t_R:1 HB1xp67_ASAP7_75t_R:2
+export BPU_SPARES_PITCH       = 30
+export BPU_SPARES_LINES       = 3
+export BPU_SPARES_GAP         = 0.108
 export POST_DETAIL_PLACE_TCL  = $(BPU_FLOW)/place_checks.tcl
 
 # ------------------------------------------------------------------
@@ -109,6 +129,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # does not load, and the 6 ps that the top's flat timing takes.
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 10
+# The fetch_ready flop's paths keep 40 ps more setup margin than the
+# rest, for an ECO on fixed spare sites: the clock's 33 ps and 40 (ps)
+export BPU_FETCH_READY_UNCERTAINTY = 73
 export PRE_CTS_TCL            = $(BPU_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(BPU_FLOW)/cts_post.tcl
 
@@ -142,7 +165,7 @@ export DETAILED_ROUTE_ARGS    = -droute_end_iter 30 -verbose 1 -drc_report_iter_
 # Hold at every corner and setup at the slow one are repaired on the
 # routed database up to these figures, and slew is read against its own
 # limit (ps)
-export BPU_ECO_HOLD_TARGET    = 8
+export BPU_ECO_HOLD_TARGET    = 12
 export BPU_ECO_SETUP_TARGET   = 2
 export BPU_ECO_SLEW_LIMIT     = 300
 

@@ -586,6 +586,7 @@ foreach item $bpu::macro_clock_pins {
 
 set ::clock_tree_built 1
 source $::env(BPU_SDC)
+bpu::fetch_ready_margin
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------

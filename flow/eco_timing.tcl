@@ -12,6 +12,7 @@ load_design 5_route.odb 5_route.sdc
 # and the arrival search once stopped on a stale reference pin (ORD-2018).
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+bpu::fetch_ready_margin
 
 set corners      $::env(CORNERS)
 set hold_target  $::env(BPU_ECO_HOLD_TARGET)

@@ -21,3 +21,6 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 puts "Timing: minimum input delay of [llength $::bpu_port_min_delays] ports lowered by $::bpu_port_hold_margin ps for the repair"
+
+source $::env(BPU_FLOW)/setup.tcl
+bpu::fetch_ready_margin

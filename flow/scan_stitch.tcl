@@ -30,6 +30,10 @@ if {!$placed} {
         -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 }
 
+# Spares are placed from these positions, so that their flops join the
+# chains with the rest
+source $::env(BPU_FLOW)/spares.tcl
+
 # ------------------------------------------------------------------
 # Scan flops by clock domain
 # ------------------------------------------------------------------

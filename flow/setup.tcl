@@ -24,11 +24,6 @@ namespace eval bpu {
     variable m5_pitch        0.048
     variable m5_offset       0.012
     variable m4_offset       0.012
-
-    # ECO provision: partial blockages left mostly free
-    variable eco_width       3.24
-    variable eco_height      3.24
-    variable eco_density     25
 }
 
 # ------------------------------------------------------------------
@@ -184,4 +179,22 @@ proc bpu::clock_domain {iterm} {
         set net [$input getNet]
     }
     return ""
+}
+
+# ------------------------------------------------------------------
+# Flow margins
+# ------------------------------------------------------------------
+
+# The ECO rebuilds the fetch_ready flop's next state on fixed spare
+# sites, where nothing can be resized, so the flow's repairs give that
+# flop's paths a setup uncertainty of its own (the clock's and a margin).
+# Sign-off reads the SDC alone and never sees it.
+proc bpu::fetch_ready_margin {} {
+    set clock_pins [get_pins -quiet {fetch.fetch_ready_q*/CLK}]
+    if {[llength $clock_pins] != 1} {
+        error "bpu: expected one fetch_ready flop, found [llength $clock_pins]"
+    }
+    group_path -name fetch_ready -to [get_pins {fetch.fetch_ready_q*/D}]
+    set_clock_uncertainty -setup $::env(BPU_FETCH_READY_UNCERTAINTY) $clock_pins
+    puts "Timing: setup uncertainty of $::env(BPU_FETCH_READY_UNCERTAINTY) ps on [get_full_name $clock_pins]"
 }
