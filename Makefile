@@ -372,14 +372,10 @@ BASE_FINAL    := $(BUILD)/stamps/base/final-$(FINAL_ID)
 # Registers whose next state the ECO changes or adds
 ECO_REGISTERS := fetch.fetch_ready_q fetch.starvation_count_q*
 
-# Memories whose widened word names the revision replaces by the RTL's
-# (name:RTL word width), see flow/eco_revision.tcl
-ECO_RTL_NAMES := response.entry_q:10
-
 ECO_SYNTH_ID    := $(shell $(HASH) --previous '$(ECO_SRC_ID)' --section Design --section Synthesis \
                      --setting 'DONT_USE=$(DONT_USE)' $(SDC) flow/setup.tcl flow/checks.tcl flow/synth_hooks.tcl)
 ECO_REVISION_ID := $(shell $(HASH) --previous '$(FINAL_ID) $(ECO_SYNTH_ID)' --section ECO --section Final \
-                     --setting 'ECO_REGISTERS=$(ECO_REGISTERS)' --setting 'ECO_RTL_NAMES=$(ECO_RTL_NAMES)' flow/setup.tcl flow/eco_revision.tcl flow/eco_route.tcl \
+                     --setting 'ECO_REGISTERS=$(ECO_REGISTERS)' flow/setup.tcl flow/eco_revision.tcl flow/eco_route.tcl \
                      flow/eco_route.py flow/timing_report.tcl)
 
 ifeq ($(strip $(ECO_REVISION_ID)),)
@@ -388,7 +384,7 @@ endif
 
 ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) BPU_RTL_FILES="$$(echo $(abspath $(ECO_SRC))/rtl/*.sv)"
 
-.PHONY: eco-synth eco-revision checks-eco views-eco signoff-eco run-signoff-eco record-eco eco-frozen check-eco-frozen
+.PHONY: eco-synth eco-trial eco-revision checks-eco views-eco signoff-eco run-signoff-eco record-eco eco-frozen check-eco-frozen
 
 # The base's own synthesis stages, run in the ECO variant on the
 # patched copy, so that every setting is the base's
@@ -405,7 +401,7 @@ $(ECO_STAMPS)/revision-$(ECO_REVISION_ID): | $(BASE_FINAL) eco-synth
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_route.py) BPU_ECO_SCRIPT=$(abspath flow/eco_revision.tcl) \
 	    RUN_LOG_NAME_STEM=5_5_eco_revision \
 	    CORNERS="slow fast typ" BPU_ECO_START=6_0_base.odb BPU_ECO_START_SDC=5_route.sdc \
-	    BPU_ECO_NETLIST=$(abspath $(ECO_RESULTS)/1_synth.v) BPU_ECO_REGISTERS='$(ECO_REGISTERS)' BPU_ECO_RTL_NAMES='$(ECO_RTL_NAMES)' \
+	    BPU_ECO_NETLIST=$(abspath $(ECO_RESULTS)/1_synth.v) BPU_ECO_REGISTERS='$(ECO_REGISTERS)' \
 	    BPU_BASE_CHAINS=$(abspath $(BASE_REPORTS)/scan_chains.txt)
 	$(ORFS_ECO) do-6_final.sdc do-6_report elapsed
 	$(ORFS_ECO) do-gds
@@ -415,6 +411,31 @@ $(ECO_STAMPS)/revision-$(ECO_REVISION_ID): | $(BASE_FINAL) eco-synth
 	touch $@
 
 eco-revision: $(ECO_STAMPS)/revision-$(ECO_REVISION_ID)
+
+# The change mapped onto the spares of the base after the clock tree,
+# without its route. The base is routed only when the new cone meets
+# setup at the slow corner there, since the routed base can't be resized.
+ECO_TRIAL_VARIANT := eco-trial
+ECO_TRIAL_RESULTS := $(BUILD)/results/asap7/bpu/$(ECO_TRIAL_VARIANT)
+ECO_TRIAL_ID      := $(shell $(HASH) --previous '$(CTS_ID) $(ECO_SYNTH_ID)' --section ECO \
+                       --setting 'ECO_REGISTERS=$(ECO_REGISTERS)' flow/eco_revision.tcl flow/eco_route.tcl flow/eco_route.py)
+ECO_TRIAL_STAMP   := $(ECO_STAMPS)/trial-$(ECO_TRIAL_ID)
+
+$(ECO_TRIAL_STAMP): | $(call stamp,cts,CTS) eco-synth
+	mkdir -p $(ECO_STAMPS) $(ECO_TRIAL_RESULTS)
+	rm -f $(ECO_STAMPS)/trial-*
+	cp $(RESULTS)/4_cts.odb $(ECO_TRIAL_RESULTS)/4_cts.odb
+	cp $(RESULTS)/4_cts.sdc $(ECO_TRIAL_RESULTS)/4_cts.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_TRIAL_VARIANT) run RUN_SCRIPT=$(abspath flow/eco_route.py) \
+	    BPU_ECO_SCRIPT=$(abspath flow/eco_revision.tcl) RUN_LOG_NAME_STEM=4_3_eco_trial \
+	    CORNERS="slow fast typ" BPU_ECO_START=4_cts.odb BPU_ECO_START_SDC=4_cts.sdc BPU_ECO_ROUTE=0 \
+	    BPU_ECO_SETUP_FLOOR=0 BPU_ECO_NETLIST=$(abspath $(ECO_RESULTS)/1_synth.v) BPU_ECO_REGISTERS='$(ECO_REGISTERS)' \
+	    BPU_BASE_CHAINS=$(abspath $(REPORTS)/scan_chains.txt)
+	touch $@
+
+eco-trial: $(ECO_TRIAL_STAMP)
+
+$(call stamp,grt,GRT): | $(ECO_TRIAL_STAMP)
 
 # The own checks of checks-final on the revision, and its clock tree
 # against the base's. four_state.py reads only rtl/, so the ECO RTL's

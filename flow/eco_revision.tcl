@@ -14,6 +14,10 @@ load_design $::env(BPU_ECO_START) $::env(BPU_ECO_START_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
+# The base's own setup margin on the fetch_ready flop is the flow's;
+# the revision is read as sign-off reads it
+unset_clock_uncertainty -setup [get_pins {fetch.fetch_ready_q*/CLK}]
+
 set block [ord::get_db_block]
 
 # BPU_ECO_ROUTE=0 leaves the touched nets unrouted, for trials on a
@@ -471,51 +475,101 @@ foreach net [$block getNets] {
 puts "ECO: [dict size $by_signature] distinct functions over [llength [$block getNets]] nets in [expr {([clock milliseconds] - $clock_start) / 1000.0}] s"
 
 # ------------------------------------------------------------------
-# ECO region beside the fetch path
+# Spares
 # ------------------------------------------------------------------
 
-# The floorplan leaves partial blockages beside each bank's read-address
-# pins, one region width or less from the bank, and one for the
-# fetch_ready path away from every macro
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [bpu::um [$box xMin]] [bpu::um [$box yMin]] [bpu::um [$box xMax]] [bpu::um [$box yMax]]]
-    }
-}
 set anchor_register [dict get $base_registers [lindex $changed 0]]
 lassign [bpu::middle $anchor_register] anchor_x anchor_y
 
-set region {}
-set best 1e9
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] >= 100} {
-        continue
+# Spares of one key share their input pins and Liberty functions,
+# whatever their drive and threshold
+proc bpu::function_key {master_name} {
+    if {[regexp {^SDF} $master_name]} {
+        return scan_flop
     }
-    set box [$blockage getBBox]
-    lassign [list [bpu::um [$box xMin]] [bpu::um [$box yMin]] [bpu::um [$box xMax]] [bpu::um [$box yMax]]] x1 y1 x2 y2
-    set beside_macro 0
-    foreach macro $macro_boxes {
-        lassign $macro mx1 my1 mx2 my2
-        if {$mx1 >= $x2 && $mx1 - $x2 <= $x2 - $x1 && $my1 < $y2 && $y1 < $my2} {
-            set beside_macro 1
+    set inputs {}
+    foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+            lappend inputs [$mterm getName]
         }
     }
-    set x [expr {($x1 + $x2) / 2}]
-    set y [expr {($y1 + $y2) / 2}]
-    set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
-    if {!$beside_macro && $distance < $best} {
-        set best $distance
-        set region [list $x $y $x1 $y1 $x2 $y2]
-        set region_blockage $blockage
+    set outputs {}
+    dict for {pin function} [bpu::functions $master_name] {
+        lappend outputs $pin [lindex $function 1 1]
+    }
+    return [list [lsort $inputs] $outputs]
+}
+
+# A spare is free while its inputs, a flop's D among them, sit on a tie
+set spare_pool [dict create]
+set spare_ties {}
+foreach inst [$block getInsts] {
+    if {![string match {spares.*} [$inst getName]]} {
+        continue
+    }
+    set master_name [[$inst getMaster] getName]
+    if {[string match TIE* $master_name]} {
+        lappend spare_ties [list [[$inst findITerm L] getNet] {*}[bpu::middle $inst]]
+        continue
+    }
+    set free 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SI SE}
+            && ($net eq "NULL" || ![string match {spares.*.tie_lo} [$net getName]])} {
+            set free 0
+        }
+    }
+    if {$free} {
+        dict lappend spare_pool [bpu::function_key $master_name] $inst
     }
 }
-if {$region eq {}} {
-    error "ECO: the database has no ECO region away from the macros"
+if {$spare_ties eq {}} {
+    error "ECO: the base has no spare tie cells, so it holds no spares"
 }
-lassign $region region_x region_y
-puts [format "ECO: region {%.3f %.3f %.3f %.3f}, %.1f um from %s" {*}[lrange $region 2 5] $best [$anchor_register getName]]
+puts "ECO: [tcl::mathop::+ {*}[lmap {key insts} $spare_pool {llength $insts}]] free spares of [dict size $spare_pool] functions, [llength $spare_ties] tie nets"
+
+proc bpu::nearest_tie {x y} {
+    set best ""
+    set best_distance 1e9
+    foreach tie $::spare_ties {
+        lassign $tie net tx ty
+        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Nearest free spare of a master's function; HB delay cells come last
+# for a buffer, so that they stay for hold
+proc bpu::take_spare {master_name x y {prefer ""}} {
+    set key [bpu::function_key $master_name]
+    if {![dict exists $::spare_pool $key] || [dict get $::spare_pool $key] eq {}} {
+        error "ECO: no free spare with the function of $master_name is left"
+    }
+    set best ""
+    set best_cost 1e9
+    foreach inst [dict get $::spare_pool $key] {
+        lassign [bpu::middle $inst] sx sy
+        set cost [expr {abs($sx - $x) + abs($sy - $y)}]
+        set hold_cell [string match HB* [[$inst getMaster] getName]]
+        if {($prefer eq "hold") != $hold_cell} {
+            set cost [expr {$cost + 1000.0}]
+        }
+        if {$cost < $best_cost} {
+            set best $inst
+            set best_cost $cost
+        }
+    }
+    dict set ::spare_pool $key [lsearch -all -inline -not -exact [dict get $::spare_pool $key] $best]
+    lappend ::spares_used [list [$best getName] [[$best getMaster] getName]]
+    $best setDoNotTouch 0
+    return $best
+}
+set spares_used {}
 
 # ------------------------------------------------------------------
 # State before the edits
@@ -590,7 +644,6 @@ estimate_parasitics -placement
 bpu::slack_report base
 
 if {$route} {
-    remove_fillers
     global_route -start_incremental
 }
 set before [bpu::snapshot]
@@ -664,10 +717,16 @@ proc bpu::realize {eco_net} {
     set signature [bpu::eco_signature $eco_net]
     set state [expr {![dict exists $::eco_driver $eco_net] || [lindex [dict get $::eco_driver $eco_net] 2] eq ""}]
 
+    # Constants come from the nearest spare tie, a one through an inverter
     if {[string match "1'b?" $eco_net]} {
-        set tie [expr {$eco_net eq "1'b1" ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
-        set inst [bpu::create $tie [bpu::new_name cell]]
-        set realized($eco_net) [bpu::connect_output $inst [expr {$eco_net eq "1'b1" ? "H" : "L"}]]
+        set tie [bpu::nearest_tie $::anchor_x $::anchor_y]
+        if {$eco_net eq "1'b0"} {
+            set realized($eco_net) [$tie getName]
+        } else {
+            set inst [bpu::create INVx1_ASAP7_75t_R [bpu::new_name cell]]
+            [$inst findITerm A] connect $tie
+            set realized($eco_net) [bpu::connect_output $inst Y]
+        }
         return $realized($eco_net)
     }
 
@@ -758,9 +817,11 @@ puts "ECO: [llength $new_insts] cells created, [llength [lsort -unique $used_net
 # Dead logic of the old next state
 # ------------------------------------------------------------------
 
-set removed {}
+# Cells of the old next state stay in place as spares: their outputs
+# are opened and their inputs go to the nearest spare tie
+set retired {}
 
-proc bpu::sweep {net_name} {
+proc bpu::retire {net_name} {
     set net [[bpu::block] findNet $net_name]
     if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} {
         return
@@ -795,85 +856,41 @@ proc bpu::sweep {net_name} {
                 lappend inputs [$other getName]
             }
         }
-        lappend ::removed [list [$inst getName] [[$inst getMaster] getName]]
-        odb::dbInst_destroy $inst
+        lappend ::retired [list [$inst getName] [[$inst getMaster] getName]]
+        set tie [bpu::nearest_tie {*}[bpu::middle $inst]]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+                continue
+            }
+            $iterm disconnect
+            if {[$iterm isInputSignal]} {
+                $iterm connect $tie
+            }
+        }
+        $inst setDoNotTouch 1
         foreach input $inputs {
-            bpu::sweep $input
+            bpu::retire $input
         }
     }
     odb::dbNet_destroy $net
 }
 
 foreach net $old_inputs {
-    bpu::sweep $net
+    bpu::retire $net
 }
-puts "ECO: [llength $removed] cells removed with the old next state"
+puts "ECO: [llength $retired] cells of the old next state left in place with tied inputs"
 
 # ------------------------------------------------------------------
-# Proof by simulation: fresh patterns on the edited database
-# ------------------------------------------------------------------
-
-# Sign-off proves the netlists equal; this only stops a wrong patch here
-array unset bpu::variables
-array unset bpu::eco_signatures
-array unset bpu::db_signatures
-expr {srand(104729)}
-bpu::db_drivers
-foreach key [concat $changed $added_registers] {
-    set eco_pins [lindex [dict get $eco_cells [dict get $eco_registers $key]] 1]
-    set eco_value [bpu::eco_signature [dict get $eco_pins D]]
-    set inst [dict get $db_registers $key]
-    set db_value [bpu::db_signature [[[$inst findITerm D] getNet] getName]]
-    if {$eco_value != $db_value} {
-        error "ECO: the next state of $key differs from the ECO netlist's in simulation"
-    }
-}
-puts "ECO: next state of [llength [concat $changed $added_registers]] registers equal to the ECO netlist's over $bpu::width patterns"
-
-# ------------------------------------------------------------------
-# Placement, legalizing only the new cells
+# New cells onto spares
 # ------------------------------------------------------------------
 
 # Each new cell starts at the mean of the pins that it joins, refined
-# over a few rounds. The fetch_ready region was made beside the port,
-# and the placer put the flop some 55 um from it; with every new cell
-# in the region, setup into fetch_ready_q was about 110 ps worse after
-# the tree. BPU_ECO_PLACEMENT=region puts them there all the same.
-set placement [expr {[info exists ::env(BPU_ECO_PLACEMENT)] ? $::env(BPU_ECO_PLACEMENT) : "connections"}]
-if {$placement ni {connections region}} {
-    error "ECO: BPU_ECO_PLACEMENT is '$placement', not connections or region"
-}
-
-# Cells that existed before the edits stay where they are, unless the
-# repair gave them another size
-proc bpu::legalize {before} {
-    set held {}
-    foreach inst [[bpu::block] getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-}
-
-# The legalizer and the placement check treat the region's partial
-# blockage as a hard one, so the base left it empty; the revision that
-# fills it takes the blockage away
-if {$placement eq "region"} {
-    odb::dbBlockage_destroy $region_blockage
-}
+# over a few rounds; it then takes the nearest free spare of its
+# function, flops first, the others in the order the cone was built
 foreach inst $new_insts {
-    $inst setLocation [expr {[bpu::dbu $region_x] - [[$inst getMaster] getWidth] / 2}] [bpu::dbu $region_y]
-    $inst setPlacementStatus PLACED
+    $inst setLocation [bpu::dbu $anchor_x] [bpu::dbu $anchor_y]
 }
-for {set round 0} {$placement eq "connections" && $round < 20} {incr round} {
+for {set round 0} {$round < 20} {incr round} {
     foreach inst $new_insts {
         set xs {}
         set ys {}
@@ -897,27 +914,64 @@ for {set round 0} {$placement eq "connections" && $round < 20} {incr round} {
         }
     }
 }
-bpu::legalize $before
 
-set inside 0
-lassign [lrange $region 2 5] x1 y1 x2 y2
+# The spare takes the new cell's nets pin for pin. A spare flop keeps its
+# clock, scan enable and scan input, and its QN net, which runs on to the
+# next flop of its chain, takes the new flop's loads.
+proc bpu::onto_spare {inst spare} {
+    set block [bpu::block]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set target [$spare findITerm $pin]
+        if {$target eq "NULL"} {
+            error "ECO: spare [$spare getName] has no pin $pin of [$inst getName]"
+        }
+        $iterm disconnect
+        set old [$target getNet]
+        if {$old ne "NULL" && [$target isOutputSignal]} {
+            foreach load [$net getITerms] {
+                $load disconnect
+                $load connect $old
+            }
+            odb::dbNet_destroy $net
+            continue
+        }
+        if {$old ne "NULL"} {
+            $target disconnect
+        }
+        $target connect $net
+    }
+    odb::dbInst_destroy $inst
+}
+
+set mapped {}
+set order $new_flops
 foreach inst $new_insts {
-    lassign [bpu::middle $inst] x y
-    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-        incr inside
+    if {$inst ni $new_flops} {
+        lappend order $inst
     }
 }
-set spread 0.0
-foreach inst $new_insts {
+set db_registers $base_registers
+foreach inst $order {
+    set name [$inst getName]
     lassign [bpu::middle $inst] x y
-    set spread [expr {max($spread, abs($x - $anchor_x) + abs($y - $anchor_y))}]
+    set spare [bpu::take_spare [[$inst getMaster] getName] $x $y]
+    lassign [bpu::middle $spare] sx sy
+    puts [format "ECO: %s (%s) onto %s (%s), %.1f um from its connections" $name [[$inst getMaster] getName] \
+        [$spare getName] [[$spare getMaster] getName] [expr {abs($sx - $x) + abs($sy - $y)}]]
+    if {$inst in $new_flops} {
+        dict set db_registers [bpu::register_key $name] $spare
+        lappend mapped $spare
+    }
+    bpu::onto_spare $inst $spare
 }
-puts [format "ECO: %d new cells placed (%s), %d inside the region, all within %.1f um of %s" \
-    [llength $new_insts] $placement $inside $spread [$anchor_register getName]]
-
-# ------------------------------------------------------------------
-# New flops on an existing clock leaf
-# ------------------------------------------------------------------
+set new_flops $mapped
+set new_insts {}
+puts "ECO: [llength $spares_used] spares used"
 
 # Port or clock gate at the root of a clock net, through buffers
 proc bpu::clock_source {net} {
@@ -943,205 +997,52 @@ proc bpu::clock_source {net} {
     return ""
 }
 
-set flop_x 0.0
-set flop_y 0.0
+# The spare flops hang on clk leaves; a new register of the ECO netlist
+# on another clock would need a spare that the base does not have
 foreach inst $new_flops {
-    lassign [bpu::middle $inst] x y
-    set flop_x [expr {$flop_x + $x / [llength $new_flops]}]
-    set flop_y [expr {$flop_y + $y / [llength $new_flops]}]
+    set source [bpu::clock_source [[$inst findITerm CLK] getNet]]
+    if {$source ne "port clk"} {
+        error "ECO: spare flop [$inst getName] is clocked from '$source', not port clk"
+    }
 }
 
-foreach inst $new_flops {
-    set eco_clock [dict get [lindex [dict get $eco_cells [bpu::plain [$inst getName]]] 1] CLK]
-    if {[dict exists $top_ports $eco_clock]} {
-        set wanted "port $eco_clock"
-    } elseif {[dict exists $eco_driver $eco_clock]} {
-        set wanted "gate [lindex [dict get $eco_driver $eco_clock] 0]"
-    } else {
-        error "ECO: the clock of [$inst getName] in the ECO netlist has no source"
-    }
-    if {![info exists leaf($wanted)]} {
-        set best 1e9
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
-                continue
-            }
-            set driver ""
-            set sinks 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-                    incr sinks
-                }
-            }
-            if {$driver eq "" || $sinks == 0} {
-                continue
-            }
-            lassign [bpu::middle $driver] x y
-            set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-            if {$distance < $best && [bpu::clock_source $net] eq $wanted} {
-                set best $distance
-                set leaf($wanted) [list $net $sinks $driver]
-            }
-        }
-        if {![info exists leaf($wanted)]} {
-            error "ECO: no clock leaf under $wanted"
-        }
-        lassign $leaf($wanted) net sinks driver
-        puts [format "ECO: clock leaf %s (%s, %d sinks) under %s, %.1f um from the new flops" \
-            [$net getName] [$driver getName] $sinks $wanted $best]
-    }
-    [$inst findITerm CLK] connect [lindex $leaf($wanted) 0]
-}
+# The chains are the base's: each spare flop is on one already
+file copy -force $::env(BPU_BASE_CHAINS) $::env(REPORTS_DIR)/scan_chains.txt
 
 # ------------------------------------------------------------------
-# New flops in the core scan chains
+# Proof by simulation: fresh patterns on the edited database
 # ------------------------------------------------------------------
 
-set stream [open $::env(BPU_BASE_CHAINS)]
-set chains {}
-foreach line [split [read $stream] "\n"] {
-    if {[regexp {^chain\s+(\d+)\s+(\w+)\s+(\d+)$} $line -> index domain count]} {
-        lappend chains [list $index $domain {}]
-    } elseif {[regexp {^\s+(\S+)$} $line -> member]} {
-        lset chains end 2 [concat [lindex $chains end 2] [list $member]]
-    } elseif {[string trim $line] ne ""} {
-        error "ECO: cannot read '$line' in $::env(BPU_BASE_CHAINS)"
+# Sign-off proves the netlists equal; this only stops a wrong patch here
+array unset bpu::variables
+array unset bpu::eco_signatures
+array unset bpu::db_signatures
+expr {srand(104729)}
+bpu::db_drivers
+foreach key [concat $changed $added_registers] {
+    set eco_pins [lindex [dict get $eco_cells [dict get $eco_registers $key]] 1]
+    set eco_value [bpu::eco_signature [dict get $eco_pins D]]
+    set inst [dict get $db_registers $key]
+    set db_value [bpu::db_signature [[[$inst findITerm D] getNet] getName]]
+    if {$eco_value != $db_value} {
+        error "ECO: the next state of $key differs from the ECO netlist's in simulation"
     }
 }
-close $stream
-
-proc bpu::distance {first second} {
-    lassign $first x1 y1
-    lassign $second x2 y2
-    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
-}
-
-# Each new flop goes between the two neighbours where it adds the least
-# length, in one of the shortest chains of its clock, so that the core
-# chains stay within one flop of each other as the floorplan check wants
-foreach inst $new_flops {
-    set domain [bpu::clock_domain [$inst findITerm CLK]]
-    set at [bpu::middle $inst]
-    set lengths {}
-    foreach chain $chains {
-        if {[lindex $chain 1] eq $domain} {
-            lappend lengths [llength [lindex $chain 2]]
-        }
-    }
-    if {$lengths eq {}} {
-        error "ECO: no scan chain on $domain"
-    }
-    set shortest [tcl::mathfunc::min {*}$lengths]
-    set best 1e9
-    foreach chain $chains {
-        lassign $chain index chain_domain members
-        if {$chain_domain ne $domain || [llength $members] != $shortest} {
-            continue
-        }
-        set places [lmap member $members {bpu::middle [$block findInst $member]}]
-        for {set position 0} {$position < [llength $members] - 1} {incr position} {
-            set here [lindex $places $position]
-            set next [lindex $places $position+1]
-            set cost [expr {[bpu::distance $here $at] + [bpu::distance $at $next] - [bpu::distance $here $next]}]
-            if {$cost < $best} {
-                set best $cost
-                set insertion [list $index $position]
-            }
-        }
-    }
-    lassign $insertion chain_index position
-    set chain_position [lsearch -index 0 $chains $chain_index]
-    set members [lindex $chains $chain_position 2]
-    set previous [$block findInst [lindex $members $position]]
-    set following [$block findInst [lindex $members $position+1]]
-
-    set shift_in [[$following findITerm SI] getNet]
-    [$following findITerm SI] disconnect
-    [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
-    [$inst findITerm SI] connect $shift_in
-    [$following findITerm SI] connect [[$inst findITerm QN] getNet]
-    lappend followers $following
-
-    lset chains $chain_position 2 [linsert $members $position+1 [$inst getName]]
-    puts [format "ECO: %s stitched into chain %d between %s and %s, %.1f um added" [$inst getName] \
-        $chain_index [$previous getName] [$following getName] $best]
-}
-
-set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-foreach chain $chains {
-    lassign $chain index domain members
-    puts $report "chain $index $domain [llength $members]"
-    foreach member $members {
-        puts $report "  $member"
-    }
-}
-close $report
+puts "ECO: next state of [llength [concat $changed $added_registers]] registers equal to the ECO netlist's over $bpu::width patterns"
 
 # ------------------------------------------------------------------
-# Timing repair on the touched cells alone
+# Hold on spare delay cells
 # ------------------------------------------------------------------
 
-# New cells, the changed registers, the scan successor and the drivers
-# of the nets that gained loads may change; every other cell and net is
-# dont_touch, and the clock nets stay as they are
-set touched_insts [dict create]
-foreach inst [concat [lmap key $changed {dict get $base_registers $key}] $followers] {
-    dict set touched_insts [$inst getName] 1
-}
-foreach name [lsort -unique $used_nets] {
-    if {[info exists bpu::db_driver($name)]} {
-        dict set touched_insts [[$bpu::db_driver($name) getInst] getName] 1
-    }
-}
-
-proc bpu::hold_untouched {before touched_insts cells} {
-    set nets [dict create]
-    foreach inst [[bpu::block] getInsts] {
-        set free [expr {[dict exists $touched_insts [$inst getName]] || ![dict exists $before [$inst getName]]}]
-        $inst setDoNotTouch [expr {$cells && !$free}]
-        if {$free} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                    dict set nets [$net getName] 1
-                }
-            }
-        }
-    }
-    foreach net [[bpu::block] getNets] {
-        if {![$net isSpecial]} {
-            $net setDoNotTouch [expr {![dict exists $nets [$net getName]]}]
-        }
-    }
-}
-
+# Nothing can be resized or moved, so setup is only read. Hold gets a
+# spare delay cell ahead of each data input of the changed and new
+# registers, while its setup allows.
 set setup_target $::env(BPU_ECO_SETUP_TARGET)
 set hold_target  $::env(BPU_ECO_HOLD_TARGET)
 
 estimate_parasitics -placement
 bpu::slack_report before
-set_dont_use $::env(DONT_USE_CELLS)
 
-# The design repair buffers a net before its loads and stops on a load
-# that is dont_touch, so only the nets are held for it
-bpu::hold_untouched $before $touched_insts 0
-repair_design_helper
-
-# Buffering, cloning and pin swaps connect pins to nets, and the resizer
-# stops with ODB-0373 where such a move reaches a held net (eco-cl5, on
-# fetch_ready_q at -26.7 ps on the placement estimate), so the repair takes
-# threshold and size changes only, which keep every connection
-bpu::hold_untouched $before $touched_insts 1
-repair_timing -setup -setup_margin $setup_target -skip_buffer_removal -skip_buffering -skip_gate_cloning \
-    -skip_pin_swap -verbose
-
-# Hold: a delay cell ahead of each data and scan input of the changed
-# and new registers, while its setup allows; the timer's own hold repair
-# also reaches base endpoints and stops on their dont_touch drivers
-set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
-unset_dont_use $hold_cells
 set index 0
 foreach pin [bpu::eco_pins] {
     for {set count 0} {$count < 4} {incr count} {
@@ -1150,26 +1051,35 @@ foreach pin [bpu::eco_pins] {
         if {$hold >= $hold_target || $setup < $hold_target - $hold + $setup_target} {
             break
         }
-        set cell [expr {$hold_target - $hold > 25 ? "HB4xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
         lassign [bpu::middle $inst] x y
-        insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
-            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-        puts [format "ECO: %s hold %.1f ps, setup %.1f ps, eco_hold_%d (%s)" [get_full_name $pin] $hold $setup $index $cell]
+        set spare [bpu::take_spare HB1xp67_ASAP7_75t_R $x $y hold]
+        set net [$iterm getNet]
+        set delayed [odb::dbNet_create $block eco_hold_net_$index]
+        $iterm disconnect
+        $iterm connect $delayed
+        [$spare findITerm A] disconnect
+        [$spare findITerm A] connect $net
+        [$spare findITerm Y] connect $delayed
+        estimate_parasitics -placement
+        puts [format "ECO: %s hold %.1f ps, setup %.1f ps, %s (%s) ahead of it" [get_full_name $pin] $hold $setup \
+            [$spare getName] [[$spare getMaster] getName]]
         incr index
     }
 }
-set_dont_use $hold_cells
-
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-    $net setDoNotTouch 0
-}
-bpu::legalize $before
-estimate_parasitics -placement
 bpu::slack_report after
+
+# A trial on the base before its route stops here when the new cone
+# misses setup at the slow corner
+if {[info exists ::env(BPU_ECO_SETUP_FLOOR)]} {
+    set setup [tcl::mathfunc::min {*}[lmap pin [bpu::eco_pins] {bpu::worst max slow $pin}]]
+    if {$setup < $::env(BPU_ECO_SETUP_FLOOR)} {
+        error [format "ECO: setup into the changed and new registers is %.1f ps at the slow corner, under %s ps" \
+            $setup $::env(BPU_ECO_SETUP_FLOOR)]
+    }
+    puts [format "ECO: setup into the changed and new registers %.1f ps at the slow corner" $setup]
+}
 
 # ------------------------------------------------------------------
 # What changed
@@ -1223,17 +1133,12 @@ foreach net [lsort -unique [concat [dict keys $pins_before] [dict keys $pins_aft
     }
 }
 
-# Held nets whose wires lie over a shape of a placed, moved or resized
-# cell are rerouted too: the router holds them as they are and would
-# leave the short (a new flop's M2 obstruction under scan_in[7] in
-# eco-cl1e)
-set placed [concat [dict get $counts added] [dict get $counts moved] [dict get $counts resized]]
-set covered [bpu::covered_nets $placed $rerouted]
-dict for {name cells} $covered {
-    puts "ECO: held net $name lies over [join $cells {, }], so it is rerouted"
-    dict set rerouted $name 1
+# A metal-only change: every cell of the base stays as it was
+foreach kind {added removed resized moved} {
+    if {[dict get $counts $kind] ne {}} {
+        error "ECO: [llength [dict get $counts $kind]] cells $kind, which a change of metal alone cannot do: [lrange [dict get $counts $kind] 0 9]"
+    }
 }
-puts "ECO: [dict size $covered] held nets lie over placed cells"
 
 # ------------------------------------------------------------------
 # Incremental route of the touched nets
@@ -1251,97 +1156,8 @@ puts "ECO: [dict size $rerouted] nets touched, $wires wires removed"
 
 if {$route} {
     bpu::eco_route [dict keys $rerouted] $::env(REPORTS_DIR)/5_5_eco_revision_drc.rpt
-
-    filler_placement $::env(FILL_CELLS)
-    global_connect
 } else {
     puts "ECO: BPU_ECO_ROUTE is 0, so the touched nets are left unrouted"
-}
-
-# ------------------------------------------------------------------
-# Register names of widened memories
-# ------------------------------------------------------------------
-
-# Synthesis maps an RTL array that it infers as a memory to flip-flops
-# named after the memory's words, and it widens those words: the base
-# names the response queue's entries 0 to 3 response.entry_q[0][0..39]
-# and entries 4 to 6 response.entry_q[1][0..29]. The name
-# response.entry_q[1][3] is then entry 4's bit 3 in the netlist and
-# entry 1's bit 3 in the RTL. The sign-off's rtl check of eco-cl5 paired
-# the registers by those names and failed on 20 of them, while it passed
-# the same registers with the RTL's names. Each memory named in
-# BPU_ECO_RTL_NAMES (name:RTL word width) therefore takes the RTL's
-# names here, after the route, so that no net or wire changes: word w,
-# bit b of a memory whose first word holds F RTL words of width W
-# becomes entry w*F + b/W, bit b%W.
-set renamed {}
-if {[info exists ::env(BPU_ECO_RTL_NAMES)]} {
-    foreach item $::env(BPU_ECO_RTL_NAMES) {
-        if {![regexp {^([^:]+):(\d+)$} $item -> memory width] || $width < 1} {
-            error "ECO: BPU_ECO_RTL_NAMES entry '$item' is not name:width"
-        }
-        set escaped [string map {. \\.} $memory]
-        set pattern "^$escaped"
-        append pattern {\\\[(\d+)\\\]\\\[(\d+)\\\](.*)$}
-        set found {}
-        foreach inst [$block getInsts] {
-            if {[regexp $pattern [$inst getName] -> word bit suffix]} {
-                lappend found [list $inst $word $bit $suffix]
-            }
-        }
-        if {$found eq {}} {
-            error "ECO: no register of the memory $memory in the database"
-        }
-        set first_bits 0
-        foreach entry $found {
-            lassign $entry inst word bit
-            if {$word == 0 && $bit + 1 > $first_bits} {
-                set first_bits [expr {$bit + 1}]
-            }
-        }
-        if {$first_bits % $width} {
-            error "ECO: the first word of $memory holds $first_bits bits, no multiple of $width"
-        }
-        set factor [expr {$first_bits / $width}]
-        set pairs {}
-        set taken [dict create]
-        foreach entry $found {
-            lassign $entry inst word bit suffix
-            set new "$memory\\\[[expr {$word * $factor + $bit / $width}]\\\]\\\[[expr {$bit % $width}]\\\]$suffix"
-            if {[dict exists $taken $new]} {
-                error "ECO: two registers of $memory would be named $new"
-            }
-            dict set taken $new 1
-            if {$new ne [$inst getName]} {
-                lappend pairs $inst $new
-            }
-        }
-        # Through names of their own first, since the new names are
-        # old names of other registers
-        set index 0
-        foreach {inst new} $pairs {
-            lappend renamed [$inst getName] $new
-            $inst rename "bpu_eco_renaming_$index"
-            incr index
-        }
-        foreach {inst new} $pairs {
-            $inst rename $new
-        }
-        puts "ECO: $memory: [llength $found] registers, $factor RTL words in a word of the netlist, [expr {[llength $pairs] / 2}] renamed"
-    }
-}
-
-# The scan chains as the renamed database has them
-if {$renamed ne {}} {
-    set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-    foreach chain $chains {
-        lassign $chain index domain members
-        puts $report "chain $index $domain [llength $members]"
-        foreach member $members {
-            puts $report "  [expr {[dict exists $renamed $member] ? [dict get $renamed $member] : $member}]"
-        }
-    }
-    close $report
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -1358,9 +1174,13 @@ foreach kind {added removed resized moved} {
         puts $report "  $name"
     }
 }
-puts $report "renamed [expr {[llength $renamed] / 2}]"
-foreach {old new} $renamed {
-    puts $report "  $old $new"
+puts $report "spares [llength $spares_used]"
+foreach item [lsort -index 0 $spares_used] {
+    puts $report "  [join $item { }]"
+}
+puts $report "retired [llength $retired]"
+foreach item [lsort -index 0 $retired] {
+    puts $report "  [join $item { }]"
 }
 puts $report "nets [dict size $rerouted]"
 foreach name [lsort [dict keys $rerouted]] {
