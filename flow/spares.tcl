@@ -115,7 +115,6 @@ proc bpu::spare_region {name anchor_x anchor_y mix} {
     set x [bpu::dbu $anchor_x]
     set y [bpu::dbu $anchor_y]
     set tie_net [odb::dbNet_create $block "spares.$name.tie_lo"]
-    $tie_net setDoNotTouch 1
     set index 0
     set placed {}
     foreach cell $cells {
@@ -154,6 +153,8 @@ proc bpu::spare_region {name anchor_x anchor_y mix} {
         lappend placed $inst
         incr index
     }
+
+    $tie_net setDoNotTouch 1
 
     set box [bpu::spare_box $placed]
     lappend ::bpu::regions [list $name $anchor_x $anchor_y $box $placed]
