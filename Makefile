@@ -458,17 +458,21 @@ checks-eco: eco-revision
 views-eco: eco-revision
 	$(call write_views,$(ECO_VARIANT),build/views-eco,views-eco)
 
-# The cells that the ECO removed or moved are named in the [frozen]
-# exceptions of signoff/bpu_eco.toml. Their names come from the base's
-# layout and can change when the base is rebuilt, so the sign-off is not
-# run while the list differs from the ECO report.
+# The [frozen] layers and exceptions of signoff/bpu_eco.toml come from
+# the ECO report and both final DEFs. The spare names and the changed
+# layers follow the base's layout and can change when the base is
+# rebuilt, so the sign-off is not run while they differ from the inputs.
 ECO_REPORT := $(ECO_REPORTS)/eco_revision.txt
 
 eco-frozen: eco-revision
-	$(PYTHON) scripts/eco_frozen.py --report $(ECO_REPORT) --config signoff/bpu_eco.toml --write
+	$(PYTHON) scripts/eco_frozen.py --report $(ECO_REPORT) --config signoff/bpu_eco.toml \
+	    --base-def $(BASE_RESULTS)/6_final.def --eco-def $(ECO_RESULTS)/6_final.def \
+	    --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --write
 
 check-eco-frozen: eco-revision
-	$(PYTHON) scripts/eco_frozen.py --report $(ECO_REPORT) --config signoff/bpu_eco.toml
+	$(PYTHON) scripts/eco_frozen.py --report $(ECO_REPORT) --config signoff/bpu_eco.toml \
+	    --base-def $(BASE_RESULTS)/6_final.def --eco-def $(ECO_RESULTS)/6_final.def \
+	    --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # Sign-off of the ECO revision, then its own checks
 signoff-eco:
