@@ -111,6 +111,8 @@ export BPU_SPARES_SPREAD      = SDFHx1_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_R:2 NOR2x
 export BPU_SPARES_PITCH       = 30
 export BPU_SPARES_LINES       = 3
 export BPU_SPARES_GAP         = 0.108
+# The placement stage does not see the floorplan's MACRO_ROWS_HALO_X
+export BPU_SPARES_HALO       := $(MACRO_ROWS_HALO_X)
 export POST_DETAIL_PLACE_TCL  = $(BPU_FLOW)/place_checks.tcl
 
 # ------------------------------------------------------------------

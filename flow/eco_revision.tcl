@@ -383,7 +383,11 @@ proc bpu::db_signature {net_name} {
         set pin [[$iterm getMTerm] getName]
         set function [dict get [bpu::functions [[$inst getMaster] getName]] $pin]
         if {$function eq ""} {
-            set db_signatures($current) [bpu::random_of "state [bpu::register_key [$inst getName]] $pin"]
+            set key [bpu::register_key [$inst getName]]
+            if {[info exists bpu::spare_registers([$inst getName])]} {
+                set key $bpu::spare_registers([$inst getName])
+            }
+            set db_signatures($current) [bpu::random_of "state $key $pin"]
             continue
         }
         set missing {}
@@ -416,7 +420,7 @@ proc bpu::db_signature {net_name} {
 
 set base_registers [dict create]
 foreach inst [$block getInsts] {
-    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && ![string match {spares.*} [$inst getName]]} {
         dict set base_registers [bpu::register_key [$inst getName]] $inst
     }
 }
@@ -508,14 +512,18 @@ foreach inst [$block getInsts] {
         continue
     }
     set master_name [[$inst getMaster] getName]
+    # The tie nets are dont_touch in the base, which would stop every
+    # connection to them here
     if {[string match TIE* $master_name]} {
-        lappend spare_ties [list [[$inst findITerm L] getNet] {*}[bpu::middle $inst]]
+        set tie_net [[$inst findITerm L] getNet]
+        $tie_net setDoNotTouch 0
+        lappend spare_ties [list $tie_net {*}[bpu::middle $inst]]
         continue
     }
     set free 1
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SI SE}
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SI SE}
             && ($net eq "NULL" || ![string match {spares.*.tie_lo} [$net getName]])} {
             set free 0
         }
@@ -963,8 +971,11 @@ foreach inst $order {
     lassign [bpu::middle $spare] sx sy
     puts [format "ECO: %s (%s) onto %s (%s), %.1f um from its connections" $name [[$inst getMaster] getName] \
         [$spare getName] [[$spare getMaster] getName] [expr {abs($sx - $x) + abs($sy - $y)}]]
+    # A spare flop keeps its own name, so the proof below gives it the
+    # state of the register that it now holds
     if {$inst in $new_flops} {
         dict set db_registers [bpu::register_key $name] $spare
+        set bpu::spare_registers([$spare getName]) [bpu::register_key $name]
         lappend mapped $spare
     }
     bpu::onto_spare $inst $spare
@@ -1160,6 +1171,9 @@ if {$route} {
     puts "ECO: BPU_ECO_ROUTE is 0, so the touched nets are left unrouted"
 }
 
+foreach tie $spare_ties {
+    [lindex $tie 0] setDoNotTouch 1
+}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 

@@ -212,7 +212,7 @@ foreach mterm [[$db findMaster $bpu::bank_master] getMTerms] {
 set bank_index 0
 foreach bank [bpu::instances_of $bpu::bank_master] {
     set box [$bank getBBox]
-    set x [expr {[bpu::um [$box xMin]] - $::env(MACRO_ROWS_HALO_X) - [bpu::pin_channel $bpu::bank_master]}]
+    set x [expr {[bpu::um [$box xMin]] - $::env(BPU_SPARES_HALO) - [bpu::pin_channel $bpu::bank_master]}]
     set y [expr {[bpu::um [$box yMin]] + ($raddr_low + $raddr_high) / 2.0}]
     bpu::spare_region bank$bank_index $x $y $::env(BPU_SPARES_BANK)
     incr bank_index
@@ -230,10 +230,10 @@ set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        lappend macro_boxes [list [expr {[bpu::um [$box xMin]] - $::env(MACRO_ROWS_HALO_X)}] \
-                                  [expr {[bpu::um [$box yMin]] - $::env(MACRO_ROWS_HALO_Y)}] \
-                                  [expr {[bpu::um [$box xMax]] + $::env(MACRO_ROWS_HALO_X)}] \
-                                  [expr {[bpu::um [$box yMax]] + $::env(MACRO_ROWS_HALO_Y)}]]
+        lappend macro_boxes [list [expr {[bpu::um [$box xMin]] - $::env(BPU_SPARES_HALO)}] \
+                                  [expr {[bpu::um [$box yMin]] - $::env(BPU_SPARES_HALO)}] \
+                                  [expr {[bpu::um [$box xMax]] + $::env(BPU_SPARES_HALO)}] \
+                                  [expr {[bpu::um [$box yMax]] + $::env(BPU_SPARES_HALO)}]]
     }
 }
 set columns [expr {int(($xh - $xl) / $pitch)}]

@@ -22,7 +22,8 @@ TECH_LEF = FLOW_HOME / "platforms" / "asap7" / "lef" / "asap7_tech_1x_201209.lef
 # Report sections whose cells go into [frozen].except. Keep to the
 # sections whose cells the sign-off's frozen check reports as changed,
 # because an except name that matches no change fails that check.
-EXCEPTED = ("spares", "retired")
+EXCEPTED = ()
+DEFAULT_EXCEPTED = EXCEPTED
 
 SECTIONS = ("added", "removed", "resized", "moved", "spares", "retired", "nets")
 CELL_CHANGES = ("added", "removed", "resized", "moved")
@@ -519,7 +520,12 @@ def main():
     parser.add_argument("--eco-def", default=ECO_DEF, help="final DEF of the ECO revision")
     parser.add_argument("--tech-lef", default=TECH_LEF, help="technology LEF of the platform")
     parser.add_argument("--write", action="store_true", help="write the keys instead of checking them")
+    parser.add_argument("--excepted", default=",".join(DEFAULT_EXCEPTED),
+                        help="report sections whose cells are excepted, comma-separated")
     args = parser.parse_args()
+
+    global EXCEPTED
+    EXCEPTED = tuple(kind for kind in args.excepted.split(",") if kind)
 
     try:
         sections = read_report(args.report)

@@ -25,9 +25,12 @@ def arguments(report, config, base, eco, lef):
             "--tech-lef", str(lef)]
 
 
-def run_script(*extra, report=REPORT, config=CONFIG, base=BASE_DEF, eco=ECO_DEF, lef=TECH_LEF):
+# The cases except both sections, so that every path of the exception
+# list is exercised; the project's own setting is in the script
+def run_script(*extra, report=REPORT, config=CONFIG, base=BASE_DEF, eco=ECO_DEF, lef=TECH_LEF,
+               excepted="spares,retired"):
     command = [sys.executable, str(ROOT / "scripts" / "eco_frozen.py"),
-               *arguments(report, config, base, eco, lef), *extra]
+               *arguments(report, config, base, eco, lef), "--excepted", excepted, *extra]
     return subprocess.run(command, capture_output=True, text=True, check=False, timeout=120)
 
 
@@ -234,11 +237,10 @@ def test_no_excepted_cells_write_an_empty_list(tmp_path):
     assert run_script(report=report, config=config).returncode == 0
 
 
-def test_excepted_sections_follow_the_constant(tmp_path, monkeypatch, capsys):
+def test_excepted_sections_follow_the_setting(tmp_path, monkeypatch, capsys):
     config = copy(tmp_path, CONFIG.read_text(), "bpu_eco.toml")
-    monkeypatch.setattr(eco_frozen, "EXCEPTED", ("retired",))
     monkeypatch.setattr(sys, "argv", ["eco_frozen.py", *arguments(REPORT, config, BASE_DEF, ECO_DEF, TECH_LEF),
-                                      "--write"])
+                                      "--excepted", "retired", "--write"])
     assert eco_frozen.main() == 0, capsys.readouterr().out
     table = written(config)
     assert table["except"] == ["_89306_", "hold8686"]
