@@ -126,7 +126,8 @@ place: $(call stamp,place,PLACE)
 ci-place: place
 	$(PYTHON) scripts/check_vt_mix.py $(RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config $(CONFIG) \
-	    --outline $(OUTLINE) --lef $(PLATFORM_LEFS)
+	    --outline $(OUTLINE) --lef $(PLATFORM_LEFS) \
+	    --spares $(REPORTS)/spares.txt
 
 timing-place: place
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=3_7_timing BPU_TIMING_STAGE=3_place
@@ -262,7 +263,8 @@ VERDICTS := build/verdicts
 checks-final: final
 	mkdir -p $(VERDICTS) && echo FAIL > $(VERDICTS)/$(VARIANT)-checks
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/6_final.def --config $(CONFIG) \
-	    --outline $(OUTLINE) --lef $(PLATFORM_LEFS)
+	    --outline $(OUTLINE) --lef $(PLATFORM_LEFS) \
+	    --spares $(REPORTS)/spares.txt
 	$(PYTHON) scripts/check_vt_mix.py $(RESULTS)/6_final.def
 	$(PYTHON) scripts/skew_ports.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --out $(CHECKS)/skew_ports
 	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.txt --out $(CHECKS)/scan_shift
@@ -443,7 +445,8 @@ $(call stamp,grt,GRT): | $(ECO_TRIAL_STAMP)
 checks-eco: eco-revision
 	mkdir -p $(VERDICTS) && echo FAIL > $(VERDICTS)/eco-checks
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/6_final.def --config $(CONFIG) \
-	    --outline $(BASE_RESULTS)/outline.txt --lef $(PLATFORM_LEFS)
+	    --outline $(BASE_RESULTS)/outline.txt --lef $(PLATFORM_LEFS) \
+	    --spares $(BASE_REPORTS)/spares.txt
 	$(PYTHON) scripts/check_vt_mix.py $(ECO_RESULTS)/6_final.def
 	$(PYTHON) scripts/check_eco_clock.py --base $(BASE_RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def
 	$(PYTHON) scripts/skew_ports.py --odb $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef \

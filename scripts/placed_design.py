@@ -7,6 +7,8 @@ import re
 from dataclasses import dataclass, field
 from pathlib import Path
 
+LEF_RECT = re.compile(r"^\s*RECT\s+(?:MASK\s+\d+\s+)?(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)")
+
 
 @dataclass
 class Component:
@@ -139,6 +141,27 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_pins(paths, master):
+    """Pin rectangles of one LEF macro in um, in the macro's own frame."""
+    pins = {}
+    for path in paths:
+        text = Path(path).read_text()
+        macro = re.search(rf"^MACRO\s+{re.escape(master)}\s*$(.*?)^END\s+{re.escape(master)}\s*$", text, re.S | re.M)
+        if not macro:
+            continue
+        current = None
+        for line in macro.group(1).splitlines():
+            words = line.split()
+            if words[:1] == ["PIN"]:
+                current = words[1]
+                pins[current] = []
+            elif words[:1] == ["OBS"] or (current and words[:2] == ["END", current]):
+                current = None
+            elif current and (rect := LEF_RECT.search(line)):
+                pins[current].append(tuple(float(value) for value in rect.groups()))
+    return pins
+
+
 def core_box(design, sizes):
     """Bounding box of the rows, in database units."""
     if not design.rows:
@@ -150,6 +173,19 @@ def core_box(design, sizes):
         height = round(sizes[site][1] * design.units)
         boxes.append((x1, y1, x2, y + (count_y - 1) * step_y + height))
     return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def placed_box(design, component, sizes, box):
+    """A box given in a master's own frame, in um on the die, for a placed component."""
+    width, height = sizes[component.master]
+    x1, y1, x2, y2 = box
+    flips = {"N": (x1, y1, x2, y2), "S": (width - x2, height - y2, width - x1, height - y1),
+             "FN": (width - x2, y1, width - x1, y2), "FS": (x1, height - y2, x2, height - y1)}
+    if component.orient not in flips:
+        raise ValueError(f"{component.name}: orientation {component.orient} is not read")
+    bx1, by1, bx2, by2 = flips[component.orient]
+    x, y = design.um(component.x), design.um(component.y)
+    return (x + bx1, y + by1, x + bx2, y + by2)
 
 
 def oriented_size(component, sizes):
