@@ -24,12 +24,15 @@ limit of the Zambezi-BPU interface, section 10 (ECO revision), and is built
 from the base's routed database by a script (section 8).
 
 The figures in these notes come from the release run of release 1.1
-(rel11): ``make final`` from a clean checkout of flow commit 165ac97, which
-routed the layout (route-rel11) with its route-eco stage, then ``make
+(rel11): ``make final`` in a clone of flow commit 165ac97, which routed the
+layout (route-rel11) with its route-eco stage, then ``make
 record-base``, the full sign-off in ``func`` and ``shift`` at SS, TT and FF
 with extracted parasitics (signoff-rel11). The ECO revision's figures come
 from ``make eco-revision`` and ``make record-eco`` on that layout
-(eco-rel11, signoff-eco-rel11). Every figure names the run that made it,
+(eco-rel11, signoff-eco-rel11). rel11 was not a clean build: its
+synthesis, floorplan and placement were copied from run cl8, which had the
+same stage hashes, and only the clock tree and the later stages ran in the
+clone. Every figure names the run that made it,
 and every table whose title names a run is generated from that run's
 layout, reports and sign-off output (section 10.3). Both revisions of
 release 1.1 (commit abfda5c) are signed off, with the release bars.

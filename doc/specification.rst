@@ -654,28 +654,71 @@ model. They are given priority in global routing instead, and in route-trial
 89% of the horizontal wiring over the macros lay on M6, with the nets longer
 than 100 um putting 62% of their horizontal length there.
 
-7.6 ECO provisions
-------------------
+7.6 Spare cells
+---------------
 
-The plan placed the ECO on the read-address select decode beside every
-weight bank and on the ``fetch_ready`` path. The change as designed needs
-only the second: a forced drop of ``fetch_ready`` leaves the next read slot
-free, and the select already grants a free slot to training, so no bank
-decode changes. The base layout keeps room for the ECO in three ways:
+Both revisions ship, and the starvation limit of section 3.7 is decided after
+the base layers are taped out. The base therefore carries spare cells, so
+that the ECO revision changes metal and via layers alone and shares every
+base-layer mask with the base revision.
 
-* a region of 3.24 x 3.24 um beside each bank's read-address pins and under
-  the ``fetch_ready`` pin is a partial placement blockage of 25%,
-* a clock-tree leaf near the ``fetch_ready`` flop keeps spare fanout, so that
-  new flops join an existing leaf,
-* core scan chains pass near that flop, so that new flops join existing
-  chains.
+The change of release 1.1 rebuilt the next state of the ``fetch_ready`` flop
+and added the four starvation-count flops. Its change list held 45 cells (39
+logic gates of 19 functions, 4 scan flops and 2 HB1 delay cells for hold),
+all legalized within 36 um of that flop. The plan names two other places for
+late changes: the read-address select decode beside every weight bank
+(section 3.7), and the control area, where training, repair, the response
+queue, the counters and the registers sit. The spares are placed in three
+kinds of region, as listed below.
 
-The legalizer treats a partial blockage as a full one, so the regions stay
-empty in the base layout. The region for ``fetch_ready`` lies beside its pin,
-about 57 um from its flop, and new cells placed there missed setup by 96 ps
-in a trial on the base after the clock tree. The ECO script therefore places each new cell
-at the middle of the pins that it connects, and the regions remain as free
-space near those pins.
+==================  =======  =========  ==========================================================
+Region              Count    Cells      Mix
+==================  =======  =========  ==========================================================
+``fetch_ready``     1        78         the 1.1 change list, each master half as many again
+                                        (rounded up): 6 SDFHx1, 6 NAND2x1, 8 OA211x2, 6 OR3x1,
+                                        9 INVx1, 5 AO21x1, 5 OR4x1, 3 AOI211x1, 3 AOI21x1,
+                                        6 HB1xp67, 2 each of OA33x2, OAI21x1, MAJx2, OR2x2,
+                                        AND4x1, AO32x1, NOR2x1, BUFx2 and 4 OA21x2
+``bank0``-``bank8`` 9        12 each    1 SDFHx1, 2 NAND2x1, 1 NOR2x1, 2 INVx1, 1 AO21x1,
+                                        1 OAI21x1, 1 BUFx2, 2 HB1xp67
+spread              21       14 each    1 SDFHx1, 2 NAND2x1, 2 NOR2x1, 2 INVx1, 1 AOI21x1,
+                                        1 OAI21x1, 1 AO22x1, 1 BUFx2, 2 HB1xp67
+==================  =======  =========  ==========================================================
+
+Each region also holds one TIELOx1, which is counted in its cells. The
+``fetch_ready`` cluster keeps the 1.1 list's threshold flavours, so that the
+gates that were swapped to SLVT for setup in 1.1 have SLVT spares. In all
+there are 480 spare cells in 31 regions, 36 of them scan flops, against the
+limit of 2% of the functional placed cells.
+
+The regions are placed by query after the skip-IO global placement, before
+the final global placement and legalization. The ``fetch_ready`` cluster is
+centred on that flop. A bank's set stands west of its pin-edge channel at the
+height of its ``raddr_in`` pins. The spread lies on a grid of 30 um along the
+strip in three lines, and a grid point that falls on a macro or its halo is
+left out. Every spare takes the nearest free site to its anchor with two
+free sites on each side, and its placement is firm, so later placement,
+the clock tree and the repairs keep it where it is. Gate inputs are tied to
+the region's tie cell, gate outputs are left open, and the gates are
+``dont_touch``. A spare flop has ``D`` tied low, ``CLK`` on ``clk`` and
+``SE`` on ``scan_en``, and it is stitched into the core chains with the
+other flops, so that the tree builder takes it as a sink and the base's hold
+repair covers its scan path. The flops are not ``dont_touch``, since the
+tree builder stops on such a sink.
+
+A metal-only change can neither resize nor move a cell, and in 1.1 the new
+cone started 25.7 ps short of setup at SS and met it only through resizing.
+The flow's repairs therefore give the ``fetch_ready`` flop a setup
+uncertainty of 73 ps, the clock's 33 ps and a margin of 40 ps, in a path
+group of its own. Sign-off reads the SDC alone and judges that flop against
+33 ps.
+
+The ECO maps each new gate onto the nearest free spare of the same function,
+whatever its drive and flavour, and each new register onto a free spare
+flop, which keeps its name, clock leaf and place in its chain. The cells of
+the old next state stay where they are, with their inputs tied to the
+nearest spare tie cell, and become spares themselves. Hold is repaired only
+with spare delay cells and buffers.
 
 8 Power grid
 ============
