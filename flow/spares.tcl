@@ -147,9 +147,6 @@ proc bpu::spare_region {name anchor_x anchor_y mix} {
                 OUTPUT/QN  { $iterm connect [odb::dbNet_create $block "spares.$name.cell$index.qn"] }
             }
         }
-        if {![regexp {^SDF} [$master getName]]} {
-            $inst setDoNotTouch 1
-        }
         lappend placed $inst
         incr index
     }
@@ -250,6 +247,21 @@ for {set column 0} {$column < $columns} {incr column} {
         }
         if {!$on_macro} {
             bpu::spare_region spread_${column}_$line $x $y $::env(BPU_SPARES_SPREAD)
+        }
+    }
+}
+
+# ------------------------------------------------------------------
+# Supplies, then dont_touch on the gates
+# ------------------------------------------------------------------
+
+# global_connect passes over dont_touch cells, so the spares take their
+# supplies first
+global_connect
+foreach region $::bpu::regions {
+    foreach inst [lindex $region 4] {
+        if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
         }
     }
 }
