@@ -102,12 +102,17 @@ export BPU_SPARES_FETCH_READY = SDFHx1_ASAP7_75t_L:6 NAND2x1_ASAP7_75t_R:6 OA211
                                 MAJx2_ASAP7_75t_R:2 OR2x2_ASAP7_75t_L:2 AND4x1_ASAP7_75t_R:2 \
                                 OA21x2_ASAP7_75t_SL:2 OA21x2_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 \
                                 BUFx2_ASAP7_75t_R:2 AO32x1_ASAP7_75t_SL:2
-export BPU_SPARES_BANK        = SDFHx1_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:1 \
-                                INVx1_ASAP7_75t_R:2 AO21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 \
-                                BUFx2_ASAP7_75t_R:1 HB1xp67_ASAP7_75t_R:2
+# The bank and spread mixes hold the functions of the read-address select
+# decode (OAI21, OA21, NOR2, OR3) and the commonest of the base netlist
+export BPU_SPARES_BANK        = SDFHx1_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 \
+                                INVx1_ASAP7_75t_R:2 AO21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:2 \
+                                OA21x2_ASAP7_75t_R:2 OR3x1_ASAP7_75t_R:1 AND2x2_ASAP7_75t_R:1 \
+                                XNOR2x1_ASAP7_75t_R:1 BUFx2_ASAP7_75t_R:2 HB1xp67_ASAP7_75t_R:2
 export BPU_SPARES_SPREAD      = SDFHx1_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 \
                                 INVx1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 \
-                                AO22x1_ASAP7_75t_R:1 BUFx2_ASAP7_75t_R:1 HB1xp67_ASAP7_75t_R:2
+                                AO22x1_ASAP7_75t_R:1 AO221x1_ASAP7_75t_R:1 AND2x2_ASAP7_75t_R:1 \
+                                XNOR2x1_ASAP7_75t_R:1 OR3x1_ASAP7_75t_R:1 OA21x2_ASAP7_75t_R:1 \
+                                BUFx2_ASAP7_75t_R:2 HB1xp67_ASAP7_75t_R:2
 export BPU_SPARES_PITCH       = 30
 export BPU_SPARES_LINES       = 3
 export BPU_SPARES_GAP         = 0.108
