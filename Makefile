@@ -467,15 +467,19 @@ views-eco: eco-revision
 # rebuilt, so the sign-off is not run while they differ from the inputs.
 ECO_REPORT := $(ECO_REPORTS)/eco_revision.txt
 
+# Layers that the ECO must leave as the base has them: M7 with its
+# straps, and the top's M8 and M9
+ECO_HELD_LAYERS := V6,M7,V7,M8,V8,M9,V9
+
 eco-frozen: eco-revision
 	$(PYTHON) scripts/eco_frozen.py --report $(ECO_REPORT) --config signoff/bpu_eco.toml \
 	    --base-def $(BASE_RESULTS)/6_final.def --eco-def $(ECO_RESULTS)/6_final.def \
-	    --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --write
+	    --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --held $(ECO_HELD_LAYERS) --write
 
 check-eco-frozen: eco-revision
 	$(PYTHON) scripts/eco_frozen.py --report $(ECO_REPORT) --config signoff/bpu_eco.toml \
 	    --base-def $(BASE_RESULTS)/6_final.def --eco-def $(ECO_RESULTS)/6_final.def \
-	    --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+	    --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --held $(ECO_HELD_LAYERS)
 
 # Sign-off of the ECO revision, then its own checks
 signoff-eco:

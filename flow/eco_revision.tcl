@@ -520,11 +520,17 @@ foreach inst [$block getInsts] {
         lappend spare_ties [list $tie_net {*}[bpu::middle $inst]]
         continue
     }
+    # A gate is free while its inputs sit on a tie and its outputs are
+    # open; a flop while its D sits on a tie
+    set flop [regexp {^SDF} $master_name]
     set free 1
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SI SE}
             && ($net eq "NULL" || ![string match {spares.*.tie_lo} [$net getName]])} {
+            set free 0
+        }
+        if {!$flop && [$iterm isOutputSignal] && $net ne "NULL"} {
             set free 0
         }
     }
@@ -553,8 +559,15 @@ proc bpu::nearest_tie {x y} {
 
 # Nearest free spare of a master's function; HB delay cells come last
 # for a buffer, so that they stay for hold
+proc bpu::flavour_rank {master_name} {
+    regexp {_ASAP7_75t_(\w+)$} $master_name -> flavour
+    return [dict get {SL 0 L 1 R 2} $flavour]
+}
+
+# A spare slower than the cell that it stands for costs 10 um a flavour
 proc bpu::take_spare {master_name x y {prefer ""}} {
     set key [bpu::function_key $master_name]
+    set wanted_rank [bpu::flavour_rank $master_name]
     if {![dict exists $::spare_pool $key] || [dict get $::spare_pool $key] eq {}} {
         error "ECO: no free spare with the function of $master_name is left"
     }
@@ -566,6 +579,10 @@ proc bpu::take_spare {master_name x y {prefer ""}} {
         set hold_cell [string match HB* [[$inst getMaster] getName]]
         if {($prefer eq "hold") != $hold_cell} {
             set cost [expr {$cost + 1000.0}]
+        }
+        set slower [expr {[bpu::flavour_rank [[$inst getMaster] getName]] - $wanted_rank}]
+        if {$prefer ne "hold" && $slower > 0} {
+            set cost [expr {$cost + 10.0 * $slower}]
         }
         if {$cost < $best_cost} {
             set best $inst
@@ -599,8 +616,8 @@ proc bpu::snapshot {} {
     return $state
 }
 
-# Data inputs of the changed and new registers, scan inputs of the new
-# flops and of the flops after them in their chains
+# Data inputs of the changed and new registers, and the scan inputs of
+# the new ones
 proc bpu::eco_pins {} {
     set pins {}
     foreach inst [lmap key $::changed {dict get $::base_registers $key}] {
@@ -608,9 +625,6 @@ proc bpu::eco_pins {} {
     }
     foreach inst $::new_flops {
         lappend pins [list $inst D] [list $inst SI]
-    }
-    foreach inst $::followers {
-        lappend pins [list $inst SI]
     }
     return [lmap pin $pins {
         lassign $pin inst name
@@ -645,7 +659,6 @@ proc bpu::slack_report {label} {
 
 set new_insts {}
 set new_flops {}
-set followers {}
 set used_nets {}
 
 estimate_parasitics -placement
@@ -956,6 +969,20 @@ proc bpu::onto_spare {inst spare} {
     odb::dbInst_destroy $inst
 }
 
+# Clock of each new register in the ECO netlist: a port, or the gate
+# that drives it
+set wanted_clock [dict create]
+foreach inst $new_flops {
+    set eco_clock [dict get [lindex [dict get $eco_cells [bpu::plain [$inst getName]]] 1] CLK]
+    if {[dict exists $top_ports $eco_clock]} {
+        dict set wanted_clock [$inst getName] "port $eco_clock"
+    } elseif {[dict exists $eco_driver $eco_clock]} {
+        dict set wanted_clock [$inst getName] "gate [lindex [dict get $eco_driver $eco_clock] 0]"
+    } else {
+        error "ECO: the clock of [$inst getName] in the ECO netlist has no source"
+    }
+}
+
 set mapped {}
 set order $new_flops
 foreach inst $new_insts {
@@ -976,6 +1003,7 @@ foreach inst $order {
     if {$inst in $new_flops} {
         dict set db_registers [bpu::register_key $name] $spare
         set bpu::spare_registers([$spare getName]) [bpu::register_key $name]
+        dict set wanted_clock [$spare getName] [dict get $wanted_clock $name]
         lappend mapped $spare
     }
     bpu::onto_spare $inst $spare
@@ -1009,11 +1037,13 @@ proc bpu::clock_source {net} {
 }
 
 # The spare flops hang on clk leaves; a new register of the ECO netlist
-# on another clock would need a spare that the base does not have
+# on another clock or behind a gate would need a spare that the base
+# does not have
 foreach inst $new_flops {
     set source [bpu::clock_source [[$inst findITerm CLK] getNet]]
-    if {$source ne "port clk"} {
-        error "ECO: spare flop [$inst getName] is clocked from '$source', not port clk"
+    set wanted [dict get $wanted_clock [$inst getName]]
+    if {$source ne $wanted} {
+        error "ECO: spare flop [$inst getName] is clocked from '$source', and its register from '$wanted'"
     }
 }
 
@@ -1084,7 +1114,15 @@ bpu::slack_report after
 # A trial on the base before its route stops here when the new cone
 # misses setup at the slow corner
 if {[info exists ::env(BPU_ECO_SETUP_FLOOR)]} {
-    set setup [tcl::mathfunc::min {*}[lmap pin [bpu::eco_pins] {bpu::worst max slow $pin}]]
+    set setup 1e9
+    foreach pin [bpu::eco_pins] {
+        set slack [bpu::worst max slow $pin]
+        if {$slack < $setup} {
+            set setup $slack
+            set worst_pin $pin
+        }
+    }
+    report_checks -path_delay max -corner slow -to $worst_pin -fields {input_pins slew cap fanout} -digits 1
     if {$setup < $::env(BPU_ECO_SETUP_FLOOR)} {
         error [format "ECO: setup into the changed and new registers is %.1f ps at the slow corner, under %s ps" \
             $setup $::env(BPU_ECO_SETUP_FLOOR)]
@@ -1098,6 +1136,7 @@ if {[info exists ::env(BPU_ECO_SETUP_FLOOR)]} {
 
 set after [bpu::snapshot]
 set counts [dict create added {} removed {} resized {} moved {}]
+set physical_changes {}
 set rerouted [dict create]
 dict for {name state} $after {
     if {![dict exists $before $name]} {
@@ -1111,6 +1150,8 @@ dict for {name state} $after {
     }
     if {![is_physical_only_master [[ord::get_db] findMaster [lindex $state 0]]]} {
         dict lappend counts $kind $name
+    } else {
+        lappend physical_changes "$name ($kind)"
     }
     if {$kind ne "added"} {
         foreach {mterm net} [lindex $state 3] {
@@ -1119,8 +1160,12 @@ dict for {name state} $after {
     }
 }
 dict for {name state} $before {
-    if {![dict exists $after $name] && ![is_physical_only_master [[ord::get_db] findMaster [lindex $state 0]]]} {
-        dict lappend counts removed $name
+    if {![dict exists $after $name]} {
+        if {![is_physical_only_master [[ord::get_db] findMaster [lindex $state 0]]]} {
+            dict lappend counts removed $name
+        } else {
+            lappend physical_changes "$name (removed)"
+        }
     }
 }
 
@@ -1144,7 +1189,37 @@ foreach net [lsort -unique [concat [dict keys $pins_before] [dict keys $pins_aft
     }
 }
 
-# A metal-only change: every cell of the base stays as it was
+# Longest touched logic net, by the half perimeter of its pins; the
+# spare tie nets that the retired cells join are left out
+set longest 0.0
+set longest_net ""
+foreach name [dict keys $rerouted] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [string match {spares.*.tie_lo} $name]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [bpu::middle [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] > 1} {
+        set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$length > $longest} {
+            set longest $length
+            set longest_net $name
+        }
+    }
+}
+puts [format "ECO: longest touched net %s, %.1f um between its pins" $longest_net $longest]
+
+# A metal-only change: every cell of the base, fill and taps too, stays
+# as it was
+if {$physical_changes ne {}} {
+    error "ECO: [llength $physical_changes] fill or tap cells changed: [lrange $physical_changes 0 9]"
+}
 foreach kind {added removed resized moved} {
     if {[dict get $counts $kind] ne {}} {
         error "ECO: [llength [dict get $counts $kind]] cells $kind, which a change of metal alone cannot do: [lrange [dict get $counts $kind] 0 9]"

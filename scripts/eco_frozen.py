@@ -520,6 +520,7 @@ def main():
     parser.add_argument("--eco-def", default=ECO_DEF, help="final DEF of the ECO revision")
     parser.add_argument("--tech-lef", default=TECH_LEF, help="technology LEF of the platform")
     parser.add_argument("--write", action="store_true", help="write the keys instead of checking them")
+    parser.add_argument("--held", default="", help="layers that the ECO must not change, comma-separated")
     parser.add_argument("--excepted", default=",".join(DEFAULT_EXCEPTED),
                         help="report sections whose cells are excepted, comma-separated")
     args = parser.parse_args()
@@ -547,6 +548,16 @@ def main():
         say(f"{layer} changed: {base.shapes.get(layer, (0, 0))[0]} shapes in the base, "
             f"{eco.shapes.get(layer, (0, 0))[0]} in the ECO revision")
     values = {"layers": [layer for layer in layers if layer not in changed], "except": names, "reason": reason(names)}
+
+    # The planned held layers are the ECO's own bar: a route that strays
+    # onto one of them fails here, whatever the list would say
+    held = [layer for layer in args.held.split(",") if layer]
+    unknown = [layer for layer in held if layer not in layers]
+    strayed = [layer for layer in held if layer in changed]
+    if unknown or strayed:
+        say(f"FAIL: planned held layers " + (f"unknown to the LEF: {', '.join(unknown)}" if unknown else "")
+            + ("; " if unknown and strayed else "") + (f"changed by the ECO: {', '.join(strayed)}" if strayed else ""))
+        return 1
 
     if args.write:
         try:

@@ -293,3 +293,27 @@ def test_committed_configuration_is_marked(tmp_path):
     assert text[:text.index(begin)] == committed[:committed.index(begin)]
     assert text[text.index(end):] == committed[committed.index(end):]
     assert written(config)["except"] == written(CONFIG)["except"]
+
+
+# ------------------------------------------------------------------
+# Planned held layers
+# ------------------------------------------------------------------
+
+def test_held_layer_changed_fails(tmp_path):
+    config = copy(tmp_path, CONFIG.read_text(), "bpu_eco.toml")
+    result = run_script("--write", "--held", "M3", config=config)
+    assert result.returncode == 1
+    assert "changed by the ECO: M3" in result.stdout
+
+
+def test_held_layer_unknown_fails(tmp_path):
+    config = copy(tmp_path, CONFIG.read_text(), "bpu_eco.toml")
+    result = run_script("--write", "--held", "M99", config=config)
+    assert result.returncode == 1
+    assert "unknown to the LEF: M99" in result.stdout
+
+
+def test_held_layer_unchanged_passes(tmp_path):
+    config = copy(tmp_path, CONFIG.read_text(), "bpu_eco.toml")
+    result = run_script("--write", "--held", "M4", config=config)
+    assert result.returncode == 0, result.stdout
