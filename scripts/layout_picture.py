@@ -1,7 +1,7 @@
 # ==================================================================
 # layout_picture.py  Picture of the placed strip
 # ==================================================================
-"""Draw the placed design (core, macros, cells, keep-outs, pins) to a PNG."""
+"""Draw the placed design (core, macros, cells, spares, keep-outs, pins) to a PNG."""
 
 # klayout -zz -r scripts/layout_picture.py -rd def=PLACED.def -rd lefs="LEF ..." -rd out=PICTURE.png
 
@@ -26,7 +26,7 @@ GROUPS = [
     ("cells", 2, 0x3f7fbf, 0x3f7fbf, 0),
     ("flops", 3, 0xe0a030, 0xe0a030, 0),
     ("halo", 4, 0x555555, 0x999999, 5),
-    ("eco", 5, 0x30c060, 0x30c060, 2),
+    ("spares", 5, 0xff40ff, 0xff40ff, 0),
     ("macros", 6, 0xb03030, 0xff8080, 0),
     ("pin_edge", 7, 0xffffff, 0xffffff, 0),
     ("pins", 8, 0xffff00, 0xffff00, 0),
@@ -69,14 +69,15 @@ def main():
             top.shapes(layers["pin_edge"]).insert(box(edge_x, shape.bottom, edge_x + 300, shape.top))
         elif component.master.startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
+        elif component.name.startswith("spares."):
+            # A spare is a few pixels wide at this scale, so it is drawn larger
+            grow = int(0.4 * design.units)
+            top.shapes(layers["spares"]).insert(box(shape.left - grow, shape.bottom - grow,
+                                                    shape.right + grow, shape.top + grow))
         elif component.master.startswith(("SDF", "DFF")):
             top.shapes(layers["flops"]).insert(shape)
         else:
             top.shapes(layers["cells"]).insert(shape)
-
-    for blockage in design.blockages:
-        if blockage["partial"] is not None:
-            top.shapes(layers["eco"]).insert(box(*blockage["box"]))
 
     size = int(0.5 * design.units)
     for pin in design.pins.values():
@@ -97,8 +98,8 @@ def main():
         properties.fill_color = fill
         properties.frame_color = frame
         properties.dither_pattern = dither
-        properties.transparent = name in ("halo", "eco")
-        properties.width = 0 if name in ("cells", "flops") else 1
+        properties.transparent = name == "halo"
+        properties.width = 0 if name in ("cells", "flops", "spares") else 1
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.zoom_box(kl.DBox(x1 * dbu - 2, y1 * dbu - 2, x2 * dbu + 2, y2 * dbu + 2))
