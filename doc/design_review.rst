@@ -286,3 +286,167 @@ and run on the design, and the result decides the fix below.
        and a redirect on the newest block with all 64 tags in flight.
      - ``test=full_resume``. ``model/test_model.py``, resume in 5 cycles
        with 64 blocks in flight. The redirect input paths at sign-off.
+
+6 Review of the spare cells and the metal-only ECO
+==================================================
+
+Release 1.2 adds spare cells to the base layout and builds the ECO revision
+by changing metal alone (Zambezi-BPU specification, section 7.6). The plan
+was read against the requirements before the layout was built, and once more
+by a reviewer who had no part in it, with the specification's section 7.6,
+the flow scripts that place the spares and map the change, and the layouts of
+release 1.1 and of the first spare layout (sp1). The findings are listed
+below with the test or run that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Spare scan flops inserted after placement, unclocked and on no chain.
+       The placement check's ``check_setup`` reports unclocked register pins,
+       the chain check fails on flops off every chain, and stitching them
+       only in the ECO makes scan hold paths that no metal-only change can
+       pad.
+     - Spare flops are clocked from ``clk``, taken as sinks by the tree
+       builder, and stitched into the core chains in the base. The ECO
+       connects only their ``D``.
+     - Placement checks of CI (``check_setup``, chains). sp1 placement: 15
+       core chains of 298 to 299 flops, 36 spare flops on them.
+   * - S2
+     - serious
+     - Spares beside each bank and at ``fetch_ready`` land on the partial
+       ECO-space blockages, which the legalizer treats as full, so a later
+       legalization pushes them out.
+     - The spare regions replace the blockages, and the spares are placed
+       firm before the final global placement and legalization.
+     - ``check_floorplan.py`` spare items, seen to fail in
+       ``tests/test_check_floorplan.py``. sp1: 678 spares, each inside its
+       region.
+   * - S3
+     - serious
+     - The 1.1 change's new cone started at -25.7 ps at SS and met setup only
+       through resizing. On fixed spare sites it lands near -17 ps.
+     - The ``fetch_ready`` cluster is sized from the 1.1 change list at that
+       flop, the flow keeps 40 ps more setup margin on the flop, and the
+       change is mapped onto the spares after the clock tree (``make
+       eco-trial``), before the base is routed.
+     - ``make eco-trial`` on sp1, which stops the route on a miss.
+       signoff-eco-sp1 setup at SS.
+   * - S4
+     - serious
+     - The hand-kept ``[frozen]`` exception for the new flops matches no cell
+       when the ECO uses spares under their own names, and a name that
+       matches nothing fails.
+     - The exceptions are generated from the ECO report. A used spare and a
+       retired cell keep their names and places, and a probe on a copy of
+       the 1.1 base showed that the frozen items need no exception for them,
+       so none is written.
+     - ``tests/test_eco_frozen.py``. ``make check-eco-frozen`` ahead of the
+       ECO sign-off.
+   * - S5
+     - serious
+     - One clean ``make signoff`` on a new layout fails ``rebuilt`` and
+       ``record`` against the committed 1.1 views and rows, and development
+       and a clean release run do not fit one working session.
+     - Release in two steps: the layout is built, both revisions are signed
+       off with ``--record``, and the views, rows and ``[frozen]`` keys are
+       committed; one clean ``make signoff`` and the release bars follow
+       from that commit.
+     - The release record of 1.2.
+   * - V1
+     - serious
+     - The spare gates are ``dont_touch``, and ``global_connect`` passes over
+       such cells, so 888 supply pins of the 444 spare gates and ties stayed
+       open and the placement check stopped (first sp1 attempt).
+     - The spares take their supplies by ``global_connect`` before their
+       gates become ``dont_touch``.
+     - Placement check ``supplies`` of CI. sp1 placement.
+   * - V2
+     - serious
+     - A change to the grant decode beside every bank changes the banks'
+       ``raddr_in`` and ``ren_in`` pins, 72 pins in all, but the ECO script
+       rebuilds only the ``D`` inputs of listed registers. The pins would stay
+       on the old logic until the ECO sign-off's equivalence check.
+     - Not fixed in 1.2. The change of this release is at registers only.
+       Macro input pins as ECO end points are listed in the integration
+       notes, section 11.
+     - Sign-off ``equiv`` of the ECO revision, which compares macro inputs.
+   * - V3
+     - serious
+     - Gates are mapped onto spares of the same function. A bank set had 6
+       functions and no spare anywhere had AND2, XNOR2 or AO221, which carry
+       a quarter of the base netlist's gates, nor did any bank set have the
+       OA21 and OR3 of the read-address select decode.
+     - The bank and spread sets are widened to 19 cells of 12 and 14
+       functions, with the select decode's OAI21, OA21, NOR2 and OR3 and the
+       commonest AND2, XNOR2 and AO221. A change whose synthesis uses a
+       function that no spare has still stops the ECO script. Remapping the
+       cone onto the spare functions is listed in the integration notes,
+       section 11.
+     - sp1: 678 spares. The ECO script stops with the missing function.
+   * - V4
+     - serious
+     - A new net broadcast from the control area to all nine banks (about
+       275 um, 53 fF) driven by one spare BUFx2 gives about 380 ps of slew at
+       SS, and the ECO script inserts no repeaters.
+     - Not fixed in 1.2, whose longest new net is given by the ECO run.
+       Repeaters from the spare buffers, which stand at most 41 um apart
+       along the banks, are listed in the integration notes, section 11.
+     - Sign-off ``timing`` (slew) of the ECO revision.
+   * - V5
+     - serious
+     - A new register on ``hclk`` or behind a clock gate would be put on a
+       free-running ``clk`` spare flop without an error, since the clock
+       check read the spare's own clock.
+     - The ECO script compares the clock of each new register in the ECO
+       netlist with the spare flop's and stops on a difference. There are no
+       ``hclk`` spare flops in 1.2, which is listed in the integration notes,
+       section 11.
+     - ``make eco-trial`` and ``make eco-revision`` of sp1.
+   * - V6
+     - minor
+     - Spares were chosen without regard to threshold flavour. In a trial on
+       a copy of the 1.1 layout after the clock tree, the new cone missed
+       setup at SS by 49.6 ps against 12.8 ps before the change.
+     - A spare slower than the cell it stands for costs 10 um a flavour in
+       the choice. The same trial then read -11.8 ps.
+     - ``make eco-trial`` of sp1.
+   * - V7
+     - minor
+     - A spare used as a constant-one inverter still looked free to a later
+       ECO, because only its inputs were read.
+     - A gate is free only with its outputs open.
+     - ``make eco-revision`` of sp1 (spares used).
+   * - V8
+     - minor
+     - The ``layers`` key of ``[frozen]`` is written from the ECO's own
+       result, so it could never fail.
+     - ``make eco-frozen`` and ``make check-eco-frozen`` fail when the ECO
+       changes one of the planned held layers (V6, M7 to M9, V7 to V9).
+     - ``tests/test_eco_frozen.py``, held-layer cases.
+   * - V9
+     - minor
+     - The ECO script's own metal-only check passed over fill and tap cells.
+     - Fill and tap cells join the check.
+     - ``make eco-revision`` of sp1.
+   * - V10
+     - minor
+     - A comment promised the hold of the next flop in each chain, but its
+       list was never filled.
+     - The ECO changes no scan path, and the claim is gone.
+     - Sign-off hold of signoff-eco-sp1.
+   * - V11
+     - minor
+     - The specification's section 7.6 and the committed ECO sign-off
+       configuration disagreed with the implementation (mixes, counts and
+       the 1.1 exception list).
+     - Section 7.6 gives the sp1 mixes, and ``make eco-frozen`` writes the
+       keys from the ECO report and both final DEFs.
+     - ``make check-eco-frozen``.
