@@ -679,17 +679,22 @@ Region              Count    Cells      Mix
                                         9 INVx1, 5 AO21x1, 5 OR4x1, 3 AOI211x1, 3 AOI21x1,
                                         6 HB1xp67, 2 each of OA33x2, OAI21x1, MAJx2, OR2x2,
                                         AND4x1, AO32x1, NOR2x1, BUFx2 and 4 OA21x2
-``bank0``-``bank8`` 9        12 each    1 SDFHx1, 2 NAND2x1, 1 NOR2x1, 2 INVx1, 1 AO21x1,
-                                        1 OAI21x1, 1 BUFx2, 2 HB1xp67
-spread              21       14 each    1 SDFHx1, 2 NAND2x1, 2 NOR2x1, 2 INVx1, 1 AOI21x1,
-                                        1 OAI21x1, 1 AO22x1, 1 BUFx2, 2 HB1xp67
+``bank0``-``bank8`` 9        20 each    1 SDFHx1, 2 NAND2x1, 2 NOR2x1, 2 INVx1, 1 AO21x1,
+                                        2 OAI21x1, 2 OA21x2, 1 OR3x1, 1 AND2x2, 1 XNOR2x1,
+                                        2 BUFx2, 2 HB1xp67
+spread              21       20 each    1 SDFHx1, 2 NAND2x1, 2 NOR2x1, 2 INVx1, 1 AOI21x1,
+                                        1 OAI21x1, 1 AO22x1, 1 AO221x1, 1 AND2x2, 1 XNOR2x1,
+                                        1 OR3x1, 1 OA21x2, 2 BUFx2, 2 HB1xp67
 ==================  =======  =========  ==========================================================
 
 Each region also holds one TIELOx1, which is counted in its cells. The
 ``fetch_ready`` cluster keeps the 1.1 list's threshold flavours, so that the
-gates that were swapped to SLVT for setup in 1.1 have SLVT spares. In all
-there are 480 spare cells in 31 regions, 36 of them scan flops, against the
-limit of 2% of the functional placed cells.
+gates that were swapped to SLVT for setup in 1.1 have SLVT spares. A bank set
+holds the functions of the read-address select decode beside its bank
+(OAI21, OA21, NOR2 and OR3), and the bank and spread sets add the commonest
+functions of the base netlist (AND2, XNOR2 and AO221). In all there are 678
+spare cells in 31 regions, 36 of them scan flops. In the layout sp1 that is
+1.41% of the 48,219 functional placed cells, against a limit of 2%.
 
 The regions are placed by query after the skip-IO global placement, before
 the final global placement and legalization. The ``fetch_ready`` cluster is
