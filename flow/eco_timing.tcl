@@ -233,10 +233,19 @@ foreach name $hold_ends {
     }
 }
 
+# Endpoints are taken by name first: a swap rebuilds the timing graph,
+# and a path end found before it is stale (an assertion in get_property
+# stopped route-sp1's stage on the second endpoint)
 set setup_left {}
+set setup_names {}
 foreach path_end [bpu::ends max slow $setup_target] {
-    set end [get_property $path_end endpoint]
-    set name [get_full_name $end]
+    lappend setup_names [get_full_name [get_property $path_end endpoint]]
+}
+foreach name $setup_names {
+    set end [get_pins -quiet $name]
+    if {$end eq ""} {
+        set end [get_ports $name]
+    }
     while {1} {
         set setup [bpu::worst max slow $end]
         if {$setup >= $setup_target} {

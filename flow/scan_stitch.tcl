@@ -130,10 +130,42 @@ proc bpu::settle_end {chain first_stages} {
     return [concat [lreplace $chain $index $index] [list $last]]
 }
 
+# A spare flop never starts or ends a chain. A chain's first and last
+# flops are port registers, whose clocks the tree step balances against
+# the ports, and in sp1 that moved a spare at the strip's east end onto a
+# buffer 168 um away (162 ps of clock-pin slew at SS).
+proc bpu::is_spare {inst} {
+    return [string match {spares.*} [$inst getName]]
+}
+
+proc bpu::settle_spares {chain first_stages} {
+    set start -1
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+        if {![bpu::is_spare [lindex $chain $index]]} {
+            set start $index
+            break
+        }
+    }
+    if {$start < 0} {
+        error "bpu: a scan chain holds only spare flops"
+    }
+    set chain [concat [list [lindex $chain $start]] [lreplace $chain $start $start]]
+    for {set index [expr {[llength $chain] - 1}]} {$index > 0} {incr index -1} {
+        set inst [lindex $chain $index]
+        if {![bpu::is_spare $inst] && $inst ni $first_stages} {
+            break
+        }
+    }
+    if {$index == 0} {
+        error "bpu: a scan chain has no flop to end on"
+    }
+    return [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+}
+
 set chains {}
 set index 0
 foreach group [bpu::split_by_x [dict get $flops clk] $bpu::core_chains] {
-    dict set chains $index [list clk [bpu::settle_end [bpu::serpentine $group] $first_stages]]
+    dict set chains $index [list clk [bpu::settle_spares [bpu::serpentine $group] $first_stages]]
     incr index
 }
 dict set chains $bpu::fabric_chain [list hclk [bpu::settle_end [bpu::serpentine [dict get $flops hclk]] $first_stages]]
