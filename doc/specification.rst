@@ -671,21 +671,21 @@ late changes: the read-address select decode beside every weight bank
 queue, the counters and the registers sit. The spares are placed in three
 kinds of region, as listed below.
 
-==================  =======  =========  ==========================================================
-Region              Count    Cells      Mix
-==================  =======  =========  ==========================================================
-``fetch_ready``     1        78         the 1.1 change list, each master half as many again
-                                        (rounded up): 6 SDFHx1, 6 NAND2x1, 8 OA211x2, 6 OR3x1,
-                                        9 INVx1, 5 AO21x1, 5 OR4x1, 3 AOI211x1, 3 AOI21x1,
-                                        6 HB1xp67, 2 each of OA33x2, OAI21x1, MAJx2, OR2x2,
-                                        AND4x1, AO32x1, NOR2x1, BUFx2 and 4 OA21x2
-``bank0``-``bank8`` 9        20 each    1 SDFHx1, 2 NAND2x1, 2 NOR2x1, 2 INVx1, 1 AO21x1,
-                                        2 OAI21x1, 2 OA21x2, 1 OR3x1, 1 AND2x2, 1 XNOR2x1,
-                                        2 BUFx2, 2 HB1xp67
-spread              21       20 each    1 SDFHx1, 2 NAND2x1, 2 NOR2x1, 2 INVx1, 1 AOI21x1,
-                                        1 OAI21x1, 1 AO22x1, 1 AO221x1, 1 AND2x2, 1 XNOR2x1,
-                                        1 OR3x1, 1 OA21x2, 2 BUFx2, 2 HB1xp67
-==================  =======  =========  ==========================================================
+====================  =======  =========  ==========================================================
+Region                Count    Cells      Mix
+====================  =======  =========  ==========================================================
+``fetch_ready``       1        78         the 1.1 change list, each master half as many again
+                                          (rounded up): 6 SDFHx1, 6 NAND2x1, 8 OA211x2, 6 OR3x1,
+                                          9 INVx1, 5 AO21x1, 5 OR4x1, 3 AOI211x1, 3 AOI21x1,
+                                          6 HB1xp67, 2 each of OA33x2, OAI21x1, MAJx2, OR2x2,
+                                          AND4x1, AO32x1, NOR2x1, BUFx2 and 4 OA21x2
+``bank0``-``bank8``  9        20 each    1 SDFHx1, 2 NAND2x1, 2 NOR2x1, 2 INVx1, 1 AO21x1,
+                                          2 OAI21x1, 2 OA21x2, 1 OR3x1, 1 AND2x2, 1 XNOR2x1,
+                                          2 BUFx2, 2 HB1xp67
+spread                21       20 each    1 SDFHx1, 2 NAND2x1, 2 NOR2x1, 2 INVx1, 1 AOI21x1,
+                                          1 OAI21x1, 1 AO22x1, 1 AO221x1, 1 AND2x2, 1 XNOR2x1,
+                                          1 OR3x1, 1 OA21x2, 2 BUFx2, 2 HB1xp67
+====================  =======  =========  ==========================================================
 
 Each region also holds one TIELOx1, which is counted in its cells. The
 ``fetch_ready`` cluster keeps the 1.1 list's threshold flavours, so that the
