@@ -679,7 +679,7 @@ Region                Count    Cells      Mix
                                           9 INVx1, 5 AO21x1, 5 OR4x1, 3 AOI211x1, 3 AOI21x1,
                                           6 HB1xp67, 2 each of OA33x2, OAI21x1, MAJx2, OR2x2,
                                           AND4x1, AO32x1, NOR2x1, BUFx2 and 4 OA21x2
-``bank0``-``bank8``   9       20 each    1 SDFHx1, 2 NAND2x1, 2 NOR2x1, 2 INVx1, 1 AO21x1,
+``bank0``-``bank8``   9        20 each    1 SDFHx1, 2 NAND2x1, 2 NOR2x1, 2 INVx1, 1 AO21x1,
                                           2 OAI21x1, 2 OA21x2, 1 OR3x1, 1 AND2x2, 1 XNOR2x1,
                                           2 BUFx2, 2 HB1xp67
 spread                21       20 each    1 SDFHx1, 2 NAND2x1, 2 NOR2x1, 2 INVx1, 1 AOI21x1,
