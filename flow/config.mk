@@ -133,8 +133,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Margins over sign-off: the flow's last report read setup as sign-off
 # did and hold at the fast corner 4.5 ps pessimistic (route-frz against
 # signoff-frz2). Hold also covers the typical corner, which the flow
-# does not load, and the 6 ps that the top's flat timing takes.
-export HOLD_SLACK_MARGIN      = 15
+# does not load, and the 6 ps that the top's flat timing takes. At 15 ps
+# the route of sp2 left the checkpoint write inputs at 2.4 ps at FF.
+export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 10
 # The fetch_ready flop's paths keep 40 ps more setup margin than the
 # rest, for an ECO on fixed spare sites: the clock's 33 ps and 40 (ps)

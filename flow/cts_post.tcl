@@ -505,6 +505,32 @@ foreach pin $pin_moves {
     puts [format "Clock: %s moved from %s to %s (%+.1f ps)" $name [$old getName] [$target getName] [dict get $still $name]]
     incr pins_moved
 }
+
+# Each port buffer then stands at the middle of its registers, so that its
+# long wire is the input one. Beside the driver, in sp2, 26 registers hung
+# on two such buffers up to 90 um away and read up to 122.5 ps of
+# clock-pin slew at TT.
+dict for {target branch} $port_buffers {
+    set xs {}
+    set ys {}
+    set buffer ""
+    foreach iterm [$branch getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        } else {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {$buffer ne "" && [llength $xs]} {
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $buffer setLocation $x $y
+        puts [format "Clock: %s placed at the middle of its %d registers (%.1f, %.1f)" [$buffer getName] \
+            [llength $xs] [bpu::um $x] [bpu::um $y]]
+    }
+}
 estimate_parasitics -placement
 set offsets [lmap item [bpu::port_offsets $port_cells] {lindex $item 1}]
 puts [format "Clock: %d branches of late port registers moved up a level, %d level-2 buffers removed, %d registers moved alone, %d buffers added for them; port registers %+.1f to %+.1f ps from the mean before, %+.1f to %+.1f ps after (placement estimate, latest corner)" \
