@@ -341,21 +341,36 @@ more than the 6 ps that flat timing at the top can take from a block.
 ----------
 
 The ECO revision adds the training starvation limit, which takes four flops
-(``fetch.starvation_count_q[3:0]``) and about 15 gates beside
-``fetch_ready``. Its rule is given in the Zambezi-BPU specification,
-section 3.7 (Read-slot arbitration), and the room kept for it in section 7.6
-(ECO provisions). Nothing changes at the ports apart from the forced
-``fetch_ready`` drop of the Zambezi-BPU interface, section 10 (ECO
-revision).
+and about 40 gates beside ``fetch_ready``. Its rule is given in the
+Zambezi-BPU specification, section 3.7 (Read-slot arbitration). Nothing
+changes at the ports apart from the forced ``fetch_ready`` drop of the
+Zambezi-BPU interface, section 10 (ECO revision).
 
-The change is made by ``make eco-revision`` on a copy of the base's final
-routed database. The changed RTL is synthesized with the base's settings, and
-the script then copies the cone of each changed register by its function,
-places every new cell at the middle of the pins it connects, puts the new
-flops on an existing ``clk`` leaf and into the core scan chains, adds hold
-delay cells on their inputs where setup allows, legalizes the changed cells
-and routes only the touched nets. ``make signoff-eco`` then proves the result
-equivalent to the changed RTL and signs it off with the base's limits.
+The change is made by changing metal and via layers alone, so that both
+revisions share every base-layer mask. The base carries 678 spare cells in
+31 regions for it (Zambezi-BPU specification, section 7.6): a cluster at
+the ``fetch_ready`` flop sized from the change list of release 1.1, a set
+beside each weight bank's read-address pins, and a 30 um spread over the
+strip. Their count and regions are listed below.
+
+.. include:: handoff/spares.rst
+
+``make eco-revision`` synthesizes the changed RTL with the base's settings
+and runs the ECO script on a copy of the base's final routed database. The
+script builds the cone of each changed register by its function from
+nets that the base already has, puts each new gate onto the nearest free
+spare of its function, and each new register onto a free spare flop, which
+keeps its name, its ``clk`` leaf and its place in its scan chain. The
+cells of the old next state stay where they are with their inputs tied to
+the nearest spare tie cell, and become spares. Hold is repaired only with
+spare delay cells, and only the touched nets are routed again. No cell is
+added, removed, moved or resized, and the script stops if one would be.
+``make signoff-eco`` then proves the result equivalent to the changed RTL
+and signs it off with the base's limits.
+
+Before the base is routed, ``make eco-trial`` maps the same change onto the
+spares of the base after the clock tree, without its route, and the base's
+route does not start unless the new cone meets setup at SS there.
 
 8.2 Frozen items
 ----------------
@@ -366,31 +381,33 @@ the following items:
 * the ports, the pins and their order along each edge,
 * the outline,
 * the placement, which includes the 13 macros,
-* the clock tree, on which the four new flops are the only new sinks.
+* the base layers: the same cells in the same places, fill and taps
+  included,
+* the clock tree, which the change leaves as it is, since the spare flops
+  are sinks of the base's tree,
+* the wiring of every metal and via layer that the ECO does not change,
+  listed under ``layers``.
+
+The layers that the ECO must never change are V6, M7 to M9 and V7 to V9,
+so the block's own M7 straps and the top's M8 and M9 are the base's. The
+masks that the ECO revision changes are the other metal and via layers
+that its route touches, given in section 8.3. ``make eco-frozen`` writes
+``layers`` and the exceptions from the ECO report and both final DEFs, and
+``make check-eco-frozen`` stops the sign-off when they differ. A used spare
+and a retired cell keep their names and places, so the frozen items need no
+exception for them, and none is written.
 
 At most 300 cells may be added or moved, which is a goal of that sign-off.
 
 8.3 Change list
 ---------------
 
-The change list is generated from the report of the ECO script on the
-base's final database of release 1.1 (eco-rel11, flow commit 165ac97). The
-script ran in 12 minutes on 8 threads, 10 of them in the windowed route of
-the touched nets, which ended with no violation and no unrouted net, and
-changed none of the 48,940 nets that it held. Its setup repair took the new
-next state of ``fetch.fetch_ready_q`` from -25.7 ps to +0.3 ps at SS on the
-placement estimate by threshold and size changes of the new cells, and the
-sign-off read +8.7 ps on the extracted parasitics (signoff-eco-rel11).
-Sixteen of the rerouted nets were held nets whose wires lay over a placed
-cell. No cell was resized or moved. After its route the script gives the
-60 flops of the response queue that the base's synthesis named after
-widened memory words the RTL's names, in place; the sign-off counts each
-of them as added and removed.
-The counts are listed below against the 300-cell goal.
+The counts of the ECO revision are listed below against the 300-cell goal.
 
 .. include:: handoff/eco_summary.rst
 
-The cells that the script added, removed, resized or moved are listed below.
+The spares that the change uses and the cells that it retired are listed
+below.
 
 .. include:: handoff/eco_changes.rst
 
@@ -464,14 +481,14 @@ writes the revision's views into ``build/views-eco``, runs its sign-off
 include the clock tree against the base's. ``make record-eco`` does the same
 with ``--record``.
 
-The ``[frozen]`` exceptions of ``signoff/bpu_eco.toml`` name the cells that
-the ECO removed or moved (section 8.3), and these names come from the base's
-layout, so a rebuilt base can give other names. Before the sign-off,
-``make check-eco-frozen`` compares the names between the two marker comments
-of the ``except`` list with the change list, and the sign-off is not run when
-they differ. The names that differ are printed, and ``make eco-frozen``
-(``python3 scripts/eco_frozen.py --write``) writes the list again. The other
-entries of the list, the four new flops among them, are kept as they are. The
+The ``[frozen]`` keys ``layers``, ``except`` and ``reason`` of
+``signoff/bpu_eco.toml`` stand between two marker lines and are written by
+``make eco-frozen`` (``python3 scripts/eco_frozen.py --write``) from the ECO
+report and the final DEFs of both revisions. The layers that the ECO
+changes follow the base's layout, so a rebuilt base can change them. Before
+the sign-off, ``make check-eco-frozen`` compares the written keys with those
+inputs, prints what differs and stops the sign-off when anything does, and
+it fails when the ECO has changed one of the planned held layers. The
 renewed configuration must be reviewed and committed before the sign-off is
 run again.
 

@@ -2,7 +2,7 @@
 # ==================================================================
 # check_eco_clock.py  ECO clock tree against the base tree
 # ==================================================================
-"""Show that an ECO left the clock tree as it was and hung its new flops on base leaves."""
+"""Show that a metal-only ECO left the clock tree as it was and took its flops from spares on base leaves."""
 
 import argparse
 import re
@@ -108,17 +108,29 @@ def compare(base, eco, clocks, report):
         detail = f"{len(names)} clock cells" + (f", first {names[0]}" if names else "")
         report.check(not names, f"clock cells {label}", detail)
 
+    # A metal-only change adds no flop: its registers are spare flops that
+    # were sinks of the base tree, with D no longer on a spare tie
     new_flops = sorted(flops(eco) - flops(base))
-    report.check(bool(new_flops), "new flops", f"{len(new_flops)} flops in the ECO that the base lacks")
-    for flop in new_flops:
+    report.check(not new_flops, "flops added", f"{len(new_flops)} flops in the ECO that the base lacks"
+                 + (f", first {new_flops[0]}" if new_flops else ""))
+    changed = sorted(net for net, sinks in before.leaves.items() if after.leaves.get(net, set()) != sinks)
+    report.check(not changed, "leaf sinks", f"{len(changed)} of {len(before.leaves)} leaf nets with other sinks"
+                 + (f", first {changed[0]}" if changed else ""))
+    used = sorted(name for name in flops(base) & flops(eco)
+                  if name.startswith("spares.") and tied(base, name) and not tied(eco, name))
+    report.check(bool(used), "spare flops used", f"{len(used)} spare flops whose D the ECO connected")
+    for flop in used:
         net = clock_net(eco, flop)
-        if net is None:
-            report.check(False, f"{flop} clock", "CLK is not connected")
-            continue
-        leaf = net in before.leaves
-        report.check(leaf, f"{flop} clock", f"on {net}, " + (
-            f"a leaf of the base tree with {len(before.leaves[net])} sinks, now {len(after.leaves.get(net, ()))}"
-            if leaf else "which is no leaf net of the base tree"))
+        leaf = net is not None and net in before.leaves and flop in before.leaves[net]
+        report.check(leaf, f"{flop} clock", f"on {net}, " + ("its leaf in the base tree" if leaf
+                                                            else "not its leaf in the base tree"))
+
+
+def tied(design, instance):
+    for net, connections in design.nets.items():
+        if (instance, "D") in connections:
+            return net.startswith("spares.") and net.endswith(".tie_lo")
+    return False
 
 
 def main():
@@ -140,7 +152,7 @@ def main():
         return fail(f"cannot trace the clock tree: {error}")
     if report.misses:
         return fail(f"{len(report.misses)} misses: {', '.join(report.misses)}")
-    print("check_eco_clock: PASS: the tree is the base's, and every new flop is on a base leaf")
+    print("check_eco_clock: PASS: the tree is the base's, and every spare flop used is on its base leaf")
     return 0
 
 

@@ -17,33 +17,37 @@ def run_check(base, eco):
 
 def test_changed_tree_fails():
     # A leaf driver resized and another moved, a buffer added for one new
-    # flop, and a second new flop hung on the trunk
+    # flop, a second new flop hung on the trunk and a third on a leaf
     result = run_check(CASES / "eco_clock_base.def", CASES / "eco_clock_bad.def")
     assert result.returncode == 1, result.stdout
     lines = result.stdout.splitlines()
     assert "check_eco_clock: MISS clock cells added: 1 clock cells, first eco_clkbuf" in lines
     assert "check_eco_clock: MISS clock cells resized: 1 clock cells, first clkbuf_leaf_0_clk" in lines
     assert "check_eco_clock: MISS clock cells moved: 1 clock cells, first clkbuf_leaf_1_clk" in lines
-    assert ("check_eco_clock: MISS fetch.starvation_count_q\\[1\\] clock: on clknet_0_clk, "
-            "which is no leaf net of the base tree") in lines
-    assert any(line.startswith("check_eco_clock: MISS fetch.starvation_count_q\\[0\\] clock: on eco_clk")
-               for line in lines)
-    assert any(line.startswith("check_eco_clock: ok   fetch.starvation_count_q\\[2\\] clock: on clknet_leaf_0_clk")
-               for line in lines)
-    assert lines[-1].startswith("check_eco_clock: FAIL: 5 misses")
+    assert ("check_eco_clock: MISS flops added: 3 flops in the ECO that the base lacks, "
+            "first fetch.starvation_count_q\\[0\\]") in lines
+    assert "check_eco_clock: MISS leaf sinks: 1 of 4 leaf nets with other sinks, first clknet_leaf_0_clk" in lines
+    assert "check_eco_clock: MISS spare flops used: 0 spare flops whose D the ECO connected" in lines
+    assert lines[-1].startswith("check_eco_clock: FAIL: 6 misses")
 
 
-def test_flop_on_leaf_passes():
-    result = run_check(CASES / "eco_clock_base.def", CASES / "eco_clock_good.def")
+def test_spare_flop_on_its_leaf_passes():
+    result = run_check(CASES / "eco_clock_spare_base.def", CASES / "eco_clock_spare_good.def")
     assert result.returncode == 0, result.stdout
-    assert "a leaf of the base tree with 1 sinks, now 2" in result.stdout
+    assert "check_eco_clock: ok   spare flops used: 1 spare flops whose D the ECO connected" in result.stdout
+
+
+def test_spare_flop_on_another_leaf_fails():
+    result = run_check(CASES / "eco_clock_spare_base.def", CASES / "eco_clock_spare_moved.def")
+    assert result.returncode == 1, result.stdout
+    assert "check_eco_clock: MISS spares.fetch_ready.cell1 clock: on clknet_leaf_1_clk, not its leaf" in result.stdout
 
 
 def test_unchanged_design_fails():
-    # An ECO that adds no flop shows nothing about leaves
-    result = run_check(CASES / "eco_clock_base.def", CASES / "eco_clock_base.def")
+    # An ECO that uses no spare flop shows nothing about leaves
+    result = run_check(CASES / "eco_clock_spare_base.def", CASES / "eco_clock_spare_base.def")
     assert result.returncode == 1
-    assert "check_eco_clock: MISS new flops: 0 flops in the ECO that the base lacks" in result.stdout
+    assert "check_eco_clock: MISS spare flops used: 0 spare flops whose D the ECO connected" in result.stdout
 
 
 def test_missing_def_fails(tmp_path):
@@ -53,9 +57,9 @@ def test_missing_def_fails(tmp_path):
 
 
 def test_def_without_clock_port_fails(tmp_path):
-    text = (CASES / "eco_clock_good.def").read_text().replace("- hclk + NET hclk", "- hclk_in + NET hclk")
+    text = (CASES / "eco_clock_spare_good.def").read_text().replace("- hclk + NET hclk", "- hclk_in + NET hclk")
     renamed = tmp_path / "renamed.def"
     renamed.write_text(text)
-    result = run_check(CASES / "eco_clock_base.def", renamed)
+    result = run_check(CASES / "eco_clock_spare_base.def", renamed)
     assert result.returncode == 1
     assert "cannot trace the clock tree: no clock port hclk" in result.stdout

@@ -16,8 +16,8 @@ COMPONENTS 13 ;
     - csr.ctrl_q SDFHx1_ASAP7_75t_L + PLACED ( 1000 18090 ) N ;
     - train_enable NAND2x1_ASAP7_75t_R + PLACED ( 15000 12960 ) N ;
     - ready_next OA21x2_ASAP7_75t_R + PLACED ( 5000 1890 ) N ;
-    - fetch.starvation_count_q\[0\] SDFHx1_ASAP7_75t_L + PLACED ( 5000 4050 ) N ;
-    - eco_cell_1 NOR2x1_ASAP7_75t_R + PLACED ( 5500 5130 ) N ;
+    - spares.fetch_ready.tie TIELOx1_ASAP7_75t_L + FIXED ( 7000 1890 ) N ;
+    - spares.fetch_ready.cell1 SDFHx1_ASAP7_75t_L + FIXED ( 7000 2970 ) N ;
 END COMPONENTS
 PINS 4 ;
     - clk + NET clk + DIRECTION INPUT + USE CLOCK + PLACED ( 20000 20000 ) N ;
@@ -28,8 +28,8 @@ END PINS
 NETS 13 ;
     - clk ( PIN clk ) ( clkbuf_0_clk A ) + USE CLOCK ;
     - clknet_0_clk ( clkbuf_0_clk Y ) ( clkbuf_leaf_0_clk A ) ( clkbuf_leaf_1_clk A ) ( train.gate.u_icg CLK ) + USE CLOCK ;
-    - clknet_leaf_0_clk ( clkbuf_leaf_0_clk Y ) ( fetch.fetch_ready_q CLK ) ( fetch.starvation_count_q\[0\] CLK ) + USE CLOCK ;
-    - clknet_leaf_1_clk ( clkbuf_leaf_1_clk Y ) ( fetch.rd_fetch CLK ) ( datapath.bank\[0\].weight_bank.ram.regfile clk ) + USE CLOCK ;
+    - clknet_leaf_0_clk ( clkbuf_leaf_0_clk Y ) ( fetch.fetch_ready_q CLK ) + USE CLOCK ;
+    - clknet_leaf_1_clk ( clkbuf_leaf_1_clk Y ) ( fetch.rd_fetch CLK ) ( spares.fetch_ready.cell1 CLK ) ( datapath.bank\[0\].weight_bank.ram.regfile clk ) + USE CLOCK ;
     - train.gated_clk ( train.gate.u_icg GCLK ) ( train.head_q CLK ) + USE CLOCK ;
     - hclk ( PIN hclk ) ( csr.ctrl_q CLK ) + USE CLOCK ;
     - train.enable ( train_enable Y ) ( train.gate.u_icg ENA ) + USE SIGNAL ;
@@ -37,7 +37,7 @@ NETS 13 ;
     - ready_d ( ready_next Y ) ( fetch.fetch_ready_q D ) + USE SIGNAL ;
     - fetch_ready ( PIN fetch_ready ) ( fetch.fetch_ready_q QN ) ( ready_next A2 ) + USE SIGNAL ;
     - rd_fetch ( fetch.rd_fetch QN ) ( ready_next B ) ( train_enable A ) + USE SIGNAL ;
-    - eco_net_1 ( eco_cell_1 Y ) ( fetch.starvation_count_q\[0\] D ) + USE SIGNAL ;
-    - eco_net_2 ( fetch.starvation_count_q\[0\] QN ) ( eco_cell_1 A ) + USE SIGNAL ;
+    - spares.fetch_ready.tie_lo ( spares.fetch_ready.tie L ) + USE SIGNAL ;
+    - eco_net_1 ( ready_next Y ) ( spares.fetch_ready.cell1 D ) + USE SIGNAL ;
 END NETS
 END DESIGN
