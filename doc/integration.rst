@@ -552,13 +552,27 @@ what it means for the top.
        block alone (section 7.3), so a flat run at the top may show them at
        or below zero and should read them. The input ports keep at least
        +11.8 ps (section 7.3).
-   * - Response-queue flops renamed by the ECO
-     - 60 flops, counted as added and removed by the ECO revision's
-       sign-off (105 of at most 300 cells added or moved,
-       signoff-eco-rel11)
-     - The ECO revision's netlist names them after the RTL, the base's
-       after widened memory words of four entries, so a tool that pairs the
-       two netlists by name sees 60 flops removed and 60 added in place.
+   * - ECO end points at registers only
+     - 72 weight-macro pins (``raddr_in``, ``ren_in``) that a change of the
+       per-bank grant decode would change (design review V2)
+     - The ECO script rebuilds the data inputs of listed registers. A change
+       whose new logic ends at macro pins or output ports needs those as end
+       points first; the ECO sign-off's equivalence check would show the
+       miss.
+   * - Spares matched by function only
+     - a function that no spare has stops the ECO script (design review V3)
+     - The bank and spread sets hold 12 and 14 functions. A change whose
+       synthesis uses another function must be resynthesized onto the spare
+       functions, which the flow does not do.
+   * - No repeaters from spares
+     - a 275 um broadcast on one spare BUFx2 would reach about 380 ps of slew
+       at SS (design review V4)
+     - The ECO script inserts no repeaters. The spare buffers stand at most
+       41 um apart along the banks for a later script to use.
+   * - No spare flops on ``hclk``
+     - 36 spare flops, all on ``clk`` leaves (design review V5)
+     - A new register on the fabric clock or behind a clock gate stops the
+       ECO script, and needs a change of the base layers.
    * - Typical-only SRAM timing views
      - 10% derate on the macros instead of 5%
      - Every timing figure on a macro path, in these notes and in the Liberty
