@@ -402,7 +402,15 @@ At most 300 cells may be added or moved, which is a goal of that sign-off.
 8.3 Change list
 ---------------
 
-The counts of the ECO revision are listed below against the 300-cell goal.
+The change list below comes from the ECO revision of the spare layout sp2
+(eco-sp2, Spare layout, second build), which has not been signed off in
+full. The script ran for 9 min 45 s on 8 threads, 8 min 31 s of it in the
+windowed route of the touched nets, which ended with no violation and no
+unrouted net and changed none of the 51,242 nets that it held. The new cone
+read +55.4 ps of setup at SS on the placement estimate, and the longest
+touched net spans 110 um between its pins. The route changed M1 to M6 and
+V1 to V5, so the ECO revision's masks differ from the base's on those
+eleven layers only. The counts are listed below against the 300-cell goal.
 
 .. include:: handoff/eco_summary.rst
 

@@ -22,20 +22,31 @@ and control at the west end, with flops in orange (route-rel11).
 
 ## 1 Status
 
-Release 1.1 (commit abfda5c) is signed off. Both revisions ended in SIGNOFF
-PASS in `func` and `shift`, with the own checks passing (signoff-rel11,
+Release 1.1 (commit abfda5c) is the signed-off release. Both revisions ended in
+SIGNOFF PASS in `func` and `shift`, with the own checks passing (signoff-rel11,
 signoff-eco-rel11), and `signoff run --release` passed on both configurations
-(release-rel11, release-eco-rel11).
+(release-rel11, release-eco-rel11). The release run rel11 was not a clean
+build: it ran in a clone of commit 165ac97, but its synthesis, floorplan and
+placement were copied from run cl8, a clean checkout of 45a17df with the same
+stage hashes. The RTL is frozen at commit d01bfd7 (specification, section 13),
+and the ECO revision's change is `eco/rtl.patch` on it.
 
-The release run rel11 was not a clean build. It ran in a clone of commit
-165ac97, but its synthesis, floorplan and placement were copied from run cl8, a
-clean checkout of 45a17df with the same stage hashes, and only the clock tree
-and later stages ran in the clone. Commit abfda5c adds to 165ac97 only what
-rel11 wrote (views, sign-off rows, hand-off tables and the layout picture). The
-RTL is frozen at commit d01bfd7 (specification, section 13), and the ECO
-revision's change is `eco/rtl.patch` on it. The run is recorded in
-[Release 1.1](runs/release_1_1.rst), and run times, older releases and the
-background of the weaknesses in [Run times and release history](runs/history.rst).
+Release 1.2 is in progress and not signed off. The base now carries 678 spare
+cells in 31 regions (specification, section 7.6), and the ECO revision is a
+metal-only change that maps the starvation limit onto 43 of them and leaves
+every cell of the base in its place. On the spare layout sp2, the metal-only
+revision passed the sign-off's `frozen` (with `base_layers` and the held
+layers), `equiv`, `rtl`, `structure` and `crossings` items (partial sign-off,
+[Spare layout, second build](runs/spares_sp2.rst)). The base layouts sp2 and
+sp3 miss the clock-pin slew limit at TT on port registers that the tree step
+hangs on buffers of their own, and the open items are listed in
+`signoff/pending`. The views, `runs/signoff.csv` and the tables below are
+still those of release 1.1. The runs are recorded in
+[Release 1.1](runs/release_1_1.rst), [Spare layout, first build](runs/spares_sp1.rst),
+[Spare layout, second build](runs/spares_sp2.rst) and
+[Spare layout, third build](runs/spares_sp3.rst), and run times, older
+releases and the background of the weaknesses in
+[Run times and release history](runs/history.rst).
 
 ## 2 Targets and results
 
@@ -130,7 +141,8 @@ Each weakness is given in one line below. The integration notes, section 11
 (Known weaknesses and open items), give the figures and the effect on the top.
 
 - Internal scan paths keep only +4.9 ps of hold at FF, +3.4 ps in the ECO revision (signoff-rel11, signoff-eco-rel11).
-- The ECO revision renames 60 response-queue flops, which the sign-off counts as added and removed (signoff-eco-rel11).
+- In release 1.1 the ECO revision renames 60 response-queue flops, which the sign-off counts as added and removed (signoff-eco-rel11); the base's synthesis now gives them the RTL's names.
+- The metal-only ECO rebuilds register inputs only, maps gates onto spares of the same function, inserts no repeaters and has no `hclk` spare flop (design review V2 to V5).
 - The SRAM macros have typical-only timing views and no layout, so macro timing, power and IR drop are estimates.
 - The sign-off's DRC samples 61 of the die's 304 windows (signoff-rel11).
 - Predictions resume in 6 cycles after back-to-back redirects with the reserve spent, and a redirect on the newest of 64 blocks in flight waits for a retire (interface, section 5.2).
