@@ -56,6 +56,12 @@ route-cl7    final      32           +13.0           0          +5.7           0
 route-cl8    final      32           +13.0           0          +5.7           0         0          15,659 (56%)
 route-rel11  final      32           +11.4           0          +4.9           0         0          15,654 (56%)
 eco-rel11    final      32           +8.7            0          +3.4           0         0          15,657 (56%)
+place-sp1    placement  32           not timed       not timed  not timed      not read  n/a        not read
+cts-sp1      CTS        32           +10.2           0          not read       n/a       n/a        not read
+route-sp1    route      32           -4.4            not read   +6.7           0         0          15,789 (56%)
+route-sp2    final      32           +2.5            0          +5.4           0         0          15,776 (56%)
+eco-sp2      final      32           +2.7            0          +5.6           0         0          15,776 (56%)
+route-sp3    final      32           +9.9            0          +7.3           0         0          15,886 (56%)
 ===========  =========  ===========  ==============  =========  =============  ========  =========  ============
 
 The cts-trial row is after the tree with propagated clocks and its own
@@ -173,6 +179,15 @@ the tree of cl8 that led to the release's tree step, in `Release 1.1
 eco-trial takes a copy of route-frz through the timing ECO of
 ``flow/eco_timing.tcl``. Its detailed route was stopped before the end, and it
 is recorded in `Timing ECO trial <eco_trial.html>`_.
+
+The sp rows are the layouts with spare cells. place-sp1 is sp1's placement
+(48,219 functional cells and 678 spares), and cts-sp1 its repair after the
+tree, on the flop's own 73 ps of setup uncertainty for ``fetch_ready``.
+route-sp1 is read from its ECO stage, which stopped on a stale path end.
+route-sp2, eco-sp2 and route-sp3 are the flow's final reports. They are
+recorded in `Spare layout, first build <spares_sp1.html>`_, `Spare layout,
+second build <spares_sp2.html>`_ and `Spare layout, third build
+<spares_sp3.html>`_.
 
 The run times of ``make signoff`` and of CI, the release notes of each
 version and the background of the open items are collected in `Run times
