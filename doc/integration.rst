@@ -23,19 +23,18 @@ revision is described first. The ECO revision adds the training starvation
 limit of the Zambezi-BPU interface, section 10 (ECO revision), and is built
 from the base's routed database by a script (section 8).
 
-The figures in these notes come from the release run of release 1.1
-(rel11): ``make final`` in a clone of flow commit 165ac97, which routed the
-layout (route-rel11) with its route-eco stage, then ``make
-record-base``, the full sign-off in ``func`` and ``shift`` at SS, TT and FF
-with extracted parasitics (signoff-rel11). The ECO revision's figures come
-from ``make eco-revision`` and ``make record-eco`` on that layout
-(eco-rel11, signoff-eco-rel11). rel11 was not a clean build: its
-synthesis, floorplan and placement were copied from run cl8, which had the
-same stage hashes, and only the clock tree and the later stages ran in the
-clone. Every figure names the run that made it,
+The figures in these notes come from the spare layout of release 1.2
+(sp3, Spare layout, third build): ``make final`` to the routed layout
+(route-sp3), then ``make record-base``, the full sign-off in ``func`` and
+``shift`` at SS, TT and FF with extracted parasitics (signoff-sp3). The ECO
+revision's figures come from ``make eco-revision`` and ``make record-eco``
+on that layout (eco-sp3, signoff-eco-sp3). sp3 was not a clean build: its
+synthesis, floorplan and placement are those of sp2 in the same build
+folder. The release run of 1.2, one ``make signoff`` from a clean checkout,
+is still to be made, and release 1.1 (commit abfda5c, run rel11) is the
+signed-off release until then. Every figure names the run that made it,
 and every table whose title names a run is generated from that run's
-layout, reports and sign-off output (section 10.3). Both revisions of
-release 1.1 (commit abfda5c) are signed off, with the release bars.
+layout, reports and sign-off output (section 10.3).
 
 2 Pins
 ======
@@ -307,14 +306,10 @@ column is the bound of one core period.
 
 .. include:: handoff/port_slack_func.rst
 
-The redirect and fetch inputs have the least setup margin at SS, +18.3 ps on
-``redirect_tag[3]`` and +35.7 ps on ``fetch_valid`` (signoff-rel11), so
-their budgets leave the top little room beyond them. The clock tree's step
-for late port registers clocks their capture registers in the west control
-area about 20 ps earlier than the stock tree did, which took that much
-from these margins. In the ECO revision ``redirect_tag[3]`` keeps +8.7 ps
-at SS (signoff-eco-rel11). The same groups in ``shift`` are listed
-below.
+The fetch and redirect inputs have the least setup margin at SS, +55.5 ps on
+``fetch_resp_ready`` and +72.2 ps on ``redirect_tag[3]`` (signoff-sp3). In
+release 1.1 ``redirect_tag[3]`` kept +18.3 ps (signoff-rel11). The same
+groups in ``shift`` are listed below.
 
 .. include:: handoff/port_slack_shift.rst
 
@@ -330,9 +325,10 @@ constraints assume:
   clock arrival at the FF corner, which is the minimum input and output delay
   that the block's hold analysis assumes.
 
-Every input has at least +11.8 ps of hold slack at FF (``scan_in[7]``,
-signoff-rel11), and +12.1 ps in the ECO revision (signoff-eco-rel11),
-more than the 6 ps that flat timing at the top can take from a block.
+The worst input keeps +3.1 ps of hold slack at FF in sp3 (``scan_in[9]``
+into a weight register's scan input, signoff-sp3), less than the 6 ps that
+flat timing at the top can take from a block, where release 1.1 kept
++11.8 ps (``scan_in[7]``, signoff-rel11). The item is open (section 11).
 
 8 ECO revision
 ==============
@@ -402,15 +398,15 @@ At most 300 cells may be added or moved, which is a goal of that sign-off.
 8.3 Change list
 ---------------
 
-The change list below comes from the ECO revision of the spare layout sp2
-(eco-sp2, Spare layout, second build), which has not been signed off in
-full. The script ran for 9 min 45 s on 8 threads, 8 min 31 s of it in the
-windowed route of the touched nets, which ended with no violation and no
-unrouted net and changed none of the 51,242 nets that it held. The new cone
-read +55.4 ps of setup at SS on the placement estimate, and the longest
-touched net spans 110 um between its pins. The route changed M1 to M6 and
-V1 to V5, so the ECO revision's masks differ from the base's on those
-eleven layers only. The counts are listed below against the 300-cell goal.
+The change list below comes from the ECO revision of the spare layout sp3
+(eco-sp3), signed off in signoff-eco-sp3. The script ran for 11 min 35 s
+on 8 threads, 10 min 13 s of it in the windowed route of the touched nets,
+which ended with no violation and no unrouted net and changed none of the
+52,222 nets that it held. The new cone read +55.3 ps of setup at SS on the
+placement estimate, no hold delay cell was needed, and the longest touched
+net spans 110 um between its pins. The route changed M1 to M6 and V1 to V5,
+so the ECO revision's masks differ from the base's on those eleven layers
+only. The counts are listed below against the 300-cell goal.
 
 .. include:: handoff/eco_summary.rst
 
@@ -510,23 +506,23 @@ command:
 
 .. code-block:: text
 
-   python3 scripts/handoff_tables.py --run rel11 --layout-run route-rel11 \
-       --signoff-run signoff-rel11 --eco-run eco-rel11 \
+   python3 scripts/handoff_tables.py --run sp3 --layout-run route-sp3 \
+       --signoff-run signoff-sp3 --eco-run eco-sp3 \
        --variant-dir build/flow/results/asap7/bpu/base \
        --reports build/flow/reports/asap7/bpu/base \
        --signoff build/signoff/bpu
 
-   python3 scripts/handoff_tables.py --run rel11 --layout-run eco-rel11 \
-       --signoff-run signoff-eco-rel11 --eco-run eco-rel11 \
+   python3 scripts/handoff_tables.py --run sp3 --layout-run eco-sp3 \
+       --signoff-run signoff-eco-sp3 --eco-run eco-sp3 \
        --variant-dir build/flow/results/asap7/bpu/eco \
        --reports build/flow/reports/asap7/bpu/eco \
        --signoff build/signoff/bpu_eco --only scan_chains \
        --out doc/handoff/eco
 
-The tables in this version were written from the release run rel11, with
-the layout variant ``base`` and the output of signoff-rel11, and the ECO
+The tables in this version were written from the spare layout sp3, with
+the layout variant ``base`` and the output of signoff-sp3, and the ECO
 revision's chain table from the variant ``eco`` and the output of
-signoff-eco-rel11. The script checks that the layout
+signoff-eco-sp3. The script checks that the layout
 is the database that the sign-off read, and that the constraints have not
 changed since. It runs one OpenSTA session for each mode at SS and FF for the
 port slack (about a minute each on 4 threads). A missing or unreadable input
@@ -540,8 +536,8 @@ command from its variant and sign-off output into a folder of their own
 11 Known weaknesses and open items
 ==================================
 
-The views of this version come from the release run rel11 of release 1.1.
-The items below are open for it. Each one is listed with its figure and
+The views of this version come from the spare layout sp3 (signoff-sp3,
+signoff-eco-sp3). The items below are open for it. Each one is listed with its figure and
 what it means for the top.
 
 .. list-table::
@@ -551,15 +547,17 @@ what it means for the top.
    * - Item
      - Figure
      - Effect and next step
-   * - Hold at FF on internal scan paths
-     - +4.9 ps in the base (``train.head_row_q[15]``, scan input) and
-       +3.4 ps in the ECO revision (``counters.prediction_count_q[16]``,
-       scan input), signoff-rel11 and signoff-eco-rel11
-     - No port lies on these paths, but they are under the 6 ps by which
-       flat timing at the top can read hold inside a block worse than the
-       block alone (section 7.3), so a flat run at the top may show them at
-       or below zero and should read them. The input ports keep at least
-       +11.8 ps (section 7.3).
+   * - Hold at FF under 6 ps
+     - +3.1 ps in the base from ``scan_in[9]`` into
+       ``datapath.bank[2].weight_bank.weight[40]`` (signoff-sp3); release 1.1
+       kept +4.9 ps on an internal scan path and +11.8 ps at the inputs
+       (signoff-rel11)
+     - The sign-off's hold check passes, but the path is under the 6 ps by
+       which flat timing at the top can read hold inside a block worse than
+       the block alone (section 7.3), so a flat run at the top may show it at
+       or below zero. The port-input hold margin of the global-route repair
+       did not reach this input in sp3. The item is listed in
+       ``signoff/pending``.
    * - ECO end points at registers only
      - 72 weight-macro pins (``raddr_in``, ``ren_in``) that a change of the
        per-bank grant decode would change (design review V2)

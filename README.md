@@ -18,7 +18,8 @@ which adds the training starvation limit, are built from one source tree.
 ![Routed layout](runs/layout_final.png)
 
 Weight banks lie along the north edge, checkpoint macros along the south edge
-and control at the west end, with flops in orange (route-rel11).
+and control at the west end, with flops in orange and spare cells in magenta
+(route-sp3).
 
 ## 1 Status
 
@@ -31,18 +32,18 @@ placement were copied from run cl8, a clean checkout of 45a17df with the same
 stage hashes. The RTL is frozen at commit d01bfd7 (specification, section 13),
 and the ECO revision's change is `eco/rtl.patch` on it.
 
-Release 1.2 is in progress and not signed off. The base now carries 678 spare
-cells in 31 regions (specification, section 7.6), and the ECO revision is a
-metal-only change that maps the starvation limit onto 43 of them and leaves
-every cell of the base in its place. On the spare layout sp2, the metal-only
-revision passed the sign-off's `frozen` (with `base_layers` and the held
-layers), `equiv`, `rtl`, `structure` and `crossings` items (partial sign-off,
-[Spare layout, second build](runs/spares_sp2.rst)). The base layouts sp2 and
-sp3 miss the clock-pin slew limit at TT on port registers that the tree step
-hangs on buffers of their own, and the open items are listed in
-`signoff/pending`. The views, `runs/signoff.csv` and the tables below are
-still those of release 1.1. The runs are recorded in
-[Release 1.1](runs/release_1_1.rst), [Spare layout, first build](runs/spares_sp1.rst),
+Release 1.2 is built but its release run is still to be made. The base now
+carries 678 spare cells in 31 regions (specification, section 7.6), and the
+ECO revision is a metal-only change that maps the starvation limit onto 43
+of them, leaves every cell of the base in its place and changes M1 to M6 and
+V1 to V5 only. On the spare layout sp3, the base ended in SIGNOFF PASS with
+its own checks passing (signoff-sp3), and the ECO revision's sign-off is
+recorded in [Release 1.2](runs/release_1_2.rst). The views, the `[frozen]`
+keys and `runs/signoff.csv` are sp3's. sp3 was not a clean build, and its
+worst hold at FF, +3.1 ps on `scan_in[9]`, is under the 6 ps aim and listed
+in `signoff/pending`. One `make signoff` from a clean checkout, with
+`--release` after it, is the next step. The spare builds are recorded in
+[Spare layout, first build](runs/spares_sp1.rst),
 [Spare layout, second build](runs/spares_sp2.rst) and
 [Spare layout, third build](runs/spares_sp3.rst), and run times, older
 releases and the background of the weaknesses in
@@ -50,32 +51,32 @@ releases and the background of the weaknesses in
 
 ## 2 Targets and results
 
-The table compares the targets with the results of release 1.1, all on the RTL
-of d01bfd7. place-cl1 is the closure run at flow commit 9366d13, whose netlist
-and placement rel11 shares. `bpu` is one flat level, so the sign-off's timing
+The table compares the targets with the results of the spare layout sp3 and
+its sign-off (signoff-sp3, signoff-eco-sp3) where they are given, and of
+release 1.1 elsewhere, all on the RTL of d01bfd7. `bpu` is one flat level, so the sign-off's timing
 is already the flat timing of the block.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1111 ps (900 MHz) | WNS +11.4 ps, extracted parasitics; +162.0 ps at TT, +238.7 ps at FF | signoff-rel11 |
-| Fabric clock | 4 ns (250 MHz) | met | signoff-rel11 |
-| Hold at every corner | no violation | +11.9 ps at SS, +12.2 ps at TT, +4.9 ps at FF; every input at least +11.8 ps at FF (`scan_in[7]`) | signoff-rel11 |
-| Clock-pin slew at TT | at most 60 ps | 42.5 ps (`datapath.slice[2].sum_slice.restore`) | signoff-rel11 |
-| Port-register clocks | within 5% of the period of the tree's mean | 41.9 ps at SS, 34.5 ps at TT, 31.8 ps at FF against 55.6 ps; 0 of 194 over | signoff-rel11 |
+| Core clock, setup at SS with 5% OCV | 1111 ps (900 MHz) | WNS +14.6 ps, extracted parasitics; +183.3 ps at TT, +241.4 ps at FF | signoff-sp3 |
+| Fabric clock | 4 ns (250 MHz) | met | signoff-sp3 |
+| Hold at every corner | no violation | +13.9 ps at SS, +13.1 ps at TT, +3.1 ps at FF (`scan_in[9]`, under the 6 ps aim, listed) | signoff-sp3 |
+| Clock-pin slew at TT | at most 60 ps | 38.6 ps (`train.tail_row_q[206]`) | signoff-sp3 |
+| Port-register clocks | within 5% of the period of the tree's mean | 44.2 ps at SS, 35.6 ps at TT, 33.4 ps at FF against 55.6 ps; 0 of 194 over | signoff-sp3 |
 | Throughput | 1 fetch block per cycle | 1.000 | bench test=workload |
 | Direction latency | at most 4 cycles after the fetch | 4, asserted on every block | bench, all runs |
 | Resume after a redirect | at most 5 cycles | 5 at full rate, with a full queue or 64 blocks in flight; 6 after back-to-back redirects with the reserve spent (listed) | bench test=redirect, test=tagwrap, test=full_resume |
-| Placed standard cells | about 48,000 | 48,130 at placement (+0.3%), 51,708 after the tree, hold repair and routing; fill, tap and decap excluded | place-cl1, route-rel11 (check_floorplan.py) |
+| Placed standard cells | about 48,000 functional | 48,231 at placement (+0.5%), 53,133 after the tree, hold repair and routing; 678 spares (1.28%), fill, tap and decap counted apart | sp2 placement, route-sp3 (check_floorplan.py) |
 | Synthesized cells | at most 1.5 times the plan | 49,109 (`synth_cells` in `runs/signoff.csv`) | signoff-rel11 |
 | SRAM macros | 13 | 13 (9 weight banks, 4 checkpoints) | route-rel11 (check_floorplan.py) |
 | Outline | 29,140 to 29,150 um2, 5:1 from 52% starting utilization | die 377.46 x 77.22 um (29,147 um2), core 375.30 x 75.06 um (5.00:1), 52.0% | signoff-rel11 (goals), route-rel11 |
-| SLVT share | at most 35% of cells | 17.5% | route-rel11 (check_vt_mix.py) |
+| SLVT share | at most 35% of cells | 17.2% | route-sp3 (check_vt_mix.py) |
 | Pin sides | fetch north, redirect and retire south, AHB and test west | as planned | route-rel11 (check_floorplan.py) |
-| Scan | 16 chains, 15 on clk and 1 on hclk | 16 chains, 4,707 flops, every chain shifts | route-rel11 (scan_shift.py) |
+| Scan | 16 chains, 15 on clk and 1 on hclk | 16 chains, 4,743 flops with 36 spare flops, every chain shifts | route-sp3 (scan_shift.py) |
 | Control outputs after reset | never unknown | no X or Z on the RTL or the final netlist | route-rel11 (four_state.py) |
 | Clock gating | gated registers clocked only when loaded | the checkpoint read-data gate pulses in exactly the 93 cycles due of 1,401 | clock_gates.py on the RTL |
-| Static IR drop | 3% per rail, of which the block's share is 1% | 0.71% on VDD (4.95 mV), 0.65% on VSS (4.53 mV), with the top's assumed M8 grid | signoff-rel11 |
-| Power | | 97.9 mW on the workload | signoff-rel11 |
+| Static IR drop | 3% per rail, of which the block's share is 1% | 0.76% on VDD (5.29 mV), 0.65% on VSS (4.54 mV), with the top's assumed M8 grid | signoff-sp3 |
+| Power | | 98.2 mW on the workload | signoff-sp3 |
 | Routing layers | signals M1 to M7, nothing on M8/M9 | signals on M2 to M7, no signal net above M7; routing and DRC pass | signoff-rel11 |
 | Coverage | 90% lines and branches | 100% of lines, 100% of branches | signoff-rel11 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 90% (18 of 20) in control | signoff-rel11 |
