@@ -23,8 +23,10 @@ signoff-sp3        ``make record-base NUM_CORES=6``: views, sign-off of ``signof
 signoff-eco-sp3    ``make record-eco``: ECO views, sign-off of ``signoff/bpu_eco.toml``, own checks
 =================  ==========================================================================
 
-``make record-base`` took 27 min 11 s beside the ECO revision and the
-first part of ``make record-eco``.
+``make final`` from the clock tree took 1 h 10 min on 7 threads, the
+trial mapping of the change included. ``make eco-revision`` took 16 min
+48 s, ``make record-base`` 27 min 11 s and ``make record-eco`` 25 min 29 s,
+the two sign-offs side by side.
 
 2 Base
 ======
@@ -69,3 +71,34 @@ and added, removed, moved or resized no cell. Its windowed route ran for
 613 s with no violation and changed none of the 52,222 nets that it held.
 ``make eco-frozen`` found M1 to M6 and V1 to V5 changed and held the other
 nine layers with no exception.
+
+signoff-eco-sp3 ended::
+
+   SIGNOFF PASS bpu_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+and every own check passed, ``check_eco_clock.py`` with the four spare flops
+on their base leaf. The frozen items passed with no exception::
+
+   clock_tree pass 0 changes
+   placement pass 0 changes
+   base_layers pass 0 changes
+   layer/V6 pass 0 changes
+   layer/M7 pass 0 changes
+
+and the sign-off counted 0 cells added, removed, resized or moved and 116
+nets rerouted. ``rtl`` and ``equiv`` proved the spare flops equal to the
+RTL's starvation count without a name. Setup is +14.5 ps at SS, hold
++13.9 / +11.4 / +3.4 ps at SS / TT / FF, with the worst hold on the base's
+path from ``scan_in[9]``, the IR drop 0.754% on VDD and the power 97.6 mW.
+The masks that the ECO revision changes are M1 to M6 and V1 to V5, and it
+shares every other layer, the base layers among them, with the base.
+
+4 Not done
+==========
+
+* The release run: one ``make signoff`` from a clean checkout of the
+  commit that holds these views, rows and keys, with no stage copied, and
+  ``signoff run --release`` on both configurations after it.
+* Hold at FF of at least 6 ps on every path: +3.1 ps in the base and
+  +3.4 ps in the ECO revision, both on ``scan_in[9]`` (listed in
+  ``signoff/pending``).

@@ -37,8 +37,8 @@ carries 678 spare cells in 31 regions (specification, section 7.6), and the
 ECO revision is a metal-only change that maps the starvation limit onto 43
 of them, leaves every cell of the base in its place and changes M1 to M6 and
 V1 to V5 only. On the spare layout sp3, the base ended in SIGNOFF PASS with
-its own checks passing (signoff-sp3), and the ECO revision's sign-off is
-recorded in [Release 1.2](runs/release_1_2.rst). The views, the `[frozen]`
+its own checks passing (signoff-sp3), and so did the metal-only ECO
+revision (signoff-eco-sp3), both recorded in [Release 1.2](runs/release_1_2.rst). The views, the `[frozen]`
 keys and `runs/signoff.csv` are sp3's. sp3 was not a clean build, and its
 worst hold at FF, +3.1 ps on `scan_in[9]`, is under the 6 ps aim and listed
 in `signoff/pending`. One `make signoff` from a clean checkout, with
@@ -81,7 +81,7 @@ is already the flat timing of the block.
 | Coverage | 90% lines and branches | 100% of lines, 100% of branches | signoff-rel11 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 90% (18 of 20) in control | signoff-rel11 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | signoff-rel11, release-rel11 |
-| ECO revision sign-off | SIGNOFF PASS, at most 300 cells added or moved | SIGNOFF PASS, and the release bars pass; 45 cells added, 21 removed, none moved or resized, and 60 flops renamed, which the sign-off counts as added (105 of 300); setup +8.7 ps at SS, hold +3.4 ps at FF, every input at least +12.1 ps at FF | signoff-eco-rel11, release-eco-rel11 |
+| ECO revision sign-off | SIGNOFF PASS, at most 300 cells added or moved, new flops on existing leaves and chains | SIGNOFF PASS as a metal-only change: 0 cells added, removed, moved or resized, 43 spares used, 116 nets rerouted, M1 to M6 and V1 to V5 changed; setup +14.5 ps at SS, hold +3.4 ps at FF | signoff-eco-sp3 |
 
 ## 3 Build and test
 
@@ -120,6 +120,9 @@ both revisions from a clean checkout, so the parts of rel11 stand for it.
 | `make eco-revision` on the base's final database | 17 min | eco-rel11 |
 | `make record-eco`: views, sign-off and own checks | 25 min | signoff-eco-rel11 |
 | `make signoff` on rel11's stage results, no stage rebuilt | 44 min 44 s, SIGNOFF PASS for `bpu` and `bpu_eco` | signoff-all-rel11 |
+| Base from the clock tree to its final database, with the trial mapping | 1 h 10 min on 7 threads | route-sp3 |
+| `make eco-revision`, metal-only | 16 min 48 s | eco-sp3 |
+| `make record-base` and `make record-eco`, side by side | 27 min 11 s and 25 min 29 s | signoff-sp3, signoff-eco-sp3 |
 
 ## 4 Release notes
 
