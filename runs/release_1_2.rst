@@ -1,6 +1,6 @@
-=====================================
+======================================
 Release 1.2, spare layout and sign-off
-=====================================
+======================================
 
 1 Runs
 ======
