@@ -151,8 +151,15 @@ export POST_CTS_TCL           = $(BPU_FLOW)/cts_post.tcl
 export SKIP_ANTENNA_REPAIR    = 1
 
 # The repair after global routing pads the port inputs by this much more
-# than the hold margin, the loss that the estimate hides there (ps)
-export BPU_PORT_HOLD_MARGIN   = 12
+# than the hold margin (ps): up to 15 ps that the estimate hides at the
+# die edge, and the drift of the port budgets' reference register. The
+# tree step takes the register nearest the mean arrival on the placement
+# estimate; on the extracted layout of sp3 that register (train.tail_up_q[6])
+# came 18.2 ps after the mean at FF, and sign-off, which takes the register
+# nearest the mean there, read hold from scan_in[9] 16.5 ps worse than the
+# flow: +3.1 ps. The routed ECO stage reads the ports against sign-off's
+# register (flow/eco_timing.tcl).
+export BPU_PORT_HOLD_MARGIN   = 30
 export PRE_GLOBAL_ROUTE_TCL   = $(BPU_FLOW)/grt_hold_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(BPU_FLOW)/grt_hold_post.tcl
 

@@ -35,12 +35,115 @@ foreach corner $corners {
 }
 
 # ------------------------------------------------------------------
+# Port budgets as sign-off resolves them
+# ------------------------------------------------------------------
+
+# The database's SDC names, for each clock, the register that the tree
+# step found nearest the mean clock arrival on the placement estimate.
+# Sign-off resolves the budgets again on the extracted layout, one
+# corner at a time, and takes the register nearest the mean there. On
+# route-sp3 the tree step's register (train.tail_up_q[6]) came 18.2 ps
+# after the mean at the fast corner, so the flow read hold from
+# scan_in[9] 16.5 ps better than sign-off did. The hold of each input
+# port's paths is read here against the register that sign-off takes:
+# the shift below is that register's latency less the SDC's.
+source /opt/signoff/sdc.tcl
+
+set bpu_port_refs  [dict create]
+set bpu_port_ports [dict create]
+set stream [open $::env(RESULTS_DIR)/5_route.sdc]
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^set_input_delay \S+ -clock \[get_clocks \{(\S+)\}\] -min .*-reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$} \
+            $line -> clock reference port]} {
+        if {[dict exists $bpu_port_refs $clock] && [dict get $bpu_port_refs $clock] ne $reference} {
+            error "ECO: the inputs of $clock name two reference registers"
+        }
+        dict set bpu_port_refs $clock $reference
+        dict lappend bpu_port_ports $clock $port
+    }
+}
+close $stream
+if {![dict size $bpu_port_refs]} {
+    error "ECO: 5_route.sdc has no input delay with a reference register"
+}
+
+set bpu_port_shift [dict create]
+dict for {clock reference} $bpu_port_refs {
+    lassign [::clock_arrival::measure $clock] name latencies means
+    set pin [sta::find_pin $reference]
+    if {$pin eq "" || ![dict exists $latencies $pin]} {
+        error "ECO: reference register $reference of $clock has no latency"
+    }
+    dict set bpu_port_ports $clock [get_ports [dict get $bpu_port_ports $clock]]
+    foreach corner $corners {
+        if {![dict exists $means $corner]} {
+            error "ECO: no mean arrival of $clock at $corner"
+        }
+        set mean [dict get $means $corner]
+        set nearest ""
+        dict for {other times} $latencies {
+            set off [expr {abs([dict get $times $corner] - $mean)}]
+            if {$nearest eq "" || $off < $best} {
+                set best $off
+                set nearest $other
+            }
+        }
+        set shift [expr {([dict get $latencies $nearest $corner] - [dict get $latencies $pin $corner]) * 1e12}]
+        dict set bpu_port_shift $clock $corner $shift
+        puts [format "ECO: %s inputs at %s: sign-off's register %s, %+.1f ps from the SDC's %s" $clock $corner \
+            [sta::get_full_name $nearest] $shift $reference]
+    }
+}
+
+# ------------------------------------------------------------------
 # Queries
 # ------------------------------------------------------------------
 
 proc bpu::ends {kind corner limit} {
     return [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max $limit]
+}
+
+# The worst hold path into a pin at a corner, the input ports' paths read
+# against sign-off's reference register: {slack path_end}. A path end is
+# stale once another search has run, so the worst search is run again last.
+proc bpu::hold_path {corner pin} {
+    set search [list -path_delay min -corner $corner -to $pin]
+    set path_end [lindex [find_timing_paths {*}$search] 0]
+    set worst [expr {$path_end eq "" ? 1e9 : [get_property $path_end slack]}]
+    set worst_search $search
+    dict for {clock ports} $::bpu_port_ports {
+        set shift [dict get $::bpu_port_shift $clock $corner]
+        if {$shift >= 0} {
+            continue
+        }
+        set port_search [list -path_delay min -corner $corner -from $ports -to $pin]
+        set port_end [lindex [find_timing_paths {*}$port_search] 0]
+        if {$port_end ne "" && [get_property $port_end slack] + $shift < $worst} {
+            set worst [expr {[get_property $port_end slack] + $shift}]
+            set worst_search $port_search
+        }
+    }
+    return [list $worst [lindex [find_timing_paths {*}$worst_search] 0]]
+}
+
+# Endpoints of input ports' paths under a limit, and the worst of them,
+# read against sign-off's reference register: {worst endpoints}
+proc bpu::port_holds {corner limit} {
+    set worst 1e9
+    set ends {}
+    dict for {clock ports} $::bpu_port_ports {
+        set shift [dict get $::bpu_port_shift $clock $corner]
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -from $ports \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$limit - $shift}]] {
+            set slack [expr {[get_property $path_end slack] + $shift}]
+            set worst [expr {min($worst, $slack)}]
+            if {$slack < $limit} {
+                lappend ends [get_full_name [get_property $path_end endpoint]]
+            }
+        }
+    }
+    return [list $worst $ends]
 }
 
 proc bpu::worst {kind corner {pin ""}} {
@@ -87,6 +190,10 @@ proc bpu::report {label} {
             $label $corner [bpu::worst max $corner] [llength [bpu::ends max $corner $::setup_target]] \
             $::setup_target [bpu::worst min $corner] [llength [bpu::ends min $corner $::hold_target]] \
             $::hold_target]
+        lassign [bpu::port_holds $corner $::hold_target] port_worst port_ends
+        puts [format "ECO %-7s %-4s input ports' hold WNS %s %5d under %g, against sign-off's reference register" \
+            $label $corner [expr {$port_worst < 1e9 ? [format "%7.1f ps" $port_worst] : "   none   "}] \
+            [llength $port_ends] $::hold_target]
     }
     set slews [bpu::clock_slews]
     puts [format "ECO %-7s worst clock-pin slew %.1f ps (%s), signal pins over %g ps: %d" $label \
@@ -103,6 +210,11 @@ set hold_ends {}
 foreach corner $corners {
     foreach path_end [bpu::ends min $corner $hold_target] {
         set pin [get_full_name [get_property $path_end endpoint]]
+        if {$pin ni $hold_ends} {
+            lappend hold_ends $pin
+        }
+    }
+    foreach pin [lindex [bpu::port_holds $corner $hold_target] 1] {
         if {$pin ni $hold_ends} {
             lappend hold_ends $pin
         }
@@ -192,7 +304,11 @@ proc bpu::worst_of {kind pin} {
     set worst 1e9
     set worst_corner ""
     foreach corner $::corners {
-        set slack [bpu::worst $kind $corner $pin]
+        if {$kind eq "min"} {
+            set slack [lindex [bpu::hold_path $corner $pin] 0]
+        } else {
+            set slack [bpu::worst $kind $corner $pin]
+        }
         if {$slack < $worst} {
             set worst $slack
             set worst_corner $corner
@@ -214,7 +330,7 @@ foreach name $hold_ends {
         if {$hold >= $hold_target} {
             break
         }
-        set path_end [lindex [find_timing_paths -path_delay min -corner $corner -to $end] 0]
+        set path_end [lindex [bpu::hold_path $corner $end] 1]
         set done 0
         foreach item [bpu::path_cells $path_end slack_max] {
             lassign $item inst setup
