@@ -151,15 +151,17 @@ export POST_CTS_TCL           = $(BPU_FLOW)/cts_post.tcl
 export SKIP_ANTENNA_REPAIR    = 1
 
 # The repair after global routing pads the port inputs by this much more
-# than the hold margin (ps): up to 15 ps that the estimate hides at the
-# die edge, and the drift of the port budgets' reference register. The
-# tree step takes the register nearest the mean arrival on the placement
-# estimate; on the extracted layout of sp3 that register (train.tail_up_q[6])
-# came 18.2 ps after the mean at FF, and sign-off, which takes the register
-# nearest the mean there, read hold from scan_in[9] 16.5 ps worse than the
-# flow: +3.1 ps. The routed ECO stage reads the ports against sign-off's
-# register (flow/eco_timing.tcl).
-export BPU_PORT_HOLD_MARGIN   = 30
+# than the hold margin, the loss that the estimate hides there (ps). The
+# port budgets' reference register drifts as well: the tree step takes
+# the register nearest the mean arrival on the placement estimate, and on
+# the extracted layout of sp3 that register came 18.2 ps after the mean
+# at FF, so sign-off read scan_in[9] 16.5 ps worse than the flow. The
+# routed ECO stage reads the ports against sign-off's register and
+# repairs them there (flow/eco_timing.tcl). A margin of 30 here (rel12)
+# kept every input above 12 ps at FF on the route, but moved the wiring
+# of a 89-load net in bank 0 from 308.7 to 322.7 ps of slew at FF, over
+# sign-off's 320 ps.
+export BPU_PORT_HOLD_MARGIN   = 12
 export PRE_GLOBAL_ROUTE_TCL   = $(BPU_FLOW)/grt_hold_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(BPU_FLOW)/grt_hold_post.tcl
 

@@ -228,7 +228,7 @@ foreach item [lrange [bpu::clock_slews] 0 4] {
     puts [format "ECO: clock pin %s %.1f ps" [lindex $item 1] [lindex $item 0]]
 }
 
-if {[llength $hold_ends] == 0 && $setup_count == 0} {
+if {[llength $hold_ends] == 0 && $setup_count == 0 && [llength $slew_pins] == 0} {
     puts "ECO: nothing to repair, the routed database is written unchanged"
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -385,6 +385,68 @@ foreach name $setup_names {
         }
     }
 }
+
+# ------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------
+
+# A net over the slew limit gets the next faster flavour of its driver,
+# which drives harder from the same layout, while the driver's own paths
+# keep the hold target and 5 ps. A swap that lowers the slew by less than
+# 5 ps is undone: on rel12's route a BUFx10 with 89 loads reached 322.7 ps
+# at FF, and its SLVT twin only 320.2 ps, the rest being the wire's.
+proc bpu::net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+set slew_drivers {}
+foreach pin $slew_pins {
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set name [get_full_name [get_cells -of_objects $driver]]
+        if {[list $name [get_full_name $net] [get_full_name $driver]] ni $slew_drivers} {
+            lappend slew_drivers [list $name [get_full_name $net] [get_full_name $driver]]
+        }
+    }
+}
+set slew_swapped 0
+foreach item $slew_drivers {
+    lassign $item name net_name driver_name
+    set inst [[ord::get_db_block] findInst $name]
+    while {1} {
+        set net [get_nets $net_name]
+        set slew [bpu::net_slew $net]
+        if {$slew <= $slew_limit} {
+            break
+        }
+        set hold [get_property [get_pins $driver_name] slack_min]
+        set cell [bpu::twin $inst faster]
+        if {$cell eq "" || $hold < $hold_target + 5.0} {
+            puts [format "ECO: net %s slew %.1f ps, its driver %s can't be sped up (hold %.1f ps)" $net_name $slew \
+                $name $hold]
+            break
+        }
+        set original [[$inst getMaster] getName]
+        replace_cell [get_cells $name] $cell
+        set after [bpu::net_slew [get_nets $net_name]]
+        if {$after > $slew - 5.0} {
+            # A net that its wire's resistance limits gains little
+            replace_cell [get_cells $name] [lindex [get_lib_cells $original] 0]
+            puts [format "ECO: net %s slew %.1f ps, a faster %s gives %.1f ps and is not kept" $net_name $slew \
+                $name $after]
+            break
+        }
+        dict set swapped $name 1
+        incr slew_swapped
+        puts [format "ECO: %s %s -> %s (slew on %s, %.1f -> %.1f ps)" $name $original [get_name $cell] $net_name \
+            $slew $after]
+    }
+}
+set slew_pins [bpu::slew_violators]
 
 puts "ECO: [dict size $swapped] cells swapped, [llength $hold_left] hold and [llength $setup_left] setup endpoints\
     left, [llength $slew_pins] slew pins left"
