@@ -162,6 +162,9 @@ export SKIP_ANTENNA_REPAIR    = 1
 # of a 89-load net in bank 0 from 308.7 to 322.7 ps of slew at FF, over
 # sign-off's 320 ps.
 export BPU_PORT_HOLD_MARGIN   = 12
+# Signal nets of more loads are split by the repair after global routing
+# (flow/grt_hold_pre.tcl)
+export BPU_GRT_MAX_FANOUT     = 64
 export PRE_GLOBAL_ROUTE_TCL   = $(BPU_FLOW)/grt_hold_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(BPU_FLOW)/grt_hold_post.tcl
 
