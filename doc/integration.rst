@@ -329,6 +329,12 @@ The worst input keeps +3.1 ps of hold slack at FF in sp3 (``scan_in[9]``
 into a weight register's scan input, signoff-sp3), less than the 6 ps that
 flat timing at the top can take from a block, where release 1.1 kept
 +11.8 ps (``scan_in[7]``, signoff-rel11). The item is open (section 11).
+The flow's repair read that input 16.5 ps better than the sign-off, since
+it measured the port budgets against the register that the tree step had
+found nearest the mean arrival, which came 18.2 ps late at FF once routed.
+The flow's last stage now reads the inputs against the register that the
+sign-off takes; in the build rel12a no input was under 12 ps there and the
+block's worst hold at FF was +8.6 ps, on an internal path.
 
 8 ECO revision
 ==============
@@ -555,9 +561,11 @@ what it means for the top.
      - The sign-off's hold check passes, but the path is under the 6 ps by
        which flat timing at the top can read hold inside a block worse than
        the block alone (section 7.3), so a flat run at the top may show it at
-       or below zero. The port-input hold margin of the global-route repair
-       did not reach this input in sp3. The item is listed in
-       ``signoff/pending``.
+       or below zero. The flow read this input 16.5 ps better than the
+       sign-off did (section 7.3); its last stage now reads the inputs as
+       the sign-off does, and the build rel12a kept +8.6 ps. The item is
+       listed in ``signoff/pending`` until views with at least 6 ps are
+       signed off.
    * - ECO end points at registers only
      - 72 weight-macro pins (``raddr_in``, ``ren_in``) that a change of the
        per-bank grant decode would change (design review V2)

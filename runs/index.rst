@@ -62,6 +62,8 @@ route-sp1    route      32           -4.4            not read   +6.7           0
 route-sp2    final      32           +2.5            0          +5.4           0         0          15,776 (56%)
 eco-sp2      final      32           +2.7            0          +5.6           0         0          15,776 (56%)
 route-sp3    final      32           +9.9            0          +7.3           0         0          15,886 (56%)
+rel12a       final      32           +9.9            0          +8.6           0         0          not read
+rel12b       final      32           +9.9            0          +8.6           0         0          15,893 (56%)
 ===========  =========  ===========  ==============  =========  =============  ========  =========  ============
 
 The cts-trial row is after the tree with propagated clocks and its own
@@ -188,6 +190,10 @@ route-sp2, eco-sp2 and route-sp3 are the flow's final reports. They are
 recorded in `Spare layout, first build <spares_sp1.html>`_, `Spare layout,
 second build <spares_sp2.html>`_ and `Spare layout, third build
 <spares_sp3.html>`_.
+
+rel12a, rel12b and rel13 are builds of the release 1.2 flow, read from
+the routed ECO stage after its swaps, and recorded in `Release 1.2
+<release_1_2.html>`_, sections 5 to 7.
 
 The run times of ``make signoff`` and of CI, the release notes of each
 version and the background of the open items are collected in `Run times

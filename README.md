@@ -32,21 +32,40 @@ placement were copied from run cl8, a clean checkout of 45a17df with the same
 stage hashes. The RTL is frozen at commit d01bfd7 (specification, section 13),
 and the ECO revision's change is `eco/rtl.patch` on it.
 
-Release 1.2 is built but its release run is still to be made. The base now
-carries 678 spare cells in 31 regions (specification, section 7.6), and the
-ECO revision is a metal-only change that maps the starvation limit onto 43
-of them, leaves every cell of the base in its place and changes M1 to M6 and
-V1 to V5 only. On the spare layout sp3, the base ended in SIGNOFF PASS with
-its own checks passing (signoff-sp3), and so did the metal-only ECO
-revision (signoff-eco-sp3), both recorded in [Release 1.2](runs/release_1_2.rst). The views, the `[frozen]`
-keys and `runs/signoff.csv` are sp3's. sp3 was not a clean build, and its
-worst hold at FF, +3.1 ps on `scan_in[9]`, is under the 6 ps aim and listed
-in `signoff/pending`. One `make signoff` from a clean checkout, with
-`--release` after it, is the next step. The spare builds are recorded in
+Release 1.2 is built but not released. The base carries 678 spare cells in
+31 regions (specification, section 7.6), and the ECO revision is a
+metal-only change that maps the starvation limit onto 43 of them, leaves
+every cell of the base in its place and changes M1 to M6 and V1 to V5 only.
+On the spare layout sp3, the base ended in SIGNOFF PASS with its own checks
+passing (signoff-sp3), and so did the metal-only ECO revision
+(signoff-eco-sp3). The views, the `[frozen]` keys and `runs/signoff.csv`
+are sp3's. sp3 was not a clean build, and its worst hold at FF, +3.1 ps on
+`scan_in[9]`, is under the 6 ps aim and listed in `signoff/pending`.
+
+The flow has changed since sp3, so a build of the current commit does not
+reproduce the committed views, and its sign-off fails `rebuilt` until the
+release run's views are committed:
+
+- The routed ECO stage reads every input's hold against the register that
+  the sign-off takes for the port budgets. The tree step's register had
+  drifted 18.2 ps late at FF by the end of sp3's route.
+- The repair after global routing splits nets of more than 80 loads.
+- The ECO stage tries a faster flavour on a driver whose net is over the
+  slew limit.
+
+rel12a, a clean build of fdbcadd, kept +8.6 ps of hold at FF, with no
+input under 12 ps in the flow's reading against the sign-off's register.
+It failed `electrical`: one BUFx10 net of 89 loads along bank 0 reached
+322.7 ps of slew at FF, against 320 ps. The fanout limit is the fix for
+that net, and its build, rel13, is recorded with the others in
+[Release 1.2](runs/release_1_2.rst), sections 4 to 7.
+
+The release run is still to be made: one `make signoff` from a clean
+checkout, then `--release`. The earlier builds are recorded in
 [Spare layout, first build](runs/spares_sp1.rst),
 [Spare layout, second build](runs/spares_sp2.rst) and
-[Spare layout, third build](runs/spares_sp3.rst), and run times, older
-releases and the background of the weaknesses in
+[Spare layout, third build](runs/spares_sp3.rst). Run times, older
+releases and the background of the weaknesses are in
 [Run times and release history](runs/history.rst).
 
 ## 2 Targets and results
@@ -120,6 +139,8 @@ both revisions from a clean checkout, so the parts of rel11 stand for it.
 | `make eco-revision` on the base's final database | 17 min | eco-rel11 |
 | `make record-eco`: views, sign-off and own checks | 25 min | signoff-eco-rel11 |
 | `make signoff` on rel11's stage results, no stage rebuilt | 44 min 44 s, SIGNOFF PASS for `bpu` and `bpu_eco` | signoff-all-rel11 |
+| `make signoff` from a clean checkout: base from synthesis to its sign-off verdict | 1 h 54 min on 8 threads, detailed route 49 min 54 s | rel12a |
+| `make views views-eco` from the global route: base to its views, and the ECO revision with its views | 1 h 23 min 37 s on 7 threads | rel12b |
 | Base from the clock tree to its final database, with the trial mapping | 1 h 10 min on 7 threads | route-sp3 |
 | `make eco-revision`, metal-only | 16 min 48 s | eco-sp3 |
 | `make record-base` and `make record-eco`, side by side | 27 min 11 s and 25 min 29 s | signoff-sp3, signoff-eco-sp3 |
@@ -145,6 +166,8 @@ Each weakness is given in one line below. The integration notes, section 11
 (Known weaknesses and open items), give the figures and the effect on the top.
 
 - Internal scan paths keep only +4.9 ps of hold at FF, +3.4 ps in the ECO revision (signoff-rel11, signoff-eco-rel11).
+- Two builds with the same global and detailed route (sp3, rel12b) gave different extracted parasitics: 308.7 and 322.7 ps of slew on one net at FF. The cause is not found.
+- A net of many loads can route on M2 and M3 in short steps with about twice the slew that the placement estimate gives (170 ps estimated, 322.7 ps extracted, rel12a). Only nets of more than 80 loads are split for it.
 - In release 1.1 the ECO revision renames 60 response-queue flops, which the sign-off counts as added and removed (signoff-eco-rel11); the base's synthesis now gives them the RTL's names.
 - The metal-only ECO rebuilds register inputs only, maps gates onto spares of the same function, inserts no repeaters and has no `hclk` spare flop (design review V2 to V5).
 - The SRAM macros have typical-only timing views and no layout, so macro timing, power and IR drop are estimates.
