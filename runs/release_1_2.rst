@@ -183,7 +183,12 @@ global-route repair then stood 23.9 ps short of setup at SS after 1,587
 iterations, against 1.4 ps without the limit; it was stopped. At 80 the
 limit takes only ``net8340`` (89 loads) and its neighbour of 86 loads.
 
-RESULT_REL13
+Its global-route repair found 3 fanout violations, the spare tie net of
+203 loads among them, which is held, and inserted 36 buffers in 18 nets
+for slew, capacitance and fanout together; the setup repair ended 1.5 ps
+short at SS with the flop's extra uncertainty, as rel12's did (1.4 ps), and
+196 hold buffers brought hold to +18.7 ps on the estimate. Its detailed
+route started on 8 threads.
 
 8 Not done
 ==========
