@@ -188,7 +188,18 @@ Its global-route repair found 3 fanout violations, the spare tie net of
 for slew, capacitance and fanout together; the setup repair ended 1.5 ps
 short at SS with the flop's extra uncertainty, as rel12's did (1.4 ps), and
 196 hold buffers brought hold to +18.7 ps on the estimate. Its detailed
-route started on 8 threads.
+route took 40 min 34 s on 8 threads and left 20,210, 3,402, 2,713 and 82
+markers after its first four passes and none at the end. The ECO
+revision and both views were written (``make views views-eco``).
+
+The routed ECO stage read ``net8340`` at 308.7 ps, under the 320 ps limit,
+hold at FF 3.6 ps before its 22 swaps and 7.3 ps after, and ``scan_in[9]``
+at 1.3 ps before and 5.6 ps after against sign-off's register. Every one
+of these figures repeats sp3's ECO stage to the digit, although rel13's
+route differs from sp3's, while rel12a and rel12b repeat each other's. So
+the difference lies in what the ECO stage reads rather than in the route,
+and its cause is still not found. rel13 was not signed off: its build
+ended too late to sign it off and record it here.
 
 8 Not done
 ==========
@@ -196,4 +207,6 @@ route started on 8 threads.
 * The release run: one ``make signoff`` from a clean checkout of the
   commit that holds the views, rows and keys, with no stage copied, and
   ``signoff run --release`` on both configurations after it.
-* The cause of the different extractions of one route (section 6).
+* The cause of the two sets of ECO-stage figures (sections 6 and 7).
+* The sign-off of rel13, whose flow reading leaves ``scan_in[9]`` at 5.6 ps
+  against sign-off's register, under 6 ps.

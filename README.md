@@ -57,7 +57,8 @@ rel12a, a clean build of fdbcadd, kept +8.6 ps of hold at FF, with no
 input under 12 ps in the flow's reading against the sign-off's register.
 It failed `electrical`: one BUFx10 net of 89 loads along bank 0 reached
 322.7 ps of slew at FF, against 320 ps. The fanout limit is the fix for
-that net, and its build, rel13, is recorded with the others in
+that net. Its build, rel13, routed clean, and its ECO stage read that net
+at 308.7 ps, but it has not been signed off. All three builds are recorded in
 [Release 1.2](runs/release_1_2.rst), sections 4 to 7.
 
 The release run is still to be made: one `make signoff` from a clean
@@ -166,7 +167,7 @@ Each weakness is given in one line below. The integration notes, section 11
 (Known weaknesses and open items), give the figures and the effect on the top.
 
 - Internal scan paths keep only +4.9 ps of hold at FF, +3.4 ps in the ECO revision (signoff-rel11, signoff-eco-rel11).
-- Two builds with the same global and detailed route (sp3, rel12b) gave different extracted parasitics: 308.7 and 322.7 ps of slew on one net at FF. The cause is not found.
+- The routed ECO stage read two different sets of figures for one net: 308.7 ps of slew at FF in sp3 and rel13, and 322.7 ps in rel12a and rel12b, although sp3 and rel12b share their route. The cause is not found.
 - A net of many loads can route on M2 and M3 in short steps with about twice the slew that the placement estimate gives (170 ps estimated, 322.7 ps extracted, rel12a). Only nets of more than 80 loads are split for it.
 - In release 1.1 the ECO revision renames 60 response-queue flops, which the sign-off counts as added and removed (signoff-eco-rel11); the base's synthesis now gives them the RTL's names.
 - The metal-only ECO rebuilds register inputs only, maps gates onto spares of the same function, inserts no repeaters and has no `hclk` spare flop (design review V2 to V5).
