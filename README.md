@@ -56,9 +56,10 @@ release run's views are committed:
 rel12a, a clean build of fdbcadd, kept +8.6 ps of hold at FF, with no
 input under 12 ps in the flow's reading against the sign-off's register.
 It failed `electrical`: one BUFx10 net of 89 loads along bank 0 reached
-322.7 ps of slew at FF, against 320 ps. The fanout limit is the fix for
-that net. Its build, rel13, routed clean, and its ECO stage read that net
-at 308.7 ps, but it has not been signed off. All three builds are recorded in
+322.7 ps of slew at FF, against 320 ps. The fanout limit of 80 is meant to
+split that net. Its build, rel13, routed clean, and its ECO stage read that
+net at 308.7 ps, but it has not been signed off, and the same figure also
+appeared in sp3 without the limit. All three builds are recorded in
 [Release 1.2](runs/release_1_2.rst), sections 4 to 7.
 
 The release run is still to be made: one `make signoff` from a clean
