@@ -19,7 +19,11 @@ RTL        ?= $(sort $(wildcard rtl/*.sv))
 # platform's config sets this list, so it is given on the command line
 DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's do-* targets name no prerequisites, so they run one at a
+# time (-j1) even under make -j: with the jobserver passed on, the fill
+# step ran beside the detailed route and read the routed database that the
+# folder held from an earlier build.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(BUILD)) \
        FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
        BPU_RTL_FILES="$(abspath $(RTL))" DONT_USE_CELLS='$(DONT_USE)'
@@ -169,6 +173,7 @@ grt: $(call stamp,grt,GRT)
 
 $(call stamp,route,ROUTE): | $(call stamp,grt,GRT)
 	$(call restart,7)
+	rm -f $(addprefix $(RESULTS)/,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
