@@ -162,12 +162,6 @@ export SKIP_ANTENNA_REPAIR    = 1
 # of a 89-load net in bank 0 from 308.7 to 322.7 ps of slew at FF, over
 # sign-off's 320 ps.
 export BPU_PORT_HOLD_MARGIN   = 12
-# Signal nets of more loads are split by the repair after global routing
-# (flow/grt_hold_pre.tcl). The limit takes only the two nets of 86 and 89
-# loads along bank 0: at 64 it split 24 nets, most of them the banks'
-# write-data broadcast, and the global-route repair then ended 23.9 ps
-# short of setup at SS, against 1.4 ps without it (rel13 at 64, stopped).
-export BPU_GRT_MAX_FANOUT     = 80
 export PRE_GLOBAL_ROUTE_TCL   = $(BPU_FLOW)/grt_hold_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(BPU_FLOW)/grt_hold_post.tcl
 

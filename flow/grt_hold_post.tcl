@@ -10,6 +10,3 @@ foreach item $::bpu_port_min_delays {
     eval set_input_delay $value $rest
 }
 puts "Timing: minimum input delay of [llength $::bpu_port_min_delays] ports restored"
-
-# The spare nets are free again for the ECO
-unset_dont_touch $::bpu_held_nets

@@ -22,20 +22,5 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 puts "Timing: minimum input delay of [llength $::bpu_port_min_delays] ports lowered by $::bpu_port_hold_margin ps for the repair"
 
-# A net of many loads spread along a bank is routed on M2 and M3 in short
-# steps, whose resistance the estimate does not see: on rel12 a BUFx10 with
-# 89 loads over 26 um read 170 ps of slew on the placement estimate and
-# 322.7 ps at FF on the extracted layout, over sign-off's 320 ps. The
-# repair of this stage splits every signal net of more loads than the
-# limit below. The spare cells' tie nets stay whole for the ECO, and are
-# held for the repair only (flow/grt_hold_post.tcl frees them).
-set_max_fanout $::env(BPU_GRT_MAX_FANOUT) [current_design]
-set ::bpu_held_nets [get_nets -quiet spares.*]
-if {[llength $::bpu_held_nets] == 0} {
-    error "grt_hold_pre: no spare tie net found"
-}
-set_dont_touch $::bpu_held_nets
-puts "Timing: fanout limited to $::env(BPU_GRT_MAX_FANOUT) for the repair, [llength $::bpu_held_nets] spare nets held"
-
 source $::env(BPU_FLOW)/setup.tcl
 bpu::fetch_ready_margin

@@ -6,7 +6,7 @@ bpu,core_area_um2,28170
 bpu,die_area_um2,29147.5
 bpu,excepted_endpoints,6242
 bpu,exceptions,8
-bpu,hold_slack_ns,0.003129
+bpu,hold_slack_ns,0.007327
 bpu,max_delays_ns,11.111
 bpu,period_ns,1.111
 bpu,power_mw,98.2176
@@ -22,7 +22,7 @@ bpu_eco,die_area_um2,29147.5
 bpu_eco,eco_cells_added_or_moved,0
 bpu_eco,excepted_endpoints,6250
 bpu_eco,exceptions,8
-bpu_eco,hold_slack_ns,0.003389
+bpu_eco,hold_slack_ns,0.007304
 bpu_eco,max_delays_ns,11.111
 bpu_eco,period_ns,1.111
 bpu_eco,power_mw,97.6013
