@@ -23,16 +23,14 @@ revision is described first. The ECO revision adds the training starvation
 limit of the Zambezi-BPU interface, section 10 (ECO revision), and is built
 from the base's routed database by a script (section 8).
 
-The figures in these notes come from the spare layout of release 1.2
-(sp3, Spare layout, third build): ``make final`` to the routed layout
-(route-sp3), then ``make record-base``, the full sign-off in ``func`` and
-``shift`` at SS, TT and FF with extracted parasitics (signoff-sp3). The ECO
-revision's figures come from ``make eco-revision`` and ``make record-eco``
-on that layout (eco-sp3, signoff-eco-sp3). sp3 was not a clean build: its
-synthesis, floorplan and placement are those of sp2 in the same build
-folder. The release run of 1.2, one ``make signoff`` from a clean checkout,
-is still to be made, and release 1.1 (commit abfda5c, run rel11) is the
-signed-off release until then. Every figure names the run that made it,
+The figures in these notes come from the release run of version 1.2
+(rel16): one ``make -j2 signoff SIGNOFF_RECORD=--record`` in a clean
+checkout, which built the base to its routed layout (route-rel16) and
+signed it off in ``func`` and ``shift`` at SS, TT and FF with extracted
+parasitics (signoff-rel16), then built the ECO revision on that layout
+(eco-rel16) and signed it off (signoff-eco-rel16). ``signoff run
+--release`` passed on both configurations (release-rel16,
+release-eco-rel16). Every figure names the run that made it,
 and every table whose title names a run is generated from that run's
 layout, reports and sign-off output (section 10.3).
 
@@ -307,7 +305,7 @@ column is the bound of one core period.
 .. include:: handoff/port_slack_func.rst
 
 The fetch and redirect inputs have the least setup margin at SS, +55.5 ps on
-``fetch_resp_ready`` and +72.2 ps on ``redirect_tag[3]`` (signoff-sp3). In
+``fetch_resp_ready`` and +72.2 ps on ``redirect_tag[3]`` (signoff-rel16). In
 release 1.1 ``redirect_tag[3]`` kept +18.3 ps (signoff-rel11). The same
 groups in ``shift`` are listed below.
 
@@ -325,16 +323,16 @@ constraints assume:
   clock arrival at the FF corner, which is the minimum input and output delay
   that the block's hold analysis assumes.
 
-The worst input keeps +3.1 ps of hold slack at FF in sp3 (``scan_in[9]``
-into a weight register's scan input, signoff-sp3), less than the 6 ps that
-flat timing at the top can take from a block, where release 1.1 kept
-+11.8 ps (``scan_in[7]``, signoff-rel11). The item is open (section 11).
-The flow's repair read that input 16.5 ps better than the sign-off, since
-it measured the port budgets against the register that the tree step had
-found nearest the mean arrival, which came 18.2 ps late at FF once routed.
-The flow's last stage now reads the inputs against the register that the
-sign-off takes; in the build rel12a no input was under 12 ps there and the
-block's worst hold at FF was +8.6 ps, on an internal path.
+The worst input keeps +7.4 ps of hold slack at FF (``scan_in[9]`` into a
+weight register's scan input, signoff-rel16), and +7.7 ps in the ECO
+revision (signoff-eco-rel16), more than the 6 ps that flat timing at the
+top can take from a block; the worst path inside the block keeps +7.3 ps
+in both. Release 1.1 kept +11.8 ps at the inputs (``scan_in[7]``,
+signoff-rel11). The flow's last stage reads each input against the
+register that the sign-off takes for the port budgets at each corner: the
+register that the tree step had found nearest the mean arrival came 18.2 ps
+late at FF once routed, and the flow had read the same input 16.5 ps better
+than the sign-off (sp3).
 
 8 ECO revision
 ==============
@@ -404,9 +402,9 @@ At most 300 cells may be added or moved, which is a goal of that sign-off.
 8.3 Change list
 ---------------
 
-The change list below comes from the ECO revision of the spare layout sp3
-(eco-sp3), signed off in signoff-eco-sp3. The script ran for 11 min 35 s
-on 8 threads, 10 min 13 s of it in the windowed route of the touched nets,
+The change list below comes from the ECO revision of the release run
+(eco-rel16), signed off in signoff-eco-rel16. The script ran for 14 min 1 s
+on 8 threads, 12 min 17 s of it in the windowed route of the touched nets,
 which ended with no violation and no unrouted net and changed none of the
 52,222 nets that it held. The new cone read +55.3 ps of setup at SS on the
 placement estimate, no hold delay cell was needed, and the longest touched
@@ -512,23 +510,23 @@ command:
 
 .. code-block:: text
 
-   python3 scripts/handoff_tables.py --run sp3 --layout-run route-sp3 \
-       --signoff-run signoff-sp3 --eco-run eco-sp3 \
+   python3 scripts/handoff_tables.py --run rel16 --layout-run route-rel16 \
+       --signoff-run signoff-rel16 --eco-run eco-rel16 \
        --variant-dir build/flow/results/asap7/bpu/base \
        --reports build/flow/reports/asap7/bpu/base \
        --signoff build/signoff/bpu
 
-   python3 scripts/handoff_tables.py --run sp3 --layout-run eco-sp3 \
-       --signoff-run signoff-eco-sp3 --eco-run eco-sp3 \
+   python3 scripts/handoff_tables.py --run rel16 --layout-run eco-rel16 \
+       --signoff-run signoff-eco-rel16 --eco-run eco-rel16 \
        --variant-dir build/flow/results/asap7/bpu/eco \
        --reports build/flow/reports/asap7/bpu/eco \
        --signoff build/signoff/bpu_eco --only scan_chains \
        --out doc/handoff/eco
 
-The tables in this version were written from the spare layout sp3, with
-the layout variant ``base`` and the output of signoff-sp3, and the ECO
+The tables in this version were written from the release run rel16, with
+the layout variant ``base`` and the output of signoff-rel16, and the ECO
 revision's chain table from the variant ``eco`` and the output of
-signoff-eco-sp3. The script checks that the layout
+signoff-eco-rel16. The script checks that the layout
 is the database that the sign-off read, and that the constraints have not
 changed since. It runs one OpenSTA session for each mode at SS and FF for the
 port slack (about a minute each on 4 threads). A missing or unreadable input
@@ -542,8 +540,8 @@ command from its variant and sign-off output into a folder of their own
 11 Known weaknesses and open items
 ==================================
 
-The views of this version come from the spare layout sp3 (signoff-sp3,
-signoff-eco-sp3). The items below are open for it. Each one is listed with its figure and
+The views of this version come from the release run rel16 (signoff-rel16,
+signoff-eco-rel16). The items below are open for it. Each one is listed with its figure and
 what it means for the top.
 
 .. list-table::
@@ -553,19 +551,20 @@ what it means for the top.
    * - Item
      - Figure
      - Effect and next step
-   * - Hold at FF under 6 ps
-     - +3.1 ps in the base from ``scan_in[9]`` into
-       ``datapath.bank[2].weight_bank.weight[40]`` (signoff-sp3); release 1.1
-       kept +4.9 ps on an internal scan path and +11.8 ps at the inputs
-       (signoff-rel11)
-     - The sign-off's hold check passes, but the path is under the 6 ps by
-       which flat timing at the top can read hold inside a block worse than
-       the block alone (section 7.3), so a flat run at the top may show it at
-       or below zero. The flow read this input 16.5 ps better than the
-       sign-off did (section 7.3); its last stage now reads the inputs as
-       the sign-off does, and the build rel12a kept +8.6 ps. The item is
-       listed in ``signoff/pending`` until views with at least 6 ps are
-       signed off.
+   * - Hold at FF near the 6 ps aim
+     - +7.3 ps on ``retire.history_row_q[0][17]`` into
+       ``train.tail_row_q[17]`` in both revisions, and +7.4 ps at the inputs
+       (``scan_in[9]``, signoff-rel16); release 1.1 kept +4.9 ps inside and
+       +11.8 ps at the inputs (signoff-rel11)
+     - Flat timing at the top can read hold inside a block up to 6 ps worse
+       than the block alone (section 7.3), which leaves 1.3 ps. A top that
+       balances its tree to the views' latency keeps that margin.
+   * - Slew of one wide net
+     - ``net8340``, a BUFx10 with 89 loads along bank 0, reaches 308.7 ps at
+       FF against the 320 ps limit (signoff-rel16)
+     - The margin is 11.3 ps. Splitting the net in the repair after global
+       routing took every signal pin under 300 ps but cost 1.5 ps of hold at
+       FF (rel15), so the release leaves it whole.
    * - ECO end points at registers only
      - 72 weight-macro pins (``raddr_in``, ``ren_in``) that a change of the
        per-bank grant decode would change (design review V2)

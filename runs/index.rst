@@ -64,6 +64,9 @@ eco-sp2      final      32           +2.7            0          +5.6           0
 route-sp3    final      32           +9.9            0          +7.3           0         0          15,886 (56%)
 rel12a       final      32           +9.9            0          +8.6           0         0          not read
 rel12b       final      32           +9.9            0          +8.6           0         0          15,893 (56%)
+rel13        final      32           +9.9            0          +7.3           0         0          15,886 (56%)
+rel15        final      32           +9.2            0          +5.8           0         0          15,889 (56%)
+rel16        final      32           +9.9            0          +7.3           0         0          15,886 (56%)
 ===========  =========  ===========  ==============  =========  =============  ========  =========  ============
 
 The cts-trial row is after the tree with propagated clocks and its own
@@ -191,9 +194,13 @@ recorded in `Spare layout, first build <spares_sp1.html>`_, `Spare layout,
 second build <spares_sp2.html>`_ and `Spare layout, third build
 <spares_sp3.html>`_.
 
-rel12a, rel12b and rel13 are builds of the release 1.2 flow, read from
-the routed ECO stage after its swaps, and recorded in `Release 1.2
-<release_1_2.html>`_, sections 5 to 7.
+rel12a, rel12b, rel13, rel15 and rel16 are builds of the release 1.2
+flow, read from the routed ECO stage after its swaps, and recorded in
+`Release 1.2 <release_1_2.html>`_, sections 5 to 11. rel12b and rel13 took
+their routed database from an earlier build in their folder (section 8 of
+that record): rel12b's figures are rel12a's route, and rel13's are sp3's.
+rel15 and rel16 are clean checkouts; rel16 is the release run of version
+1.2.
 
 The run times of ``make signoff`` and of CI, the release notes of each
 version and the background of the open items are collected in `Run times

@@ -6,13 +6,16 @@ Release 1.2, spare layout and sign-off
 ======
 
 Release 1.2 puts 678 spare cells into the base and builds the ECO revision
-by changing metal alone. Its layout is sp3, the third build of the spare
-layout (Spare layout, third build), in a clone of commit c0ff387 updated to
-30f5853 (base views) and 818de4f (ECO views and ``[frozen]`` keys) before
-the sign-offs. Neither update changed a stage hash. sp3 is not a clean
-build: its synthesis, floorplan and placement are those of sp2, in the same
-build folder. The release run, one ``make signoff`` from a clean checkout
-with no stage copied, is still to be made.
+by changing metal alone. Its release run is rel16 (section 11), one ``make
+-j2 signoff SIGNOFF_RECORD=--record`` in a clean checkout, with no stage
+copied, that ended in SIGNOFF PASS for both revisions and rebuilt the
+committed views exactly. rel16's route repeats that of sp3, the third build
+of the spare layout (Spare layout, third build), which sections 2 and 3
+describe. sp3 ran in a clone of commit c0ff387 updated to 30f5853 (base
+views) and 818de4f (ECO views and ``[frozen]`` keys) before the
+sign-offs; its synthesis, floorplan and placement were those of sp2, in the
+same build folder. Sections 4 to 10 record the builds between sp3 and the
+release run.
 
 =================  ==========================================================================
 Run                What ran
@@ -21,6 +24,11 @@ route-sp3          ``make final``: the clock tree to the final database
 eco-sp3            ``make eco-revision`` on the final database of sp3, then ``make eco-frozen``
 signoff-sp3        ``make record-base NUM_CORES=6``: views, sign-off of ``signoff/bpu.toml``, own checks
 signoff-eco-sp3    ``make record-eco``: ECO views, sign-off of ``signoff/bpu_eco.toml``, own checks
+rel16              ``make -j2 signoff SIGNOFF_RECORD=--record`` in a clean clone: both revisions built and signed off
+signoff-rel16      the base's sign-off and own checks within rel16
+signoff-eco-rel16  the ECO revision's sign-off and own checks within rel16
+release-rel16      ``signoff run signoff/bpu.toml --release`` on rel16's build
+release-eco-rel16  ``signoff run signoff/bpu_eco.toml --release`` on rel16's build
 =================  ==========================================================================
 
 ``make final`` from the clock tree took 1 h 10 min on 7 threads, the
@@ -148,16 +156,16 @@ views-eco`` rebuilt the global route onward in 1 h 23 min 37 s on 7
 threads, the ECO revision included (661 s, 43 spares, 114 nets touched).
 
 Its global route and detailed route repeated sp3's: the global-route
-database has the same checksum, and the detailed route left the same
-markers pass by pass (20,504, 3,310, 2,747, 94 ...). Its extracted
-parasitics differ from sp3's all the same: ``net8340`` reads 322.7 ps
-where sp3 read 308.7 ps, and hold at FF before the ECO 4.8 ps where sp3
-read 3.6 ps. The cause is not found; the extraction script and the
-routed stages are unchanged. The routed ECO stage read the same worst
-figures as in rel12a, whose global-route repair had started from other
-hold misses: hold at FF 4.8 ps before and 8.6 ps after its 11 swaps, 33
-pins over 300 ps of slew, and no input under 12 ps. The SLVT twin of ``net8340``'s driver gave 320.2 ps and was not kept. The base
-was not signed off again, since its ECO stage read rel12a's figures.
+database has the same checksum, the detailed route left the same markers
+pass by pass (20,504, 3,310, 2,747, 94 ...), and its ``5_2_route.odb``
+has the checksum of sp3's. Its fill step, however, ran beside the detailed
+route, not after it (section 8), and took the routed database that the
+folder still held from rel12a. So rel12b's ECO stage, final database and
+ECO revision are rel12a's route: its ECO stage read rel12a's figures,
+``net8340`` at 322.7 ps where sp3 read 308.7 ps, hold at FF 4.8 ps before
+its 11 swaps and 8.6 ps after, 33 pins over 300 ps of slew and no input
+under 12 ps. The SLVT twin of ``net8340``'s driver gave 320.2 ps and was
+not kept. The base was not signed off again.
 
 The ECO revision of rel12b was signed off on its own (eco-rel12b)::
 
@@ -192,21 +200,156 @@ route took 40 min 34 s on 8 threads and left 20,210, 3,402, 2,713 and 82
 markers after its first four passes and none at the end. The ECO
 revision and both views were written (``make views views-eco``).
 
-The routed ECO stage read ``net8340`` at 308.7 ps, under the 320 ps limit,
-hold at FF 3.6 ps before its 22 swaps and 7.3 ps after, and ``scan_in[9]``
-at 1.3 ps before and 5.6 ps after against sign-off's register. Every one
-of these figures repeats sp3's ECO stage to the digit, although rel13's
-route differs from sp3's, while rel12a and rel12b repeat each other's. So
-the difference lies in what the ECO stage reads rather than in the route,
-and its cause is still not found. rel13 was not signed off: its build
-ended too late to sign it off and record it here.
+Its fill step too ran beside the detailed route (section 8) and took the
+routed database that the folder held, which was rel12b's own detailed
+route, the same as sp3's. So rel13's final database is sp3's route with
+the current ECO stage, and the route with the fanout limit was never
+carried past ``5_2_route.odb``. That is why its ECO stage repeated sp3's:
+``net8340`` at 308.7 ps, under the 320 ps limit, hold at FF 3.6 ps before
+its 22 swaps and 7.3 ps after, and ``scan_in[9]`` at 1.3 ps before and
+5.6 ps after against sign-off's register. The ECO revision and both views
+were written (``make views views-eco``).
 
-8 Not done
-==========
+8 Cause of the two sets of ECO-stage figures
+============================================
 
-* The release run: one ``make signoff`` from a clean checkout of the
-  commit that holds the views, rows and keys, with no stage copied, and
-  ``signoff run --release`` on both configurations after it.
-* The cause of the two sets of ECO-stage figures (sections 6 and 7).
-* The sign-off of rel13, whose flow reading leaves ``scan_in[9]`` at 5.6 ps
-  against sign-off's register, under 6 ps.
+The route stage calls the flow once for ``do-5_2_route do-5_3_fillcell
+do-5_route``. Those targets name no prerequisite of each other, and a
+top-level ``make -j2`` passed its job slots down, so the fill step started
+with the detailed route and read whatever ``5_2_route.odb`` the folder
+held. The logs show it: in rel13 the fill log and ``5_route.odb`` are
+stamped 08:56, with the global route, and ``5_2_route.odb`` 09:36; in a
+clean folder (rel14, a clean clone of 88266c3 under ``make -j2``) the fill
+step stopped with ORD-0007, no routed database being there. sp3 and rel12a
+ran without ``-j`` and are sound; rel12b and rel13 are not.
+
+The extraction itself repeats: run again on rel13's routed database in a
+session of its own, it wrote a SPEF equal to the ECO stage's apart from its
+date line. The Makefile now runs the flow's steps one at a time (``-j1`` on
+the flow's make) and deletes the route stage's old outputs before it runs
+(f00b12d). rel14 was stopped.
+
+9 Sign-off of rel13
+===================
+
+rel13's views were committed (88266c3; the abstracts and the ``[frozen]``
+list were unchanged) and both revisions signed off in its clone with
+``make signoff NUM_CORES=7`` (signoff-rel13, signoff-eco-rel13, no rows
+recorded)::
+
+   SIGNOFF PASS bpu: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS bpu_eco: 31 passed; not applicable: antenna, levels, faults
+
+with every own check passing for both. ``frozen`` passed 16 of 16 items and
+``record`` 17 of 17 and 18 of 18. The worst hold at FF, read from the
+sign-off's path tables in ``func`` and ``shift``:
+
+==========================  ==========================  ==========================
+Figure                      signoff-rel13               signoff-eco-rel13
+==========================  ==========================  ==========================
+Setup WNS, SS / TT / FF     +14.6 / +183.3 / +241.4 ps  +14.5 / +179.5 / +240.9 ps
+Hold WNS, SS / TT / FF      +13.9 / +13.3 / +7.3 ps     +13.9 / +13.3 / +7.3 ps
+Worst hold at FF            ``retire.history_row_q``    the same path
+                            ``[0][17]`` into
+                            ``train.tail_row_q[17]``
+Worst input hold at FF      ``scan_in[9]``, +7.4 ps     ``scan_in[9]``, +7.7 ps
+Power on the workload       98.2 mW                     97.6 mW
+==========================  ==========================  ==========================
+
+So sp3's route with the current ECO stage keeps every hold path and every
+input above 6 ps at FF in both revisions. rel13 is not a release: its
+folder was copied, and its route came from another build.
+
+10 Build rel15
+==============
+
+rel15 is ``make -j2 signoff SIGNOFF_RECORD=--record`` in a clean clone of
+f00b12d, the flow with the fanout limit of 80 and the steps run one at a
+time. Its synthesis, floorplan, placement, tree and global route repeated
+rel13's (the same checksums up to ``5_1_grt.odb``), and this time its own
+detailed route (42 min 12 s) went on to the ECO stage. There the split of
+``net8340`` took every signal pin under 300 ps of slew, but hold at FF read
+2.6 ps before the swaps and 5.8 ps after, and ``scan_in[9]`` 4.4 ps
+against sign-off's register. Both sign-offs failed only ``rebuilt``, the
+committed views being rel13's, and read:
+
+==========================  ==========================  ==========================
+Figure                      signoff-rel15               signoff-eco-rel15
+==========================  ==========================  ==========================
+Setup WNS, SS / TT / FF     +15.5 / +180.6 / +241.1 ps  +15.1 / +180.9 / +241.1 ps
+Hold WNS, SS / TT / FF      +13.5 / +7.9 / +5.8 ps      +13.5 / +8.0 / +5.9 ps
+Worst hold at FF            ``spares.bank3.cell1`` into the same path
+                            ``train.head_row_q[140]``
+                            scan input
+Worst input hold at FF      ``scan_in[9]``, +6.4 ps     ``scan_in[9]``, +7.8 ps
+==========================  ==========================  ==========================
+
+So the limit moves the slew margin from 11 to over 20 ps but leaves a scan
+path under the 6 ps hold aim, while the route without it keeps 7.3 ps. The
+322.7 ps that the limit was meant for belongs to rel12a's route, made with
+a port-hold margin of 30 ps; with the margin at 12 ps the same net reads
+308.7 ps. The limit was withdrawn (6f109ca), and the release keeps the
+route of sp3.
+
+11 Release run rel16
+====================
+
+rel16 is ``make -j2 signoff SIGNOFF_RECORD=--record`` in a clean clone of
+f00b12d with the fanout limit withdrawn, the tree of 6f109ca. It ran side
+by side with rel15, each flow on 8 threads. Its global route has the
+checksum of sp3's, and its own detailed route took 43 min 4 s and left no
+violation. Synthesis to the final database took 1 h 15 min 33 s, the ECO
+revision 20 min 4 s after that, and the whole command 1 h 57 min 49 s::
+
+   SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS bpu_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+with every own check passing for both (the Makefile's summary: ``base
+pass``, ``eco pass``). ``rebuilt`` passed: the rebuilt views equal those
+committed from rel13 (88266c3), so rel16 repeats rel13's layout and
+figures. Both sign-offs wrote their rows of ``runs/signoff.csv``.
+Then ``signoff run --release`` ran on rel16's build for each configuration,
+side by side in 21 min 11 s (release-rel16, release-eco-rel16)::
+
+   SIGNOFF PASS bpu: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS bpu_eco: 31 passed; not applicable: antenna, levels, faults
+
+with ``record`` passing 17 of 17 and 18 of 18 items against the committed
+rows, the goals passing (IR share 0.755% and 0.754% against 1%, no ECO
+cell added or moved against 300) and nothing open in ``signoff/pending``.
+
+==============================  ===========================  ===========================
+Figure                          signoff-rel16                signoff-eco-rel16
+==============================  ===========================  ===========================
+Setup WNS, SS / TT / FF         +14.6 / +183.3 / +241.4 ps   +14.5 / +179.5 / +240.9 ps
+Hold WNS, SS / TT / FF          +13.9 / +13.3 / +7.3 ps      +13.9 / +13.3 / +7.3 ps
+Worst hold at FF                ``retire.history_row_q``     the same path
+                                ``[0][17]`` into
+                                ``train.tail_row_q[17]``
+Worst input hold at FF          ``scan_in[9]``, +7.4 ps      ``scan_in[9]``, +7.7 ps
+Worst signal slew at FF         308.7 ps (``_46947_/B``,     the same
+                                limit 320 ps)
+Clock-pin slew at TT            38.6 ps                      38.6 ps
+Port registers, SS / TT / FF    44.2 / 35.6 / 33.4 ps        44.2 / 35.4 / 33.3 ps
+Static IR drop, VDD / VSS       0.755% / 0.648%              0.754% / 0.647%
+Power on the workload           98.2 mW                      97.6 mW
+Placed cells                    53,811, of which 53,133      the same cells
+                                functional and 678 spares
+==============================  ===========================  ===========================
+
+The worst hold is the same in ``func`` and ``shift``. Every hold path and
+every input keeps more than 6 ps at FF in both revisions, which closes the
+hold item of sp3. The ECO revision used 43 of the 678 spares and added,
+removed, moved or resized no cell; the sign-off counted 116 nets rerouted.
+``frozen`` passed 16 of 16 items with no exception: clock tree, placement,
+base layers, and V0, V6 to V9, M7 to M9 and the pad layer unchanged. The
+ECO changes M1 to M6 and V1 to V5 only.
+
+12 Not done
+===========
+
+* The signal slew of ``net8340``, 89 loads along bank 0, keeps 11.3 ps to
+  the 320 ps limit at FF (section 10 shows what splitting it costs).
+* Only one release run was made. rel16's abstracts, timing models and
+  DEFs equal rel13's byte for byte (the GDS differs in its header's date),
+  but no second clean build of 6f109ca was made.

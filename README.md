@@ -19,12 +19,25 @@ which adds the training starvation limit, are built from one source tree.
 
 Weight banks lie along the north edge, checkpoint macros along the south edge
 and control at the west end, with flops in orange and spare cells in magenta
-(route-sp3).
+(rel16).
 
 ## 1 Status
 
-Release 1.1 (commit abfda5c) is the signed-off release. Both revisions ended in
-SIGNOFF PASS in `func` and `shift`, with the own checks passing (signoff-rel11,
+Release 1.2 is signed off. The base carries 678 spare cells in 31 regions
+(specification, section 7.6), and the ECO revision is a metal-only change
+that maps the starvation limit onto 43 of them, leaves every cell of the
+base in its place and changes M1 to M6 and V1 to V5 only, so both revisions
+share every other mask. Its release run rel16 is one `make -j2 signoff
+SIGNOFF_RECORD=--record` in a clean checkout, with no stage copied (1 h 57
+min 49 s): both revisions ended in SIGNOFF PASS in `func` and `shift`, the
+own checks passed, and the rebuilt views equal the committed ones
+(signoff-rel16, signoff-eco-rel16). `signoff run --release` then passed on
+both configurations (release-rel16, release-eco-rel16). Every hold path and
+every input keeps at least +7.3 ps at FF in both revisions. The whole
+release is recorded in [Release 1.2](runs/release_1_2.rst).
+
+Release 1.1 (commit abfda5c), the one before, also ended in
+SIGNOFF PASS for both revisions in `func` and `shift`, with the own checks passing (signoff-rel11,
 signoff-eco-rel11), and `signoff run --release` passed on both configurations
 (release-rel11, release-eco-rel11). The release run rel11 was not a clean
 build: it ran in a clone of commit 165ac97, but its synthesis, floorplan and
@@ -32,38 +45,7 @@ placement were copied from run cl8, a clean checkout of 45a17df with the same
 stage hashes. The RTL is frozen at commit d01bfd7 (specification, section 13),
 and the ECO revision's change is `eco/rtl.patch` on it.
 
-Release 1.2 is built but not released. The base carries 678 spare cells in
-31 regions (specification, section 7.6), and the ECO revision is a
-metal-only change that maps the starvation limit onto 43 of them, leaves
-every cell of the base in its place and changes M1 to M6 and V1 to V5 only.
-On the spare layout sp3, the base ended in SIGNOFF PASS with its own checks
-passing (signoff-sp3), and so did the metal-only ECO revision
-(signoff-eco-sp3). The views, the `[frozen]` keys and `runs/signoff.csv`
-are sp3's. sp3 was not a clean build, and its worst hold at FF, +3.1 ps on
-`scan_in[9]`, is under the 6 ps aim and listed in `signoff/pending`.
-
-The flow has changed since sp3, so a build of the current commit does not
-reproduce the committed views, and its sign-off fails `rebuilt` until the
-release run's views are committed:
-
-- The routed ECO stage reads every input's hold against the register that
-  the sign-off takes for the port budgets. The tree step's register had
-  drifted 18.2 ps late at FF by the end of sp3's route.
-- The repair after global routing splits nets of more than 80 loads.
-- The ECO stage tries a faster flavour on a driver whose net is over the
-  slew limit.
-
-rel12a, a clean build of fdbcadd, kept +8.6 ps of hold at FF, with no
-input under 12 ps in the flow's reading against the sign-off's register.
-It failed `electrical`: one BUFx10 net of 89 loads along bank 0 reached
-322.7 ps of slew at FF, against 320 ps. The fanout limit of 80 is meant to
-split that net. Its build, rel13, routed clean, and its ECO stage read that
-net at 308.7 ps, but it has not been signed off, and the same figure also
-appeared in sp3 without the limit. All three builds are recorded in
-[Release 1.2](runs/release_1_2.rst), sections 4 to 7.
-
-The release run is still to be made: one `make signoff` from a clean
-checkout, then `--release`. The earlier builds are recorded in
+The earlier builds are recorded in
 [Spare layout, first build](runs/spares_sp1.rst),
 [Spare layout, second build](runs/spares_sp2.rst) and
 [Spare layout, third build](runs/spares_sp3.rst). Run times, older
@@ -72,37 +54,37 @@ releases and the background of the weaknesses are in
 
 ## 2 Targets and results
 
-The table compares the targets with the results of the spare layout sp3 and
-its sign-off (signoff-sp3, signoff-eco-sp3) where they are given, and of
-release 1.1 elsewhere, all on the RTL of d01bfd7. `bpu` is one flat level, so the sign-off's timing
+The table compares the targets with the results of the release run rel16
+and its sign-offs (signoff-rel16, signoff-eco-rel16) where they are given,
+and of release 1.1 elsewhere, all on the RTL of d01bfd7. `bpu` is one flat level, so the sign-off's timing
 is already the flat timing of the block.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1111 ps (900 MHz) | WNS +14.6 ps, extracted parasitics; +183.3 ps at TT, +241.4 ps at FF | signoff-sp3 |
-| Fabric clock | 4 ns (250 MHz) | met | signoff-sp3 |
-| Hold at every corner | no violation | +13.9 ps at SS, +13.1 ps at TT, +3.1 ps at FF (`scan_in[9]`, under the 6 ps aim, listed) | signoff-sp3 |
-| Clock-pin slew at TT | at most 60 ps | 38.6 ps (`train.tail_row_q[206]`) | signoff-sp3 |
-| Port-register clocks | within 5% of the period of the tree's mean | 44.2 ps at SS, 35.6 ps at TT, 33.4 ps at FF against 55.6 ps; 0 of 194 over | signoff-sp3 |
+| Core clock, setup at SS with 5% OCV | 1111 ps (900 MHz) | WNS +14.6 ps, extracted parasitics; +183.3 ps at TT, +241.4 ps at FF | signoff-rel16 |
+| Fabric clock | 4 ns (250 MHz) | met | signoff-rel16 |
+| Hold at every corner | no violation | +13.9 ps at SS, +13.3 ps at TT, +7.3 ps at FF (`retire.history_row_q[0][17]` into `train.tail_row_q[17]`); every input at least +7.4 ps at FF (`scan_in[9]`) | signoff-rel16 |
+| Clock-pin slew at TT | at most 60 ps | 38.6 ps (`train.tail_row_q[206]`) | signoff-rel16 |
+| Port-register clocks | within 5% of the period of the tree's mean | 44.2 ps at SS, 35.6 ps at TT, 33.4 ps at FF against 55.6 ps; 0 of 194 over | signoff-rel16 |
 | Throughput | 1 fetch block per cycle | 1.000 | bench test=workload |
 | Direction latency | at most 4 cycles after the fetch | 4, asserted on every block | bench, all runs |
 | Resume after a redirect | at most 5 cycles | 5 at full rate, with a full queue or 64 blocks in flight; 6 after back-to-back redirects with the reserve spent (listed) | bench test=redirect, test=tagwrap, test=full_resume |
-| Placed standard cells | about 48,000 functional | 48,231 at placement (+0.5%), 53,133 after the tree, hold repair and routing; 678 spares (1.28%), fill, tap and decap counted apart | sp2 placement, route-sp3 (check_floorplan.py) |
+| Placed standard cells | about 48,000 functional | 48,231 at placement (+0.5%), 53,133 after the tree, hold repair and routing; 678 spares (1.28%), fill, tap and decap counted apart | sp2 placement, rel16 (check_floorplan.py) |
 | Synthesized cells | at most 1.5 times the plan | 49,109 (`synth_cells` in `runs/signoff.csv`) | signoff-rel11 |
 | SRAM macros | 13 | 13 (9 weight banks, 4 checkpoints) | route-rel11 (check_floorplan.py) |
 | Outline | 29,140 to 29,150 um2, 5:1 from 52% starting utilization | die 377.46 x 77.22 um (29,147 um2), core 375.30 x 75.06 um (5.00:1), 52.0% | signoff-rel11 (goals), route-rel11 |
-| SLVT share | at most 35% of cells | 17.2% | route-sp3 (check_vt_mix.py) |
+| SLVT share | at most 35% of cells | 17.2% | rel16 (check_vt_mix.py) |
 | Pin sides | fetch north, redirect and retire south, AHB and test west | as planned | route-rel11 (check_floorplan.py) |
-| Scan | 16 chains, 15 on clk and 1 on hclk | 16 chains, 4,743 flops with 36 spare flops, every chain shifts | route-sp3 (scan_shift.py) |
+| Scan | 16 chains, 15 on clk and 1 on hclk | 16 chains, 4,743 flops with 36 spare flops, every chain shifts | rel16 (scan_shift.py) |
 | Control outputs after reset | never unknown | no X or Z on the RTL or the final netlist | route-rel11 (four_state.py) |
 | Clock gating | gated registers clocked only when loaded | the checkpoint read-data gate pulses in exactly the 93 cycles due of 1,401 | clock_gates.py on the RTL |
-| Static IR drop | 3% per rail, of which the block's share is 1% | 0.76% on VDD (5.29 mV), 0.65% on VSS (4.54 mV), with the top's assumed M8 grid | signoff-sp3 |
-| Power | | 98.2 mW on the workload | signoff-sp3 |
+| Static IR drop | 3% per rail, of which the block's share is 1% | 0.76% on VDD (5.29 mV), 0.65% on VSS (4.54 mV), with the top's assumed M8 grid | signoff-rel16 |
+| Power | | 98.2 mW on the workload | signoff-rel16 |
 | Routing layers | signals M1 to M7, nothing on M8/M9 | signals on M2 to M7, no signal net above M7; routing and DRC pass | signoff-rel11 |
 | Coverage | 90% lines and branches | 100% of lines, 100% of branches | signoff-rel11 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 90% (18 of 20) in control | signoff-rel11 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | signoff-rel11, release-rel11 |
-| ECO revision sign-off | SIGNOFF PASS, at most 300 cells added or moved, new flops on existing leaves and chains | SIGNOFF PASS as a metal-only change: 0 cells added, removed, moved or resized, 43 spares used, 116 nets rerouted, M1 to M6 and V1 to V5 changed; setup +14.5 ps at SS, hold +3.4 ps at FF | signoff-eco-sp3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | signoff-rel16, release-rel16 |
+| ECO revision sign-off | SIGNOFF PASS, at most 300 cells added or moved, new flops on existing leaves and chains | SIGNOFF PASS as a metal-only change: 0 cells added, removed, moved or resized, 43 spares used, 116 nets rerouted, M1 to M6 and V1 to V5 changed; setup +14.5 ps at SS, hold +7.3 ps at FF | signoff-eco-rel16 |
 
 ## 3 Build and test
 
@@ -130,12 +112,17 @@ the integration notes, section 10 (Rebuilding). The stage targets are `synth`,
 then `eco-src`, `eco-synth`, `eco-revision` and `views-eco`. A stage is redone
 only when the content of its inputs changes.
 
-The measured wall times are listed below. One `make signoff` has not yet built
-both revisions from a clean checkout, so the parts of rel11 stand for it.
+The measured wall times are listed below. `make -j2 signoff` runs the base's
+sign-off beside the ECO revision's build once the base's final database is
+written.
 
 | Step | Wall time | Run |
 |---|---|---|
-| `.ci/run` on a clean checkout, against the 20 minutes that CI aims at | 11 min 15 s (675 s) | CI of the landing of a935cea |
+| `.ci/run` on a clean checkout, against the 20 minutes that CI aims at | 12 min 11 s (731 s) | CI of the landing of a792f85 |
+| `make -j2 signoff SIGNOFF_RECORD=--record` from a clean checkout: both revisions built, signed off and recorded | 1 h 57 min 49 s on 8 threads a flow step, beside another build | rel16 |
+| Within it: synthesis to the base's final database | 1 h 15 min 33 s, 43 min 4 s of it in the detailed route | rel16 |
+| Within it: the metal-only ECO revision after the base's final database | 20 min 4 s | rel16 |
+| `signoff run --release` on both configurations, side by side | 21 min 11 s | release-rel16, release-eco-rel16 |
 | Base to its final database (synthesis to placement taken from cl8) | 1 h 16 min, 46 min of it in the detailed route | rel11 |
 | `make record-base`: views, sign-off and own checks | 24 min | signoff-rel11 |
 | `make eco-revision` on the base's final database | 17 min | eco-rel11 |
@@ -148,6 +135,13 @@ both revisions from a clean checkout, so the parts of rel11 stand for it.
 | `make record-base` and `make record-eco`, side by side | 27 min 11 s and 25 min 29 s | signoff-sp3, signoff-eco-sp3 |
 
 ## 4 Release notes
+
+### 1.2 (tree of commit 6f109ca, on the RTL of 1.0)
+
+- 678 spare cells in 31 regions, and the ECO revision as a metal-only change: 43 spares used, no cell added, removed, moved or resized, 116 nets rerouted, M1 to M6 and V1 to V5 changed (signoff-eco-rel16).
+- The routed ECO stage reads each input's hold against the register that the sign-off takes for the port budgets: hold at FF +7.3 ps in both revisions and every input at least +7.4 ps, against +4.9 and +3.4 ps in release 1.1 (signoff-rel16, signoff-eco-rel16).
+- The flow's steps run one at a time under `make -j`, so the fill step no longer reads a routed database left from an earlier build.
+- One `make -j2 signoff` from a clean checkout builds and signs off both revisions (rel16).
 
 ### 1.1 (commit abfda5c, on the RTL of 1.0)
 
@@ -167,9 +161,8 @@ both revisions from a clean checkout, so the parts of rel11 stand for it.
 Each weakness is given in one line below. The integration notes, section 11
 (Known weaknesses and open items), give the figures and the effect on the top.
 
-- Internal scan paths keep only +4.9 ps of hold at FF, +3.4 ps in the ECO revision (signoff-rel11, signoff-eco-rel11).
-- The routed ECO stage read two different sets of figures for one net: 308.7 ps of slew at FF in sp3 and rel13, and 322.7 ps in rel12a and rel12b, although sp3 and rel12b share their route. The cause is not found.
-- A net of many loads can route on M2 and M3 in short steps with about twice the slew that the placement estimate gives (170 ps estimated, 322.7 ps extracted, rel12a). Only nets of more than 80 loads are split for it.
+- Hold at FF keeps +7.3 ps in both revisions, 1.3 ps above the 6 ps aim, and the worst input +7.4 ps (signoff-rel16, signoff-eco-rel16).
+- One BUFx10 net of 89 loads along bank 0 routes on M2 and M3 in short steps and reaches 308.7 ps of slew at FF, against the 320 ps limit (signoff-rel16). Splitting it at global route cost 1.5 ps of hold at FF (rel15), so it is left whole.
 - In release 1.1 the ECO revision renames 60 response-queue flops, which the sign-off counts as added and removed (signoff-eco-rel11); the base's synthesis now gives them the RTL's names.
 - The metal-only ECO rebuilds register inputs only, maps gates onto spares of the same function, inserts no repeaters and has no `hclk` spare flop (design review V2 to V5).
 - The SRAM macros have typical-only timing views and no layout, so macro timing, power and IR drop are estimates.
