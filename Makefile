@@ -261,7 +261,8 @@ ci-early: ci-place
 # ------------------------------------------------------------------
 
 # The project's own checks on the final database: targets, port-register
-# clocks, scan shift through every chain and the four-state reset run
+# clocks, scan shift through every chain, the four-state reset run and the
+# torn-capture reset run on the RTL
 CHECKS   := build/checks/$(VARIANT)
 VERDICTS := build/verdicts
 
@@ -275,6 +276,7 @@ checks-final: final
 	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.txt --out $(CHECKS)/scan_shift
 	$(PYTHON) scripts/four_state.py --rtl --out $(CHECKS)/four_state_rtl
 	$(PYTHON) scripts/four_state.py --netlist $(RESULTS)/6_final.v --out $(CHECKS)/four_state_final
+	$(PYTHON) scripts/reset_tear.py --rtl rtl --out $(CHECKS)/reset_tear
 	$(PYTHON) scripts/clock_gates.py --out $(CHECKS)/clock_gates
 	echo pass > $(VERDICTS)/$(VARIANT)-checks
 
@@ -446,7 +448,8 @@ $(call stamp,grt,GRT): | $(ECO_TRIAL_STAMP)
 
 # The own checks of checks-final on the revision, and its clock tree
 # against the base's. four_state.py reads only rtl/, so the ECO RTL's
-# reset run is made on its synthesized netlist.
+# four-state run is made on its synthesized netlist; the torn-capture run
+# reads the patched RTL copy.
 checks-eco: eco-revision
 	mkdir -p $(VERDICTS) && echo FAIL > $(VERDICTS)/eco-checks
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/6_final.def --config $(CONFIG) \
@@ -460,6 +463,7 @@ checks-eco: eco-revision
 	    --out $(ECO_CHECKS)/scan_shift
 	$(PYTHON) scripts/four_state.py --netlist $(ECO_RESULTS)/1_synth.v --out $(ECO_CHECKS)/four_state_synth
 	$(PYTHON) scripts/four_state.py --netlist $(ECO_RESULTS)/6_final.v --out $(ECO_CHECKS)/four_state_final
+	$(PYTHON) scripts/reset_tear.py --rtl $(ECO_SRC)/rtl --out $(ECO_CHECKS)/reset_tear
 	$(PYTHON) scripts/clock_gates.py --rtl $(ECO_SRC)/rtl --out $(ECO_CHECKS)/clock_gates
 	echo pass > $(VERDICTS)/eco-checks
 

@@ -141,9 +141,10 @@ if {$mode eq "flow"} {
 set_input_delay -clock clk -max 0 [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
 
-# rst_n is asserted asynchronously and only its release is synchronized,
-# so its paths into the reset synchronizer (and, with test_mode high,
-# straight to the core flops) are bounded by one core period.
+# rst_n is asserted asynchronously and lands on two two-flop synchronizers,
+# one that gates the ports and one that resets the core state, so its paths
+# into them (and, with test_mode high, straight to the core flops) are
+# bounded by one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # No removal or hold check against an asynchronous source
 set_false_path -hold -from [get_ports rst_n]

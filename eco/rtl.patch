@@ -4,7 +4,7 @@
 
 --- a/rtl/bpu.sv
 +++ b/rtl/bpu.sv
-@@ -158,6 +158,7 @@
+@@ -160,6 +160,7 @@
      .flush_tag          (flush_tag),
      .oldest_tag         (oldest_tag),
      .redirect_delivered (redirect_delivered),

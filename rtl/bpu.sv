@@ -58,12 +58,14 @@ module bpu #(
   // ==========================================================================
 
   logic core_rst_n;
+  logic ready_rst_n;
 
   bpu_reset_sync reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (core_rst_n),
+    .ready_rst_n (ready_rst_n)
   );
 
   // ==========================================================================
@@ -335,6 +337,7 @@ module bpu #(
   bpu_counters counters (
     .clk                (clk),
     .core_rst_n         (core_rst_n),
+    .ready_rst_n        (ready_rst_n),
     .scan_en            (scan_en),
     .ev_prediction      (deliver),
     .ev_low_conf        (deliver_low_conf),
@@ -383,11 +386,11 @@ module bpu #(
   // ==========================================================================
 
   // Redirect and retire are taken whenever the core is out of reset, so their
-  // ready outputs are the reset synchronizer flop itself.
-  assign fetch_ready        = fetch_ready_q & core_rst_n;
-  assign fetch_resp_valid   = resp_valid_q & core_rst_n;
-  assign redirect_ready     = core_rst_n;
-  assign retire_ready       = core_rst_n;
+  // ready outputs are the synchronizer's ready gate itself.
+  assign fetch_ready        = fetch_ready_q & ready_rst_n;
+  assign fetch_resp_valid   = resp_valid_q & ready_rst_n;
+  assign redirect_ready     = ready_rst_n;
+  assign retire_ready       = ready_rst_n;
   assign redirect_handshake = redirect_valid & redirect_ready;
 
   // Scan chains are stitched in the flow

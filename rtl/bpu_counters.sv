@@ -6,6 +6,7 @@
 module bpu_counters (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         ready_rst_n,
   input  logic         scan_en,
 
   // events
@@ -53,8 +54,10 @@ module bpu_counters (
   logic [1:0] train_drop_q;
   logic       core_ready_q;
 
+  // The ports take nothing once rst_n has fallen, and no event of the core's
+  // last cycles before the state reset is counted either
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !ready_rst_n) begin
       prediction_q    <= 1'b0;
       low_conf_q      <= 1'b0;
       redirect_q      <= 1'b0;

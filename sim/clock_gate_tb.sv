@@ -118,17 +118,15 @@ module clock_gate_tb;
   // Core reset as the gate sees it
   // ==========================================================================
 
-  // The synchronized reset is released at the second clk edge after rst_n
-  // rises, and asserted with rst_n
-  int release_edges = 0;
+  // The core state's reset is rst_n sampled at two clk edges: it is asserted
+  // at the second edge after rst_n falls and released at the second edge
+  // after rst_n rises. Until it is first known, the gates are not judged.
+  logic reset_sample1 = 1'bx;
+  logic reset_sample2 = 1'bx;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_edges <= 0;
-    end
-    else if (release_edges < 2) begin
-      release_edges <= release_edges + 1;
-    end
+  always @(posedge clk) begin
+    reset_sample1 <= rst_n;
+    reset_sample2 <= reset_sample1;
   end
 
   // ==========================================================================
@@ -239,13 +237,13 @@ module clock_gate_tb;
         end
       end
     end
-    checking            = 1'b1;
+    checking            = !$isunknown(reset_sample2);
     expected[cycle % 8] = 1'b0;
     window_edges        = 0;
     window_unknown      = 0;
 
     // Reset and shift open the gate for the edge closing this cycle
-    in_reset = rst_n !== 1'b1 || release_edges < 2;
+    in_reset = reset_sample2 !== 1'b1;
     reset_cycles += in_reset;
     shift_cycles += scan_en === 1'b1;
     if (in_reset || scan_en === 1'b1) begin
