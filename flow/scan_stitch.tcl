@@ -47,7 +47,8 @@ proc bpu::is_flop {inst} {
     return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
 
-# First stage of a synchronizer: named so, or fed by a flop of the other domain
+# First stage of a synchronizer: named so, fed by a flop of the other domain,
+# or fed by the asynchronous core reset rst_n
 proc bpu::first_stage {inst domain} {
     if {[string match *stage1_q* [$inst getName]]} {
         return 1
@@ -55,6 +56,9 @@ proc bpu::first_stage {inst domain} {
     set net [[$inst findITerm D] getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
         set driver [bpu::net_driver $net]
+        if {$driver eq [list port rst_n]} {
+            return 1
+        }
         if {[lindex $driver 0] ne "inst"} {
             return 0
         }
