@@ -172,8 +172,10 @@ are listed below with their length and what ``scan_out`` shows in ``shift``.
 
 .. include:: handoff/scan_chains.rst
 
-Every chain stays within one clock domain. The two flops of the core reset
-synchronizer stay out of the chains. The order of the flops in each chain is
+Every chain stays within one clock domain. The two asynchronously cleared
+flops of the core reset synchronizer stay out of the chains. The two flops
+that synchronize the core state's reset are scan flops, and no chain ends on
+the first of them. The order of the flops in each chain is
 given in the flow's chain report of each revision (``scan_chains.txt``),
 which is not yet among the hand-off views. In the ECO revision each of the
 four new flops joins one of the shortest core chains, so four core chains

@@ -45,7 +45,7 @@ redirect_valid        in    1      clk     610 ps in    redirect valid
 redirect_ready        out   1      clk     610 ps out   redirect ready
 redirect_tag          in    6      clk     610 ps in    tag of the block holding the mispredicted branch
 redirect_slot_mask    in    2      clk     610 ps in    corrected mask, up to and including the mispredicted branch
-redirect_taken        in    2      clk     610 ps in    corrected directions
+redirect_taken        in    2      clk     610 ps in    corrected directions, bits outside ``redirect_slot_mask`` ignored
 retire_valid          in    1      clk     610 ps in    retire valid
 retire_ready          out   1      clk     610 ps out   retire ready
 retire_tag            in    6      clk     610 ps in    tag of the retired block
@@ -125,7 +125,8 @@ Cycle  Event
 =====  =======================================================================
 
 Responses are delivered in acceptance order. With older responses waiting, a
-response is presented after them. A block with slot mask 00 still takes a tag
+response is presented in the cycle after the transfer of the one before it. A
+block with slot mask 00 still takes a tag
 and gets a response with both taken and low-confidence bits 0. The taken and
 low-confidence bits of a slot not on the predicted path are 0.
 
@@ -397,9 +398,14 @@ below. Where the order is free, the testbench must accept either outcome.
 --------------------
 
 While ``rst_n`` is low, and until its synchronized release, no core port
-takes a transfer and ``fetch_resp_valid`` is low. ``rst_n`` must stay low for
-at least four ``clk`` cycles with ``clk`` running. A core reset alone clears
-the following:
+takes a transfer and ``fetch_resp_valid`` is low, from the moment ``rst_n``
+falls. ``rst_n`` must stay low for at least four ``clk`` cycles with ``clk``
+running. The core state is reset through a synchronizer of its own, so its
+registers take their reset values at the third rising edge of ``clk`` after
+``rst_n`` falls (the fourth when ``rst_n`` falls inside the first edge's
+capture window), and no register holds a mix of its old and its reset value.
+Events after ``rst_n`` falls are not counted.
+A core reset alone clears the following:
 
 * the vectors, to zero,
 * every block in flight, whose responses are never delivered,
@@ -419,8 +425,9 @@ after ``fetch_ready`` rises.
 8.2 First accesses after a core reset
 -------------------------------------
 
-``redirect_ready`` and ``retire_ready`` rise a few cycles after the release,
-before ``fetch_ready``. A redirect taken before the first block is accepted is
+``redirect_ready`` and ``retire_ready`` rise at the synchronized release, the
+second rising edge of ``clk`` after ``rst_n`` rises (the third when ``rst_n``
+rises inside the first edge's capture window), before ``fetch_ready``. A redirect taken before the first block is accepted is
 dropped and counted, and a retire is ignored. The first fetch block accepted
 gets tag 0 and uses the ``CTRL`` and ``THRESHOLD`` values written at least 16
 ``hclk`` cycles before its acceptance. It sees zero vectors and zero weights,
@@ -449,8 +456,8 @@ The core ports keep running through a fabric reset, and the counters keep
 counting, since they live in the core domain. A transfer in the first
 ``hclk`` cycle after the release is taken. The fabric copies of the counters
 and of ``STATUS`` are reset, so a counter or ``STATUS`` read returns 0 for a
-few ``hclk`` cycles after the release (up to 6 in RTL simulation), until the
-next transfer from the core arrives. From 16 ``hclk`` cycles after the
+few ``hclk`` cycles after the release, until the next transfer from the core
+arrives. From 16 ``hclk`` cycles after the
 release, every read follows section 9.2.
 
 8.4 Both resets
@@ -501,7 +508,9 @@ above a word is taken as a word.
 
 ``CTRL`` and ``THRESHOLD`` reach the core within 16 ``hclk`` cycles of a
 write. ``STATUS`` and the counters show the core's value at most 16 ``hclk``
-cycles old. Both bounds hold while ``clk`` is at least as fast as ``hclk``.
+cycles old. Both windows are counted from the rising edge of ``hclk`` that
+ends the transfer's data phase. Both bounds hold while ``clk`` is at least as
+fast as ``hclk``.
 
 10 ECO revision
 ===============

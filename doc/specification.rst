@@ -479,12 +479,18 @@ There is no generated or divided clock.
 5.2 Resets
 ----------
 
-The core reset ``rst_n`` is active low. It is asserted asynchronously and
-released through a two-flop reset synchronizer (``bpu_reset_sync``). Every
-other core flop resets synchronously on the synchronized reset, so that it can
-be a scan flop, since the kit's scan flops have no reset pin. The ready outputs
-of the core ports are their flops ANDed with the synchronized reset, so they
-fall in the cycle in which ``rst_n`` falls.
+The core reset ``rst_n`` is active low and asserted asynchronously. It lands
+on two two-flop synchronizers in ``bpu_reset_sync``. The first is cleared by
+``rst_n`` at once and released on the second ``clk`` edge; the ready outputs
+of the core ports, and ``fetch_resp_valid``, are their flops ANDed with it, so
+they fall in the cycle in which ``rst_n`` falls. The second samples ``rst_n``
+on ``clk`` edges and is the synchronous reset of every other core flop, which
+can therefore be a scan flop (the kit's scan flops have no reset pin). That
+reset is asserted, as well as released, on a clock edge, so no flop samples a
+reset that changes inside its capture window and is left holding a mix of its
+old and its reset value. The port outputs rise when both synchronizers have
+released. The event registers of the counters also clear on the first, so no
+event after ``rst_n`` falls is counted.
 
 The fabric reset ``hresetn`` is released synchronously to ``hclk``, as
 AHB-Lite requires, and is used directly as the synchronous reset of every
@@ -629,16 +635,15 @@ included.
 
 Pins are placed by edge.
 
-===============  ====================================  ======================================
-Edge             Pins                                  Position
-===============  ====================================  ======================================
-North            fetch request and response            over the west control area, on M5
-North            ``clk``, ``rst_n``                    centre of the north edge, on M5
-South            redirect, retire                      over the west control area, on M5
-West             AHB-Lite, test                        full height, on M4
-West             ``hclk``, ``hresetn``                 centre of the west edge, on M4
+===============  ========================================  ======================================
+Edge             Pins                                      Position
+===============  ========================================  ======================================
+North            fetch request and response                over the west control area, on M5
+North            ``clk``, ``rst_n``                        centre of the north edge, on M5
+South            redirect, retire                          over the west control area, on M5
+West             AHB-Lite, test, ``hclk``, ``hresetn``     full height, in port order, on M4
 East             none
-===============  ====================================  ======================================
+===============  ========================================  ======================================
 
 7.5 Long nets and M6 trunks
 ---------------------------
@@ -832,8 +837,8 @@ and the hold delay goes on the local select branches.
 
 A port budget is the part of the period used outside the block, referenced to
 the mean clock arrival at the port registers in ``func``. Every output comes
-from a flop, and the ready outputs and ``fetch_resp_valid`` pass through one
-AND gate with the synchronized reset. The budgets are listed below.
+from a flop, and the ready outputs and ``fetch_resp_valid`` pass through the
+AND gates of the reset synchronizers' port gate. The budgets are listed below.
 
 ===========================  ==========  ===============  ====================
 Ports                        Clock       Outside (ps)     Inside (ps)
