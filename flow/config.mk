@@ -92,7 +92,10 @@ export PLACE_DENSITY          = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BPU_FLOW)/scan_stitch.tcl
 
 # Spare cells, MASTER:COUNT. The fetch_ready mix is the 1.1 starvation
-# change list with half as many again, its hold delay cells included.
+# change list with half as many again, its hold delay cells included, and
+# the functions that the change list of the present RTL adds to it (five
+# AND3, one each of OR5, NAND3, OAI22 and OA22) or needs more of (two OR2
+# and two AND4), again with half as many again.
 export BPU_SPARES_TIE         = TIELOx1_ASAP7_75t_L
 export BPU_SPARES_FETCH_READY = SDFHx1_ASAP7_75t_L:6 NAND2x1_ASAP7_75t_R:6 OA211x2_ASAP7_75t_R:6 \
                                 OA211x2_ASAP7_75t_SL:2 OR3x1_ASAP7_75t_R:6 INVx1_ASAP7_75t_R:6 \
@@ -101,7 +104,10 @@ export BPU_SPARES_FETCH_READY = SDFHx1_ASAP7_75t_L:6 NAND2x1_ASAP7_75t_R:6 OA211
                                 HB1xp67_ASAP7_75t_R:6 OA33x2_ASAP7_75t_R:2 OAI21x1_ASAP7_75t_R:2 \
                                 MAJx2_ASAP7_75t_R:2 OR2x2_ASAP7_75t_L:2 AND4x1_ASAP7_75t_R:2 \
                                 OA21x2_ASAP7_75t_SL:2 OA21x2_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 \
-                                BUFx2_ASAP7_75t_R:2 AO32x1_ASAP7_75t_SL:2
+                                BUFx2_ASAP7_75t_R:2 AO32x1_ASAP7_75t_SL:2 \
+                                AND3x1_ASAP7_75t_R:4 AND3x1_ASAP7_75t_SL:4 OR5x1_ASAP7_75t_L:2 \
+                                NAND3x1_ASAP7_75t_R:2 OAI22x1_ASAP7_75t_R:2 OA22x2_ASAP7_75t_R:2 \
+                                OR2x2_ASAP7_75t_R:1 AND4x1_ASAP7_75t_R:1
 # The bank and spread mixes hold the functions of the read-address select
 # decode (OAI21, OA21, NOR2, OR3) and the commonest of the base netlist
 export BPU_SPARES_BANK        = SDFHx1_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 \
