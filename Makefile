@@ -261,8 +261,8 @@ ci-early: ci-place
 # ------------------------------------------------------------------
 
 # The project's own checks on the final database: targets, port-register
-# clocks, scan shift through every chain, the four-state reset run and the
-# torn-capture reset run on the RTL
+# clocks, scan shift through every chain, the four-state reset run, and on
+# the RTL the torn-capture reset run and the fetch rate with training waiting
 CHECKS   := build/checks/$(VARIANT)
 VERDICTS := build/verdicts
 
@@ -277,6 +277,7 @@ checks-final: final
 	$(PYTHON) scripts/four_state.py --rtl --out $(CHECKS)/four_state_rtl
 	$(PYTHON) scripts/four_state.py --netlist $(RESULTS)/6_final.v --out $(CHECKS)/four_state_final
 	$(PYTHON) scripts/reset_tear.py --rtl rtl --out $(CHECKS)/reset_tear
+	$(PYTHON) scripts/train_rate.py --rtl rtl --out $(CHECKS)/train_rate
 	$(PYTHON) scripts/clock_gates.py --out $(CHECKS)/clock_gates
 	echo pass > $(VERDICTS)/$(VARIANT)-checks
 
@@ -464,6 +465,7 @@ checks-eco: eco-revision
 	$(PYTHON) scripts/four_state.py --netlist $(ECO_RESULTS)/1_synth.v --out $(ECO_CHECKS)/four_state_synth
 	$(PYTHON) scripts/four_state.py --netlist $(ECO_RESULTS)/6_final.v --out $(ECO_CHECKS)/four_state_final
 	$(PYTHON) scripts/reset_tear.py --rtl $(ECO_SRC)/rtl --out $(ECO_CHECKS)/reset_tear
+	$(PYTHON) scripts/train_rate.py --rtl $(ECO_SRC)/rtl --out $(ECO_CHECKS)/train_rate
 	$(PYTHON) scripts/clock_gates.py --rtl $(ECO_SRC)/rtl --out $(ECO_CHECKS)/clock_gates
 	echo pass > $(VERDICTS)/eco-checks
 
