@@ -9,6 +9,9 @@ namespace eval bpu {
     variable neighbour_reach   1
     variable route_iterations  30
     variable objects           [dict create]
+    # Highest routing layer of the ECO's nets. V6 and M7 to M9 above it
+    # are held as the base has them (ECO_HELD_LAYERS in the Makefile).
+    variable top_layer         M6
 }
 
 # ------------------------------------------------------------------
@@ -273,6 +276,39 @@ proc bpu::guides_of {net} {
     }]
 }
 
+# Guides with every routing layer above top_layer taken down by two
+# levels, to the next layer of the same direction, until it is no higher
+proc bpu::lower_guides {guides} {
+    variable top_layer
+    set tech [[ord::get_db] getTech]
+    set top [[$tech findLayer $top_layer] getRoutingLevel]
+    set lowered 0
+    set result {}
+    foreach guide $guides {
+        foreach field {0 1} {
+            set layer [lindex $guide $field]
+            if {$layer eq "NULL" || $layer eq ""} {
+                continue
+            }
+            set level [$layer getRoutingLevel]
+            if {$level > $top} {
+                while {$level > $top} {
+                    incr level -2
+                }
+                lset guide $field [$tech findRoutingLayer $level]
+                incr lowered
+            }
+        }
+        lappend result $guide
+    }
+    return [list $result $lowered]
+}
+
+# A net with a guide above top_layer, which the ECO must not reroute
+proc bpu::above_top {guides} {
+    return [expr {[lindex [bpu::lower_guides $guides] 1] > 0}]
+}
+
 # getGuides lists the newest guide first, so they are created in reverse
 proc bpu::set_guides {net guides} {
     variable guide_box
@@ -469,7 +505,9 @@ proc bpu::eco_route {touched_nets drc_report} {
         }
     }
 
-    # Guides of every net, and the gcells that they cover
+    # Guides of every net, and the gcells that they cover. The routed
+    # nets' guides above top_layer are taken down to it.
+    set lowered_guides 0
     set guides [dict create]
     set reach [dict create]
     foreach net [$block getNets] {
@@ -477,6 +515,10 @@ proc bpu::eco_route {touched_nets drc_report} {
             continue
         }
         set saved [bpu::guides_of $net]
+        if {$net in $routed_nets} {
+            lassign [bpu::lower_guides $saved] saved lowered
+            incr lowered_guides $lowered
+        }
         dict set guides $net $saved
         if {[llength $saved] > 0} {
             set boxes [lmap guide $saved {bpu::gcells {*}[lrange $guide 2 5]}]
@@ -546,6 +588,7 @@ proc bpu::eco_route {touched_nets drc_report} {
             incr current
         }
     }
+    puts "ECO route: $lowered_guides guide layers of the routed nets taken down to $::bpu::top_layer"
     set index 0
     foreach cluster $clusters {
         lassign $cluster box nets
@@ -601,9 +644,11 @@ proc bpu::eco_route {touched_nets drc_report} {
         dict for {net extent_boxes} $reach {
             lassign $extent_boxes extent boxes
             # A net that reaches out of the window stays held, since the
-            # router could not reach its pins outside to route it again
+            # router could not reach its pins outside to route it again,
+            # and so does one with guides above top_layer
             if {$near_extent eq "" || ![bpu::overlaps $extent $near_extent] || ![dict exists $frozen $net]
-                || [$net getSigType] eq "CLOCK" || ![bpu::inside $extent $window]} {
+                || [$net getSigType] eq "CLOCK" || ![bpu::inside $extent $window]
+                || [bpu::above_top [dict get $guides $net]]} {
                 continue
             }
             foreach guide_box $boxes {
