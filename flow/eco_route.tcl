@@ -9,8 +9,9 @@ namespace eval bpu {
     variable neighbour_reach   1
     variable route_iterations  30
     variable objects           [dict create]
-    # Highest routing layer of the ECO's nets. V6 and M7 to M9 above it
-    # are held as the base has them (ECO_HELD_LAYERS in the Makefile).
+    # Highest routing layer of the ECO's nets, for their guides and for the
+    # detailed router. V6 and M7 to M9 above it are held as the base has
+    # them (ECO_HELD_LAYERS in the Makefile).
     variable top_layer         M6
 }
 
@@ -676,7 +677,8 @@ proc bpu::eco_route {touched_nets drc_report} {
         }
         set report "[file rootname $drc_report]_window$index.rpt"
         file delete $report
-        set arguments [list -output_drc $report -droute_end_iter $route_iterations -verbose 1]
+        set arguments [list -output_drc $report -droute_end_iter $route_iterations -verbose 1 \
+            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::bpu::top_layer]
         if {$index > 0} {
             lappend arguments -no_pin_access
         }
