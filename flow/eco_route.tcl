@@ -620,6 +620,9 @@ proc bpu::eco_route {touched_nets drc_report} {
     # Route each window
     # ------------------------------------------------------------------
 
+    # The detailed router's layers end at top_layer
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::bpu::top_layer
+
     set released_all [dict create]
     set violations 0
     set reports {}
@@ -677,8 +680,7 @@ proc bpu::eco_route {touched_nets drc_report} {
         }
         set report "[file rootname $drc_report]_window$index.rpt"
         file delete $report
-        set arguments [list -output_drc $report -droute_end_iter $route_iterations -verbose 1 \
-            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::bpu::top_layer]
+        set arguments [list -output_drc $report -droute_end_iter $route_iterations -verbose 1]
         if {$index > 0} {
             lappend arguments -no_pin_access
         }
@@ -782,6 +784,7 @@ proc bpu::eco_route {touched_nets drc_report} {
         error "ECO route: $violations violations, [llength $unrouted] unrouted nets,\
             [llength $changed] frozen nets changed"
     }
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     return [dict create windows [llength $clusters] released [dict size $released_all] wires $wires \
         seconds $seconds]
 }
