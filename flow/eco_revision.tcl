@@ -26,12 +26,15 @@ set route [expr {![info exists ::env(BPU_ECO_ROUTE)] || $::env(BPU_ECO_ROUTE)}]
 
 namespace eval bpu {
     # Signature width: two uniform batches, then one biased low and one
-    # biased high, so that rarely true terms are still exercised
-    variable width        4096
-    variable mask         [expr {(1 << 4096) - 1}]
-    variable uniform      [expr {(1 << 2048) - 1}]
-    variable biased_low   [expr {((1 << 3072) - 1) ^ ((1 << 2048) - 1)}]
-    variable biased_high  [expr {((1 << 4096) - 1) ^ ((1 << 3072) - 1)}]
+    # biased high, so that rarely true terms are still exercised. With 4096
+    # patterns the rebuilt fetch_ready cone of rel18a equalled the ECO
+    # netlist on every pattern but not in every state: the sign-off's
+    # equivalence check and one bench run found the case.
+    variable width        65536
+    variable mask         [expr {(1 << 65536) - 1}]
+    variable uniform      [expr {(1 << 32768) - 1}]
+    variable biased_low   [expr {((1 << 49152) - 1) ^ ((1 << 32768) - 1)}]
+    variable biased_high  [expr {((1 << 65536) - 1) ^ ((1 << 49152) - 1)}]
     variable least_ones   16
     variable new_index    0
 }
