@@ -423,8 +423,9 @@ $(ECO_STAMPS)/revision-$(ECO_REVISION_ID): | $(BASE_FINAL) eco-synth
 eco-revision: $(ECO_STAMPS)/revision-$(ECO_REVISION_ID)
 
 # The change mapped onto the spares of the base after the clock tree,
-# without its route. The base is routed only when the new cone meets
-# setup at the slow corner there, since the routed base can't be resized.
+# without its route. The ECO revision is built only when the new cone
+# meets setup at the slow corner there, since the routed base can't be
+# resized. The base is routed and signed off either way.
 ECO_TRIAL_VARIANT := eco-trial
 ECO_TRIAL_RESULTS := $(BUILD)/results/asap7/bpu/$(ECO_TRIAL_VARIANT)
 ECO_TRIAL_ID      := $(shell $(HASH) --previous '$(CTS_ID) $(ECO_SYNTH_ID)' --section ECO \
@@ -445,7 +446,7 @@ $(ECO_TRIAL_STAMP): | $(call stamp,cts,CTS) eco-synth
 
 eco-trial: $(ECO_TRIAL_STAMP)
 
-$(call stamp,grt,GRT): | $(ECO_TRIAL_STAMP)
+$(ECO_STAMPS)/revision-$(ECO_REVISION_ID): | $(ECO_TRIAL_STAMP)
 
 # The own checks of checks-final on the revision, and its clock tree
 # against the base's. four_state.py reads only rtl/, so the ECO RTL's
