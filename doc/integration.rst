@@ -23,14 +23,18 @@ revision is described first. The ECO revision adds the training starvation
 limit of the Zambezi-BPU interface, section 10 (ECO revision), and is built
 from the base's routed database by a script (section 8).
 
-The figures in these notes come from the release run of version 1.2
-(rel16): one ``make -j2 signoff SIGNOFF_RECORD=--record`` in a clean
-checkout, which built the base to its routed layout (route-rel16) and
-signed it off in ``func`` and ``shift`` at SS, TT and FF with extracted
-parasitics (signoff-rel16), then built the ECO revision on that layout
-(eco-rel16) and signed it off (signoff-eco-rel16). ``signoff run
---release`` passed on both configurations (release-rel16,
-release-eco-rel16). Every figure names the run that made it,
+The figures in these notes come from build rel18a of version 1.3: ``make
+-j2 signoff`` in a clean checkout built the base to its routed layout
+(route-rel18a), and after its views were committed the base was signed off
+in ``func`` and ``shift`` at SS, TT and FF with extracted parasitics
+(signoff-rel18a), and ``signoff run --release`` passed (release-rel18a). A
+second clean build of the same commit, rel18b, wrote the same base layout
+and views byte for byte. The ECO revision built on that layout (eco-rel18a)
+failed its sign-off (signoff-eco-rel18a), and the present ECO script builds
+none on it (section 11). The ECO revision's views and the tables of
+section 8 are therefore still those of release 1.2, on that release's RTL
+and base (eco-rel16, signoff-eco-rel16). Every figure names the run that
+made it,
 and every table whose title names a run is generated from that run's
 layout, reports and sign-off output (section 10.3).
 
@@ -306,9 +310,9 @@ column is the bound of one core period.
 
 .. include:: handoff/port_slack_func.rst
 
-The fetch and redirect inputs have the least setup margin at SS, +55.5 ps on
-``fetch_resp_ready`` and +72.2 ps on ``redirect_tag[3]`` (signoff-rel16). In
-release 1.1 ``redirect_tag[3]`` kept +18.3 ps (signoff-rel11). The same
+The fetch and redirect inputs have the least setup margin at SS, +38.8 ps on
+``fetch_resp_ready`` and +75.2 ps on ``redirect_tag[5]`` (signoff-rel18a).
+Release 1.2 kept +55.5 ps on ``fetch_resp_ready`` (signoff-rel16). The same
 groups in ``shift`` are listed below.
 
 .. include:: handoff/port_slack_shift.rst
@@ -325,12 +329,12 @@ constraints assume:
   clock arrival at the FF corner, which is the minimum input and output delay
   that the block's hold analysis assumes.
 
-The worst input keeps +7.4 ps of hold slack at FF (``scan_in[9]`` into a
-weight register's scan input, signoff-rel16), and +7.7 ps in the ECO
-revision (signoff-eco-rel16), more than the 6 ps that flat timing at the
-top can take from a block; the worst path inside the block keeps +7.3 ps
-in both. Release 1.1 kept +11.8 ps at the inputs (``scan_in[7]``,
-signoff-rel11). The flow's last stage reads each input against the
+The worst input keeps +13.6 ps of hold slack at FF (``scan_in[7]`` into a
+checkpoint data register's scan input, signoff-rel18a), more than the 6 ps that flat timing at the top can take from a block. The
+worst path inside the block keeps only +1.0 ps at FF, from
+``datapath.bank[7].weight_bank.row_stage2[3]`` into the weight macro's
+``waddr_in[3]`` (section 11). Release 1.2 kept +7.4 ps at the inputs and
++7.3 ps inside (signoff-rel16). The flow's last stage reads each input against the
 register that the sign-off takes for the port budgets at each corner: the
 register that the tree step had found nearest the mean arrival came 18.2 ps
 late at FF once routed, and the flow had read the same input 16.5 ps better
@@ -349,9 +353,10 @@ changes at the ports apart from the forced ``fetch_ready`` drop of the
 Zambezi-BPU interface, section 10 (ECO revision).
 
 The change is made by changing metal and via layers alone, so that both
-revisions share every base-layer mask. The base carries 678 spare cells in
+revisions share every base-layer mask. The base carries 696 spare cells in
 31 regions for it (Zambezi-BPU specification, section 7.6): a cluster at
-the ``fetch_ready`` flop sized from the change list of release 1.1, a set
+the ``fetch_ready`` flop sized from the change lists of release 1.1 and of
+the present RTL, a set
 beside each weight bank's read-address pins, and a 30 um spread over the
 strip. Their count and regions are listed below.
 
@@ -370,9 +375,10 @@ added, removed, moved or resized, and the script stops if one would be.
 ``make signoff-eco`` then proves the result equivalent to the changed RTL
 and signs it off with the base's limits.
 
-Before the base is routed, ``make eco-trial`` maps the same change onto the
-spares of the base after the clock tree, without its route, and the base's
-route does not start unless the new cone meets setup at SS there.
+After the clock tree, ``make eco-trial`` maps the same change onto the
+spares of the base, without its route, and the ECO revision is not built
+unless the new cone meets setup at SS there. On the base of release 1.3
+the trial stops at -190.6 ps (rel18a, section 11).
 
 8.2 Frozen items
 ----------------
@@ -404,8 +410,9 @@ At most 300 cells may be added or moved, which is a goal of that sign-off.
 8.3 Change list
 ---------------
 
-The change list below comes from the ECO revision of the release run
-(eco-rel16), signed off in signoff-eco-rel16. The script ran for 14 min 1 s
+The change list below comes from the ECO revision of release 1.2
+(eco-rel16), signed off in signoff-eco-rel16, on that release's RTL and
+base; no ECO revision of the present base is signed off. The script ran for 14 min 1 s
 on 8 threads, 12 min 17 s of it in the windowed route of the touched nets,
 which ended with no violation and no unrouted net and changed none of the
 52,222 nets that it held. The new cone read +55.3 ps of setup at SS on the
@@ -425,7 +432,9 @@ below.
 ================
 
 The Makefile builds the hand-off views from a clean checkout, one set for the
-base revision and one for the ECO revision. They are listed below.
+base revision and one for the ECO revision. The committed ECO views are
+release 1.2's, since no ECO revision of the present base has passed its
+sign-off. They are listed below.
 
 =========  ===========================================================================
 View       Content
@@ -450,8 +459,10 @@ figure in the Liberty view that rests on a macro path is an estimate.
 off. The base revision is built and signed off first, and the ECO revision is
 then built on the base's final database and signed off with its own
 configuration. A failing sign-off or own check of one revision does not stop
-the others. Only a base build that ends without a final database leaves the
-ECO revision unbuilt, because the ECO script starts from that database. The run
+the others. A base build that ends without a final database leaves the ECO
+revision unbuilt, because the ECO script starts from that database, and so
+does an ECO trial after the tree that misses setup (section 8.1); the base
+is routed either way. The run
 ends with one line for each revision and exits non-zero when any part failed.
 The columns of that line are listed below.
 
@@ -512,8 +523,8 @@ command:
 
 .. code-block:: text
 
-   python3 scripts/handoff_tables.py --run rel16 --layout-run route-rel16 \
-       --signoff-run signoff-rel16 --eco-run eco-rel16 \
+   python3 scripts/handoff_tables.py --run rel18a --layout-run route-rel18a \
+       --signoff-run signoff-rel18a --eco-run eco-rel18a \
        --variant-dir build/flow/results/asap7/bpu/base \
        --reports build/flow/reports/asap7/bpu/base \
        --signoff build/signoff/bpu
@@ -525,10 +536,11 @@ command:
        --signoff build/signoff/bpu_eco --only scan_chains \
        --out doc/handoff/eco
 
-The tables in this version were written from the release run rel16, with
-the layout variant ``base`` and the output of signoff-rel16, and the ECO
-revision's chain table from the variant ``eco`` and the output of
-signoff-eco-rel16. The script checks that the layout
+The tables in this version were written from build rel18a, with the layout
+variant ``base`` and the output of signoff-rel18a, except the change list of
+section 8.3 and the ECO revision's chain table, which are still release
+1.2's (eco-rel16, signoff-eco-rel16), since no ECO revision of the present
+base has passed its sign-off. The script checks that the layout
 is the database that the sign-off read, and that the constraints have not
 changed since. It runs one OpenSTA session for each mode at SS and FF for the
 port slack (about a minute each on 4 threads). A missing or unreadable input
@@ -542,8 +554,9 @@ command from its variant and sign-off output into a folder of their own
 11 Known weaknesses and open items
 ==================================
 
-The views of this version come from the release run rel16 (signoff-rel16,
-signoff-eco-rel16). The items below are open for it. Each one is listed with its figure and
+The base views of this version come from build rel18a (signoff-rel18a);
+the ECO revision's are release 1.2's (signoff-eco-rel16). The items below
+are open for it. Each one is listed with its figure and
 what it means for the top.
 
 .. list-table::
@@ -553,20 +566,38 @@ what it means for the top.
    * - Item
      - Figure
      - Effect and next step
-   * - Hold at FF near the 6 ps aim
-     - +7.3 ps on ``retire.history_row_q[0][17]`` into
-       ``train.tail_row_q[17]`` in both revisions, and +7.4 ps at the inputs
-       (``scan_in[9]``, signoff-rel16); release 1.1 kept +4.9 ps inside and
-       +11.8 ps at the inputs (signoff-rel11)
+   * - ECO revision of the 1.3 base not signed off
+     - eco-rel18a: ``fetch.fetch_ready_q`` rebuilt with a wrong next state
+       (``equiv``, ``rtl``, ``gatesim`` test=full_resume) and setup at SS
+       -13.5 ps on 26 endpoints (signoff-eco-rel18a); with the present
+       script the trial stops at -190.6 ps into ``fetch.fetch_ready_q``
+       (rel18a)
+     - The ECO script chose base nets by signatures of 4,096 patterns,
+       which missed the difference; with 65,536 the cone is rebuilt from
+       69 spares, partly in spread regions, behind an input hold delay cell
+       on ``redirect_tag[0]``. The change's loads on base nets cost the
+       block 14.2 ps of setup on the placement estimate. Closing it needs
+       the spare mix or the base placement to change, or repeaters from
+       spares (design review V4); until then the ECO views are release
+       1.2's.
+   * - Hold at FF under the 6 ps aim
+     - +1.0 ps from ``datapath.bank[7].weight_bank.row_stage2[3]`` into the
+       weight macro's ``waddr_in[3]`` (signoff-rel18a); 13
+       endpoints under the routed ECO stage's 12 ps target, all inside the
+       block; the inputs keep at least +13.6 ps (``scan_in[7]``). Release
+       1.2 kept +7.3 ps inside (signoff-rel16)
      - Flat timing at the top can read hold inside a block up to 6 ps worse
-       than the block alone (section 7.3), which leaves 1.3 ps. A top that
-       balances its tree to the views' latency keeps that margin.
-   * - Slew of one wide net
-     - ``net8340``, a BUFx10 with 89 loads along bank 0, reaches 308.7 ps at
-       FF against the 320 ps limit (signoff-rel16)
-     - The margin is 11.3 ps. Splitting the net in the repair after global
-       routing took every signal pin under 300 ps but cost 1.5 ps of hold at
-       FF (rel15), so the release leaves it whole.
+       than the block alone (section 7.3), so these paths may fail there.
+       The routed ECO stage only swaps cells and found none on them that it
+       could slow; a step that adds delay cells on the routed base is the
+       next step.
+   * - Slew of one net
+     - 318.1 ps at FF on ``_80409_/A`` against the 320 ps limit
+       (signoff-rel18a); release 1.2 read 308.7 ps on its worst net
+       (signoff-rel16)
+     - The margin is 1.9 ps. The routed ECO stage could not speed up the
+       net's driver, and 38 signal pins stay over its 300 ps target
+       (rel18a).
    * - ECO end points at registers only
      - 72 weight-macro pins (``raddr_in``, ``ren_in``) that a change of the
        per-bank grant decode would change (design review V2)
@@ -575,10 +606,13 @@ what it means for the top.
        points first; the ECO sign-off's equivalence check would show the
        miss.
    * - Spares matched by function only
-     - a function that no spare has stops the ECO script (design review V3)
-     - The bank and spread sets hold 12 and 14 functions. A change whose
-       synthesis uses another function must be resynthesized onto the spare
-       functions, which the flow does not do.
+     - a function that no spare has stops the ECO script (design review V3);
+       it stopped rel17a, whose change list needed AND3, OR5, NAND3, OAI22
+       and OA22
+     - The bank and spread sets hold 12 and 14 functions, and the
+       ``fetch_ready`` set the functions of the present change list. A change
+       whose synthesis uses another function must be resynthesized onto the
+       spare functions, which the flow does not do.
    * - No repeaters from spares
      - a 275 um broadcast on one spare BUFx2 would reach about 380 ps of slew
        at SS (design review V4)
@@ -595,11 +629,11 @@ what it means for the top.
    * - SRAM macros without layout
      - empty GDS cells for all 13 macros
      - The GDS holds the macros as empty cells, and the sign-off's DRC and LVS
-       took them as black boxes by their LEF pins (signoff-rel11).
+       took them as black boxes by their LEF pins (signoff-rel18a).
    * - Power and IR drop of the macros
-     - 76.0 mW of the 97.9 mW are macro power (signoff-rel11)
+     - 76.0 mW of the 98.0 mW are macro power (signoff-rel18a)
      - The macro power rests on the platform's views and on the specification's
        macro figures, so the power and the IR drop are estimates.
    * - DRC coverage
-     - 61 of the die's 304 windows (signoff-rel11)
+     - 61 of the die's 304 windows (signoff-rel18a)
      - The sign-off samples the DRC windows. The router left no violation.

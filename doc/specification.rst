@@ -679,11 +679,15 @@ kinds of region, as listed below.
 ====================  =======  =========  ==========================================================
 Region                Count    Cells      Mix
 ====================  =======  =========  ==========================================================
-``fetch_ready``       1        78         the 1.1 change list, each master half as many again
+``fetch_ready``       1        96         the 1.1 change list, each master half as many again
                                           (rounded up): 6 SDFHx1, 6 NAND2x1, 8 OA211x2, 6 OR3x1,
                                           9 INVx1, 5 AO21x1, 5 OR4x1, 3 AOI211x1, 3 AOI21x1,
                                           6 HB1xp67, 2 each of OA33x2, OAI21x1, MAJx2, OR2x2,
-                                          AND4x1, AO32x1, NOR2x1, BUFx2 and 4 OA21x2
+                                          AND4x1, AO32x1, NOR2x1, BUFx2 and 4 OA21x2; and the
+                                          functions that the change list of the present RTL adds
+                                          or needs more of, half as many again: 8 AND3x1,
+                                          2 each of OR5x1, NAND3x1, OAI22x1 and OA22x2, 1 more
+                                          OR2x2 and 1 more AND4x1
 ``bank0``-``bank8``   9        20 each    1 SDFHx1, 2 NAND2x1, 2 NOR2x1, 2 INVx1, 1 AO21x1,
                                           2 OAI21x1, 2 OA21x2, 1 OR3x1, 1 AND2x2, 1 XNOR2x1,
                                           2 BUFx2, 2 HB1xp67
@@ -697,9 +701,9 @@ Each region also holds one TIELOx1, which is counted in its cells. The
 gates that were swapped to SLVT for setup in 1.1 have SLVT spares. A bank set
 holds the functions of the read-address select decode beside its bank
 (OAI21, OA21, NOR2 and OR3), and the bank and spread sets add the commonest
-functions of the base netlist (AND2, XNOR2 and AO221). In all there are 678
-spare cells in 31 regions, 36 of them scan flops. In the layout sp1 that is
-1.41% of the 48,219 functional placed cells, against a limit of 2%.
+functions of the base netlist (AND2, XNOR2 and AO221). In all there are 696
+spare cells in 31 regions, 36 of them scan flops. In the layout rel18a that
+is 1.32% of the 52,529 functional placed cells, against a limit of 2%.
 
 The regions are placed by query after the skip-IO global placement, before
 the final global placement and legalization. The ``fetch_ready`` cluster is
@@ -1023,9 +1027,11 @@ x 75.06 um. The outline of the frozen RTL is given in section 13.
 13 RTL freeze
 =============
 
-The RTL is frozen at commit d01bfd7, with ``HISTORY`` 32. From that commit
+The RTL was frozen at commit d01bfd7, with ``HISTORY`` 32. From that commit
 on, a change under ``rtl/`` needs a reason from a report, a review finding or
-a failing test, and its commit message gives it. The function checks,
+a failing test, and its commit message gives it. The one change since is
+commit c5be244, the core state's reset on a clock edge (section 5.2), which
+gives the same outline. The function checks,
 coverage included, run at every landing.
 
 The frozen netlist gives the outline below, at 5:1 and 52% starting

@@ -67,6 +67,9 @@ rel12b       final      32           +9.9            0          +8.6           0
 rel13        final      32           +9.9            0          +7.3           0         0          15,886 (56%)
 rel15        final      32           +9.2            0          +5.8           0         0          15,889 (56%)
 rel16        final      32           +9.9            0          +7.3           0         0          15,886 (56%)
+rel17a       CTS        32           not read        not read   not read       n/a       n/a        not read
+rel18a       final      32           +12.8           0          +1.0           0         0          15,828 (56%)
+rel18b       final      32           +12.8           0          +1.0           0         0          15,828 (56%)
 ===========  =========  ===========  ==============  =========  =============  ========  =========  ============
 
 The cts-trial row is after the tree with propagated clocks and its own
@@ -201,6 +204,12 @@ their routed database from an earlier build in their folder (section 8 of
 that record): rel12b's figures are rel12a's route, and rel13's are sp3's.
 rel15 and rel16 are clean checkouts; rel16 is the release run of version
 1.2.
+
+rel17a, rel18a and rel18b are builds of release 1.3 from clean checkouts,
+recorded in `Release 1.3 <release_1_3.html>`_. rel17a stopped in the ECO
+trial after the tree, with no spare for a function of the new change list.
+rel18a and rel18b, of the same commit, wrote the same final DEF, netlist
+and views; their rows are read from the routed ECO stage after its swaps.
 
 The run times of ``make signoff`` and of CI, the release notes of each
 version and the background of the open items are collected in `Run times

@@ -13,37 +13,51 @@ a separate fabric clock.
 The block is one flat level, `bpu`, implemented in ASAP7 as a 5:1 strip between
 instruction fetch (north) and decode (south), with 13 SRAM macros and about
 48,000 standard cells at a history length of 32. The base and the ECO revision,
-which adds the training starvation limit, are built from one source tree.
+which adds the training starvation limit, are built from one source tree;
+the ECO revision of release 1.3 is not signed off (section 1).
 
 ![Routed layout](runs/layout_final.png)
 
 Weight banks lie along the north edge, checkpoint macros along the south edge
 and control at the west end, with flops in orange and spare cells in magenta
-(rel16).
+(rel18a).
 
 ## 1 Status
 
-Release 1.2 is signed off. The base carries 678 spare cells in 31 regions
-(specification, section 7.6), and the ECO revision is a metal-only change
-that maps the starvation limit onto 43 of them, leaves every cell of the
-base in its place and changes M1 to M6 and V1 to V5 only, so both revisions
-share every other mask. Its release run rel16 is one `make -j2 signoff
-SIGNOFF_RECORD=--record` in a clean checkout, with no stage copied (1 h 57
-min 49 s): both revisions ended in SIGNOFF PASS in `func` and `shift`, the
-own checks passed, and the rebuilt views equal the committed ones
-(signoff-rel16, signoff-eco-rel16). `signoff run --release` then passed on
-both configurations (release-rel16, release-eco-rel16). Every hold path and
-every input keeps at least +7.3 ps at FF in both revisions. The whole
-release is recorded in [Release 1.2](runs/release_1_2.rst).
+Release 1.3 changes the core reset: the core state is now reset through a
+two-flop synchronizer of its own, asserted as well as released on a `clk`
+edge, while the ports still stop at once when `rst_n` falls (specification,
+section 5.2). In release 1.2 a counter read during a core reset could return
+a word torn between its old and its reset value; the project's own
+torn-capture run (`scripts/reset_tear.py`) fails on the RTL of 1.2 and
+passes on this one. The base was laid out again on the new RTL (c5be244)
+and signed off; the ECO revision built on it was not.
 
-Release 1.1 (commit abfda5c), the one before, also ended in
-SIGNOFF PASS for both revisions in `func` and `shift`, with the own checks passing (signoff-rel11,
-signoff-eco-rel11), and `signoff run --release` passed on both configurations
-(release-rel11, release-eco-rel11). The release run rel11 was not a clean
-build: it ran in a clone of commit 165ac97, but its synthesis, floorplan and
-placement were copied from run cl8, a clean checkout of 45a17df with the same
-stage hashes. The RTL is frozen at commit d01bfd7 (specification, section 13),
-and the ECO revision's change is `eco/rtl.patch` on it.
+The base was built twice from a clean checkout of e388742, by rel18a and
+rel18b, which wrote the same DEF, netlist and views byte for byte. Its views
+were committed from rel18a (aa07bbc), and in rel18a's tree the base then
+ended in SIGNOFF PASS with its own checks passing (signoff-rel18a), and
+`signoff run --release` passed (release-rel18a). Every hold path passes at
+every corner, but the worst one at FF keeps only +1.0 ps, into a weight
+macro's write address (section 5).
+
+**The ECO revision of release 1.3 is not signed off.** Built on rel18a's
+base with the ECO script of 601a137, it was a metal-only change on M1 to M6
+and V1 to V5, but its sign-off failed (signoff-eco-rel18a): the rebuilt
+`fetch.fetch_ready_q` has a next state that differs from the ECO RTL
+(`equiv`, `rtl`, and `gatesim` in test=full_resume), and setup at SS misses
+by 13.5 ps on 26 endpoints. The script chooses the base nets that the cone
+reuses by signatures of random patterns, and its own check over the same
+4,096 patterns had passed the cone. With 65,536 patterns
+(9516a9d) the trial on the base after the clock tree rebuilds the cone
+differently and stops at -190.6 ps of setup into that flop, so `make
+signoff` now builds and signs off the base and builds no ECO revision. The
+items stand in `signoff/pending`, and `views/eco` are still release 1.2's.
+The release is recorded in [Release 1.3](runs/release_1_3.rst).
+
+Release 1.2 (commit 9d661b6), the one before, was signed off from one clean
+build (rel16) with `signoff run --release` passing on both configurations;
+it is recorded in [Release 1.2](runs/release_1_2.rst).
 
 The earlier builds are recorded in
 [Spare layout, first build](runs/spares_sp1.rst),
@@ -54,37 +68,38 @@ releases and the background of the weaknesses are in
 
 ## 2 Targets and results
 
-The table compares the targets with the results of the release run rel16
-and its sign-offs (signoff-rel16, signoff-eco-rel16) where they are given,
-and of release 1.1 elsewhere, all on the RTL of d01bfd7. `bpu` is one flat level, so the sign-off's timing
-is already the flat timing of the block.
+The table compares the targets with the results of build rel18a and its
+sign-offs (signoff-rel18a, signoff-eco-rel18a), on the RTL of c5be244, where
+they are given, and of release 1.1 elsewhere. `bpu` is one flat level, so
+the sign-off's timing is already the flat timing of the block.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1111 ps (900 MHz) | WNS +14.6 ps, extracted parasitics; +183.3 ps at TT, +241.4 ps at FF | signoff-rel16 |
-| Fabric clock | 4 ns (250 MHz) | met | signoff-rel16 |
-| Hold at every corner | no violation | +13.9 ps at SS, +13.3 ps at TT, +7.3 ps at FF (`retire.history_row_q[0][17]` into `train.tail_row_q[17]`); every input at least +7.4 ps at FF (`scan_in[9]`) | signoff-rel16 |
-| Clock-pin slew at TT | at most 60 ps | 38.6 ps (`train.tail_row_q[206]`) | signoff-rel16 |
-| Port-register clocks | within 5% of the period of the tree's mean | 44.2 ps at SS, 35.6 ps at TT, 33.4 ps at FF against 55.6 ps; 0 of 194 over | signoff-rel16 |
-| Throughput | 1 fetch block per cycle | 1.000 | bench test=workload |
+| Core clock, setup at SS with 5% OCV | 1111 ps (900 MHz) | WNS +12.8 ps, extracted parasitics; +187.8 ps at TT, +245.0 ps at FF | signoff-rel18a |
+| Fabric clock | 4 ns (250 MHz) | met | signoff-rel18a |
+| Hold at every corner | no violation | +24.1 ps at SS, +13.4 ps at TT, +1.0 ps at FF (`datapath.bank[7].weight_bank.row_stage2[3]` into the macro pin `waddr_in[3]`, listed); the endpoints whose worst path starts at an input keep at least +13.6 ps at FF (`scan_in[7]`) | signoff-rel18a |
+| Clock-pin slew at TT | at most 60 ps | 41.2 ps (`datapath.checkpoint.quarter[0].data_q[182]`) | signoff-rel18a |
+| Port-register clocks | within 5% of the period of the tree's mean | 47.9 ps at SS, 37.7 ps at TT, 32.6 ps at FF against 55.6 ps; 0 of 195 over | signoff-rel18a |
+| Throughput | 1 fetch block per cycle | base 1.000, also with a training request always waiting; ECO revision 1.000 only with no training request waiting, since its workload window runs with `TRAIN_EN` at 0, and 0.941 (56,471 blocks in 60,000 cycles, `fetch_ready` low one cycle in 17) with a training request always waiting | bench test=workload; train_rate.py in the own checks of signoff-rel18a (base) and of signoff-eco-rel18a (ECO RTL) |
 | Direction latency | at most 4 cycles after the fetch | 4, asserted on every block | bench, all runs |
 | Resume after a redirect | at most 5 cycles | 5 at full rate, with a full queue or 64 blocks in flight; 6 after back-to-back redirects with the reserve spent (listed) | bench test=redirect, test=tagwrap, test=full_resume |
-| Placed standard cells | about 48,000 functional | 48,231 at placement (+0.5%), 53,133 after the tree, hold repair and routing; 678 spares (1.28%), fill, tap and decap counted apart | sp2 placement, rel16 (check_floorplan.py) |
-| Synthesized cells | at most 1.5 times the plan | 49,109 (`synth_cells` in `runs/signoff.csv`) | signoff-rel11 |
+| Placed standard cells | about 48,000 functional | 52,529 after the tree, hold repair and routing (+9.4%); 696 spares (1.32%), fill, tap and decap counted apart | rel18a (check_floorplan.py) |
+| Synthesized cells | at most 1.5 times the plan | 48,456 (`synth_cells` in `runs/signoff.csv`) | signoff-rel18a |
 | SRAM macros | 13 | 13 (9 weight banks, 4 checkpoints) | route-rel11 (check_floorplan.py) |
-| Outline | 29,140 to 29,150 um2, 5:1 from 52% starting utilization | die 377.46 x 77.22 um (29,147 um2), core 375.30 x 75.06 um (5.00:1), 52.0% | signoff-rel11 (goals), route-rel11 |
-| SLVT share | at most 35% of cells | 17.2% | rel16 (check_vt_mix.py) |
+| Outline | 29,140 to 29,150 um2, 5:1 from 52% starting utilization | die 377.46 x 77.22 um (29,147 um2), core 375.30 x 75.06 um (5.00:1), 51.9% | signoff-rel18a (goals), rel18a (check_floorplan.py) |
+| SLVT share | at most 35% of cells | 19.0% | rel18a (check_vt_mix.py) |
 | Pin sides | fetch north, redirect and retire south, AHB and test west | as planned | route-rel11 (check_floorplan.py) |
-| Scan | 16 chains, 15 on clk and 1 on hclk | 16 chains, 4,743 flops with 36 spare flops, every chain shifts | rel16 (scan_shift.py) |
-| Control outputs after reset | never unknown | no X or Z on the RTL or the final netlist | route-rel11 (four_state.py) |
-| Clock gating | gated registers clocked only when loaded | the checkpoint read-data gate pulses in exactly the 93 cycles due of 1,401 | clock_gates.py on the RTL |
-| Static IR drop | 3% per rail, of which the block's share is 1% | 0.76% on VDD (5.29 mV), 0.65% on VSS (4.54 mV), with the top's assumed M8 grid | signoff-rel16 |
-| Power | | 98.2 mW on the workload | signoff-rel16 |
-| Routing layers | signals M1 to M7, nothing on M8/M9 | signals on M2 to M7, no signal net above M7; routing and DRC pass | signoff-rel11 |
-| Coverage | 90% lines and branches | 100% of lines, 100% of branches | signoff-rel11 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 90% (18 of 20) in control | signoff-rel11 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | signoff-rel16, release-rel16 |
-| ECO revision sign-off | SIGNOFF PASS, at most 300 cells added or moved, new flops on existing leaves and chains | SIGNOFF PASS as a metal-only change: 0 cells added, removed, moved or resized, 43 spares used, 116 nets rerouted, M1 to M6 and V1 to V5 changed; setup +14.5 ps at SS, hold +7.3 ps at FF | signoff-eco-rel16 |
+| Scan | 16 chains, 15 on clk and 1 on hclk | 16 chains, 4,747 flops with 36 spare flops, every chain shifts | rel18a (scan_shift.py) |
+| Control outputs after reset | never unknown | no X or Z on the RTL or the final netlist | rel18a (four_state.py) |
+| Counter reads during a core reset | the value from before the reset or the reset value (interface, section 7) | no read of 2,584 returned a torn capture in 32 resets dropped mid-cycle, 10 with a mailbox load at the second edge; the RTL of 1.2 returned it 30 times | rel18a (reset_tear.py) |
+| Clock gating | gated registers clocked only when loaded | the checkpoint read-data gate pulses in exactly the 90 cycles due of 1,400 | rel18a (clock_gates.py on the RTL) |
+| Static IR drop | 3% per rail, of which the block's share is 1% | 0.82% on VDD (5.71 mV), 0.68% on VSS (4.72 mV), with the top's assumed M8 grid | signoff-rel18a |
+| Power | | 98.0 mW on the workload | signoff-rel18a |
+| Routing layers | signals M1 to M7, nothing on M8/M9 | signals on M2 to M7, no signal net above M7; routing and DRC pass | signoff-rel18a |
+| Coverage | 90% lines and branches | 100% of lines, 100% of branches | signoff-rel18a |
+| Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 90% (18 of 20) in control | signoff-rel18a |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | signoff-rel18a, release-rel18a |
+| ECO revision sign-off | SIGNOFF PASS, at most 300 cells added or moved, new flops on existing leaves and chains | **not met**: SIGNOFF FAIL, 26 checks passed; `equiv`, `rtl` and `gatesim` find `fetch.fetch_ready_q` wrong, setup at SS -13.5 ps; metal-only, 0 cells added, removed, moved or resized, 54 spares used, M1 to M6 and V1 to V5 changed. With the script's present signatures no revision is built (trial -190.6 ps) | signoff-eco-rel18a, rel18a's trial of 9516a9d |
 
 ## 3 Build and test
 
@@ -118,7 +133,13 @@ written.
 
 | Step | Wall time | Run |
 |---|---|---|
-| `.ci/run` on a clean checkout, against the 20 minutes that CI aims at | 12 min 11 s (731 s) | CI of the landing of a792f85 |
+| `.ci/run` on a clean checkout, against the 20 minutes that CI aims at | 13 min 10 s (790 s) | CI of the landing of 9d661b6 |
+| `make -j2 signoff SIGNOFF_RECORD=--record` from a clean checkout: the base built and signed off (28 of 29, the committed views being 1.2's), the ECO revision built and stopped at `check-eco-frozen` | 1 h 49 min 1 s on 8 threads a flow step, beside rel18a | rel18b |
+| Within it: synthesis to the base's final database | 1 h 15 min 44 s, 47 min 1 s of it in the detailed route | rel18a |
+| `make record-base` on rel18a's final database: views, sign-off and own checks | 21 min 53 s on 7 threads, beside the ECO revision | signoff-rel18a |
+| `make eco-revision` on rel18a's final database, the trial included | 18 min 29 s on 8 threads, beside `make record-base` | eco-rel18a |
+| `make record-eco`: ECO views, sign-off and own checks | 29 min 26 s on 8 threads, beside `signoff run --release` | signoff-eco-rel18a |
+| `signoff run --release` on the base | 22 min 20 s on 7 threads | release-rel18a |
 | `make -j2 signoff SIGNOFF_RECORD=--record` from a clean checkout: both revisions built, signed off and recorded | 1 h 57 min 49 s on 8 threads a flow step, beside another build | rel16 |
 | Within it: synthesis to the base's final database | 1 h 15 min 33 s, 43 min 4 s of it in the detailed route | rel16 |
 | Within it: the metal-only ECO revision after the base's final database | 20 min 4 s | rel16 |
@@ -135,6 +156,14 @@ written.
 | `make record-base` and `make record-eco`, side by side | 27 min 11 s and 25 min 29 s | signoff-sp3, signoff-eco-sp3 |
 
 ## 4 Release notes
+
+### 1.3 (on the RTL of c5be244; the base only)
+
+- The core state's reset passes a two-flop synchronizer of its own and is asserted, as well as released, on a `clk` edge; the port outputs still fall when `rst_n` falls. A counter or `STATUS` read during a core reset can no longer return a word torn between its old and its reset value (`scripts/reset_tear.py`, which fails on the RTL of 1.2).
+- The base laid out again, with 696 spare cells: the `fetch_ready` region gains the functions of this RTL's ECO change list. The ECO revision of this base is not signed off (section 1).
+- The ECO route keeps the ECO's nets on M6 and below, so V6 and M7 to M9 stay the base's; the ECO script's signatures hold 65,536 patterns; the base no longer waits for the ECO trial.
+- `scripts/train_rate.py` measures the fetch rate with a training request always waiting: 1.000 in the base, 0.941 in the ECO revision.
+- Interface sections 2, 4.1, 8.1 to 8.3 and 9.2, and specification sections 5.2, 7.4 and 10.2, say what the design does.
 
 ### 1.2 (tree of commit 6f109ca, on the RTL of 1.0)
 
@@ -161,16 +190,19 @@ written.
 Each weakness is given in one line below. The integration notes, section 11
 (Known weaknesses and open items), give the figures and the effect on the top.
 
-- Hold at FF keeps +7.3 ps in both revisions, 1.3 ps above the 6 ps aim, and the worst input +7.4 ps (signoff-rel16, signoff-eco-rel16).
-- One BUFx10 net of 89 loads along bank 0 routes on M2 and M3 in short steps and reaches 308.7 ps of slew at FF, against the 320 ps limit (signoff-rel16). Splitting it at global route cost 1.5 ps of hold at FF (rel15), so it is left whole.
+- Hold at FF keeps only +1.0 ps in the base, from `datapath.bank[7].weight_bank.row_stage2[3]` into the macro pin `waddr_in[3]`, and 13 endpoints stay under the routed ECO stage's 12 ps target; that stage only swaps cells and found none on these paths that it could slow (rel18a). Flat timing at the top may read hold inside the block 4 to 6 ps worse. Release 1.2 kept +7.3 ps (signoff-rel16).
+- The torn-capture run models the tear only at the six counters; the single-bit registers that still sample the asynchronous port gate (the counters' event registers, and control state that the state reset clears two edges later) are taken to settle within a cycle, as a synchronizer's first stage does.
+- A pulse on `rst_n` shorter than a `clk` cycle, which the integration notes (section 4) rule out, stops the ports for two cycles but may not reset the core state.
+- The worst signal slew is 318.1 ps at FF on `_80409_/A`, 1.9 ps under the 320 ps limit; the routed ECO stage could not speed up its driver (signoff-rel18a). Release 1.2 read 308.7 ps (signoff-rel16).
 - In release 1.1 the ECO revision renames 60 response-queue flops, which the sign-off counts as added and removed (signoff-eco-rel11); the base's synthesis now gives them the RTL's names.
+- The ECO revision of the 1.3 base is not signed off: with 4,096-pattern signatures its `fetch_ready` cone was wrong and its setup at SS missed by 13.5 ps (signoff-eco-rel18a); with 65,536 the trial misses setup into `fetch.fetch_ready_q` by 190.6 ps (rel18a). The change's loads on base nets cost the block 14.2 ps of setup on the placement estimate, and the script has no repeaters to isolate them.
 - The metal-only ECO rebuilds register inputs only, maps gates onto spares of the same function, inserts no repeaters and has no `hclk` spare flop (design review V2 to V5).
 - The SRAM macros have typical-only timing views and no layout, so macro timing, power and IR drop are estimates.
-- The sign-off's DRC samples 61 of the die's 304 windows (signoff-rel11).
+- The sign-off's DRC samples 61 of the die's 304 windows (signoff-rel18a).
 - Predictions resume in 6 cycles after back-to-back redirects with the reserve spent, and a redirect on the newest of 64 blocks in flight waits for a retire (interface, section 5.2).
 - The two-branch update saturates once, unlike a per-branch predictor near a sum's limit (specification, section 2.4).
 - `redirect_tag` is the input with the least setup margin, +18.3 ps at SS (signoff-rel11) and +8.7 ps in the ECO revision (signoff-eco-rel11).
 - The router cannot reserve M6 tracks for the east-west trunks (design review R8), and the M5 grid raises its first pass to 20,412 markers (route-rel11).
 - The two training clock gates are clocked about 135 ps ahead of their flops and meet setup only through sizing (route-frz).
-- Three drawn mutants survive the bench without changing anything at the ports (signoff-cl1).
-- Sign-off counts 45,209 logic cells (signoff-cl1), while the plan's 48,000 is taken against the 48,130 cells at placement (place-cl1).
+- Three drawn mutants survive the bench: the checkpoint data gate's enable stuck at 1, `train.grant` stuck at 1 in the update of `train.head_up_q`, and the reset of `response.entry_q` lost (signoff-rel18a).
+- Sign-off counts 44,607 logic cells (signoff-rel18a), while the plan's 48,000 is taken against the 48,130 cells at placement (place-cl1).
