@@ -336,8 +336,9 @@ below with the test or run that covers each one.
      - The ``fetch_ready`` cluster is sized from the 1.1 change list at that
        flop, the flow keeps 40 ps more setup margin on the flop, and the
        change is mapped onto the spares after the clock tree (``make
-       eco-trial``), before the base is routed.
-     - ``make eco-trial`` on sp1, which stops the route on a miss.
+       eco-trial``); the ECO revision is built only when that trial meets
+       setup.
+     - ``make eco-trial`` on sp1, which stops the ECO revision on a miss.
        signoff-eco-sp1 setup at SS.
    * - S4
      - serious
