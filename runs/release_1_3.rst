@@ -123,6 +123,8 @@ rel18a, rel18b           the same in clean clones of e388742, side by side, 8 th
 route-rel18a             rel18a's base from synthesis to its final database
 signoff-rel18a           ``make record-base`` in rel18a's tree after the base views were committed (aa07bbc)
 release-rel18a           ``signoff run signoff/bpu.toml --release`` on rel18a's base
+release-rel18a-final     the same in rel18a's tree at 9250c9d, with the present ``signoff/pending``
+ci1                      ``.ci/run`` with an empty HOME in a clean clone of 75cd46a
 eco-rel18a               ``make eco-revision`` in rel18a's tree, on rel18a's base, with the ECO scripts of 601a137
 signoff-eco-rel18a       ``make record-eco`` in rel18a's tree after the ECO views were committed (15498c2)
 =======================  ===================================================================================
@@ -150,6 +152,9 @@ and every own check passed: ``check_floorplan.py``, ``check_vt_mix.py``,
 ``train_rate.py`` and ``clock_gates.py``. release-rel18a ended::
 
    SIGNOFF PASS bpu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and release-rel18a-final ended the same. ci1 passed in 834 s: pytest 163
+passed, the function checks and ``--early`` on the placed database.
 
 ==============================  ===========================  ===========================
 Figure                          signoff-rel16 (1.2)          signoff-rel18a

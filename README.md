@@ -37,7 +37,8 @@ The base was built twice from a clean checkout of e388742, by rel18a and
 rel18b, which wrote the same DEF, netlist and views byte for byte. Its views
 were committed from rel18a (aa07bbc), and in rel18a's tree the base then
 ended in SIGNOFF PASS with its own checks passing (signoff-rel18a), and
-`signoff run --release` passed (release-rel18a). Every hold path passes at
+`signoff run --release` passed, also again on the tree of 9250c9d with the
+present `signoff/pending` (release-rel18a, release-rel18a-final). Every hold path passes at
 every corner, but the worst one at FF keeps only +1.0 ps, into a weight
 macro's write address (section 5).
 
@@ -133,7 +134,7 @@ written.
 
 | Step | Wall time | Run |
 |---|---|---|
-| `.ci/run` on a clean checkout, against the 20 minutes that CI aims at | 13 min 10 s (790 s) | CI of the landing of 9d661b6 |
+| `.ci/run` on a clean checkout, against the 20 minutes that CI aims at | 13 min 54 s (834 s) with an empty HOME, beside a `--release` run of 8 threads; 13 min 10 s (790 s) for the landing of 9d661b6 | ci1 (a clean clone of 75cd46a), CI of 9d661b6 |
 | `make -j2 signoff SIGNOFF_RECORD=--record` from a clean checkout: the base built and signed off (28 of 29, the committed views being 1.2's), the ECO revision built and stopped at `check-eco-frozen` | 1 h 49 min 1 s on 8 threads a flow step, beside rel18a | rel18b |
 | Within it: synthesis to the base's final database | 1 h 15 min 44 s, 47 min 1 s of it in the detailed route | rel18a |
 | `make record-base` on rel18a's final database: views, sign-off and own checks | 21 min 53 s on 7 threads, beside the ECO revision | signoff-rel18a |
