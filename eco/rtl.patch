@@ -58,19 +58,28 @@
    // Redirect that is certain to free room
    // ==========================================================================
  
-@@ -300,12 +330,14 @@
+@@ -300,13 +330,18 @@
    assign redirect_newest    = ~accept & (redirect_tag == newest_tag);
    assign redirect_frees     = clear_done & ~flush & redirect_delivered & ~redirect_retiring & ~redirect_newest;
  
-+  // A redirect handshake holds a starvation drop off, because the block
-+  // accepted next is the first on the corrected path
++  // The next state without the starvation limit, reset included, is a net
++  // of its own, so that synthesis keeps it whole and the limit acts on it
++  // through one gate. A redirect handshake holds a starvation drop off,
++  // because the block accepted next is the first on the corrected path.
++  (* keep *) logic fetch_ready_unlimited;
++  logic            starvation_drop;
++
++  assign fetch_ready_unlimited = core_rst_n & (redirect_handshake ? (ready_reserve | redirect_frees) : ready_normal);
++  assign starvation_drop       = ~redirect_handshake & accept & starvation_limit;
++
    always_ff @(posedge clk) begin
-     if (!core_rst_n) begin
-       fetch_ready_q <= 1'b0;
-     end
-     else begin
+-    if (!core_rst_n) begin
+-      fetch_ready_q <= 1'b0;
+-    end
+-    else begin
 -      fetch_ready_q <= redirect_handshake ? (ready_reserve | redirect_frees) : ready_normal;
-+      fetch_ready_q <= redirect_handshake ? (ready_reserve | redirect_frees) : (ready_normal & ~(accept & starvation_limit));
-     end
+-    end
++    fetch_ready_q <= fetch_ready_unlimited & ~starvation_drop;
    end
  
+ endmodule
