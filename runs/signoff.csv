@@ -25,8 +25,8 @@ bpu_eco,exceptions,8
 bpu_eco,hold_slack_ns,0.001077
 bpu_eco,max_delays_ns,11.111
 bpu_eco,period_ns,1.111
-bpu_eco,power_mw,97.3648
-bpu_eco,setup_slack_ns,-0.013491
-bpu_eco,synth_cells,48479
+bpu_eco,power_mw,97.3627
+bpu_eco,setup_slack_ns,0.012715
+bpu_eco,synth_cells,48104
 bpu_eco,timed_endpoints,23315
-bpu_eco,wire_length_um,345478
+bpu_eco,wire_length_um,344886
