@@ -29,13 +29,11 @@ The figures in these notes come from build rel18a of version 1.3: ``make
 in ``func`` and ``shift`` at SS, TT and FF with extracted parasitics
 (signoff-rel18a), and ``signoff run --release`` passed (release-rel18a). A
 second clean build of the same commit, rel18b, wrote the same base layout
-and views byte for byte. The ECO revision built on that layout (eco-rel18a)
-failed its sign-off (signoff-eco-rel18a), and the present ECO script builds
-none on it (section 11). The ECO revision's views and the tables of
-section 8 are therefore still those of release 1.2, on that release's RTL
-and base (eco-rel16, signoff-eco-rel16). Every figure names the run that
-made it,
-and every table whose title names a run is generated from that run's
+and views byte for byte. The ECO revision was built on that layout in
+rel18a's tree (eco-rel18c), and after its views were committed it was
+signed off in the same way (signoff-eco-rel18c), and ``signoff run
+--release`` passed (release-eco-rel18c). Every figure names the run that
+made it, and every table whose title names a run is generated from that run's
 layout, reports and sign-off output (section 10.3).
 
 2 Pins
@@ -181,10 +179,10 @@ flops of the core reset synchronizer stay out of the chains. The two flops
 that synchronize the core state's reset are scan flops, and no chain ends on
 the first of them. The order of the flops in each chain is
 given in the flow's chain report of each revision (``scan_chains.txt``),
-which is not yet among the hand-off views. In the ECO revision each of the
-four new flops joins one of the shortest core chains, so four core chains
-grow by one flop, and each of them changes its polarity. The ECO revision's
-chains, generated from its own netlist, are listed below.
+which is not yet among the hand-off views. The ECO revision's four new
+flops are spare flops of the base, which already stand in its chains, so
+its chains have the base's lengths and polarities. They are generated from
+its own netlist and listed below.
 
 .. include:: handoff/eco/scan_chains.rst
 
@@ -317,6 +315,15 @@ groups in ``shift`` are listed below.
 
 .. include:: handoff/port_slack_shift.rst
 
+In the ECO revision the starvation limit's gate sits at the input of
+``fetch.fetch_ready_q``, on the paths from the redirect inputs, so
+``redirect_valid`` keeps +34.5 ps at SS (signoff-eco-rel18c). Its groups
+are listed below, in ``func`` and then in ``shift``.
+
+.. include:: handoff/eco/port_slack_func.rst
+
+.. include:: handoff/eco/port_slack_shift.rst
+
 7.3 Boundary conditions
 -----------------------
 
@@ -347,7 +354,7 @@ than the sign-off (sp3).
 ----------
 
 The ECO revision adds the training starvation limit, which takes four flops
-and about 40 gates beside ``fetch_ready``. Its rule is given in the
+and 18 gates beside ``fetch_ready``. Its rule is given in the
 Zambezi-BPU specification, section 3.7 (Read-slot arbitration). Nothing
 changes at the ports apart from the forced ``fetch_ready`` drop of the
 Zambezi-BPU interface, section 10 (ECO revision).
@@ -375,10 +382,17 @@ added, removed, moved or resized, and the script stops if one would be.
 ``make signoff-eco`` then proves the result equivalent to the changed RTL
 and signs it off with the base's limits.
 
+The ECO RTL keeps the next state of ``fetch.fetch_ready_q`` without the
+starvation limit, its reset included, as a net of its own
+(``fetch_ready_unlimited``, kept through synthesis). The base has a net of
+that function, its own next state, so the script reuses it and the limit
+acts on it through one gate at the register's input; the rest of the
+register's cone stays the base's.
+
 After the clock tree, ``make eco-trial`` maps the same change onto the
 spares of the base, without its route, and the ECO revision is not built
 unless the new cone meets setup at SS there. On the base of release 1.3
-the trial stops at -190.6 ps (rel18a, section 11).
+the trial read +5.7 ps into the changed and new registers (eco-rel18c).
 
 8.2 Frozen items
 ----------------
@@ -410,16 +424,17 @@ At most 300 cells may be added or moved, which is a goal of that sign-off.
 8.3 Change list
 ---------------
 
-The change list below comes from the ECO revision of release 1.2
-(eco-rel16), signed off in signoff-eco-rel16, on that release's RTL and
-base; no ECO revision of the present base is signed off. The script ran for 14 min 1 s
-on 8 threads, 12 min 17 s of it in the windowed route of the touched nets,
-which ended with no violation and no unrouted net and changed none of the
-52,222 nets that it held. The new cone read +55.3 ps of setup at SS on the
-placement estimate, no hold delay cell was needed, and the longest touched
-net spans 110 um between its pins. The route changed M1 to M6 and V1 to V5,
-so the ECO revision's masks differ from the base's on those eleven layers
-only. The counts are listed below against the 300-cell goal.
+The change list below comes from eco-rel18c, signed off in
+signoff-eco-rel18c. The script ran for 6 min 12 s on 8 threads, 4 min 3 s
+of it in the windowed route of the 31 touched nets, which ended with no
+violation and no unrouted net and changed none of the 52,632 nets that it
+held. It created 22 cells, all mapped onto spares, and reused 7 base nets.
+The new cone read +9.5 ps of setup at SS into the changed and new
+registers on the placement estimate, no hold delay cell was needed, and the
+longest touched net spans 48.1 um between its pins. The route changed M1 to
+M5 and V1 to V4, so the ECO revision's masks differ from the base's on
+those nine layers only. The counts are listed below against the 300-cell
+goal.
 
 .. include:: handoff/eco_summary.rst
 
@@ -432,9 +447,8 @@ below.
 ================
 
 The Makefile builds the hand-off views from a clean checkout, one set for the
-base revision and one for the ECO revision. The committed ECO views are
-release 1.2's, since no ECO revision of the present base has passed its
-sign-off. They are listed below.
+base revision and one for the ECO revision. The committed views are those
+of signoff-rel18a and signoff-eco-rel18c. They are listed below.
 
 =========  ===========================================================================
 View       Content
@@ -524,23 +538,22 @@ command:
 .. code-block:: text
 
    python3 scripts/handoff_tables.py --run rel18a --layout-run route-rel18a \
-       --signoff-run signoff-rel18a --eco-run eco-rel18a \
+       --signoff-run signoff-rel18a --eco-run eco-rel18c \
        --variant-dir build/flow/results/asap7/bpu/base \
        --reports build/flow/reports/asap7/bpu/base \
        --signoff build/signoff/bpu
 
-   python3 scripts/handoff_tables.py --run rel16 --layout-run eco-rel16 \
-       --signoff-run signoff-eco-rel16 --eco-run eco-rel16 \
+   python3 scripts/handoff_tables.py --run rel18a --layout-run eco-rel18c \
+       --signoff-run signoff-eco-rel18c --eco-run eco-rel18c \
        --variant-dir build/flow/results/asap7/bpu/eco \
        --reports build/flow/reports/asap7/bpu/eco \
-       --signoff build/signoff/bpu_eco --only scan_chains \
+       --signoff build/signoff/bpu_eco --only scan_chains,port_slack_func,port_slack_shift \
        --out doc/handoff/eco
 
 The tables in this version were written from build rel18a, with the layout
-variant ``base`` and the output of signoff-rel18a, except the change list of
-section 8.3 and the ECO revision's chain table, which are still release
-1.2's (eco-rel16, signoff-eco-rel16), since no ECO revision of the present
-base has passed its sign-off. The script checks that the layout
+variant ``base`` and the output of signoff-rel18a; the change list of
+section 8.3 and the ECO revision's chain and port slack tables come from
+eco-rel18c and signoff-eco-rel18c. The script checks that the layout
 is the database that the sign-off read, and that the constraints have not
 changed since. It runs one OpenSTA session for each mode at SS and FF for the
 port slack (about a minute each on 4 threads). A missing or unreadable input
@@ -554,9 +567,8 @@ command from its variant and sign-off output into a folder of their own
 11 Known weaknesses and open items
 ==================================
 
-The base views of this version come from build rel18a (signoff-rel18a);
-the ECO revision's are release 1.2's (signoff-eco-rel16). The items below
-are open for it. Each one is listed with its figure and
+The views of this version come from build rel18a (signoff-rel18a) and
+its ECO revision (signoff-eco-rel18c). The items below are open for it. Each one is listed with its figure and
 what it means for the top.
 
 .. list-table::
@@ -566,20 +578,16 @@ what it means for the top.
    * - Item
      - Figure
      - Effect and next step
-   * - ECO revision of the 1.3 base not signed off
-     - eco-rel18a: ``fetch.fetch_ready_q`` rebuilt with a wrong next state
-       (``equiv``, ``rtl``, ``gatesim`` test=full_resume) and setup at SS
-       -13.5 ps on 26 endpoints (signoff-eco-rel18a); with the present
-       script the trial stops at -190.6 ps into ``fetch.fetch_ready_q``
-       (rel18a)
-     - The ECO script chose base nets by signatures of 4,096 patterns,
-       which missed the difference; with 65,536 the cone is rebuilt from
-       69 spares, partly in spread regions, behind an input hold delay cell
-       on ``redirect_tag[0]``. The change's loads on base nets cost the
-       block 14.2 ps of setup on the placement estimate. Closing it needs
-       the spare mix or the base placement to change, or repeaters from
-       spares (design review V4); until then the ECO views are release
-       1.2's.
+   * - ECO cone reused only where synthesis kept it
+     - on this base, the ECO netlist's own ``fetch_ready`` cone, as
+       synthesis restructured it, matched few base nets: rebuilt from 69
+       spares it missed setup at SS by 190.6 ps in the trial (Release 1.3,
+       core state reset on a clock edge, section 7)
+     - The script reuses a base net only where the ECO netlist has a net of
+       the same function, so the ECO RTL keeps the unlimited next state as a
+       net of its own (section 8.1). A later change that cannot be written
+       as a gate after a kept net of the base's function would rebuild its
+       cone from spares again.
    * - Hold at FF under the 6 ps aim
      - +1.0 ps from ``datapath.bank[7].weight_bank.row_stage2[3]`` into the
        weight macro's ``waddr_in[3]`` (signoff-rel18a); 13

@@ -70,6 +70,7 @@ rel16        final      32           +9.9            0          +7.3           0
 rel17a       CTS        32           not read        not read   not read       n/a       n/a        not read
 rel18a       final      32           +12.8           0          +1.0           0         0          15,828 (56%)
 rel18b       final      32           +12.8           0          +1.0           0         0          15,828 (56%)
+eco-rel18c   final      32           +12.7           0          -0.5           0         0          15,828 (56%)
 ===========  =========  ===========  ==============  =========  =============  ========  =========  ============
 
 The cts-trial row is after the tree with propagated clocks and its own
@@ -210,6 +211,10 @@ recorded in `Release 1.3 <release_1_3.html>`_. rel17a stopped in the ECO
 trial after the tree, with no spare for a function of the new change list.
 rel18a and rel18b, of the same commit, wrote the same final DEF, netlist
 and views; their rows are read from the routed ECO stage after its swaps.
+eco-rel18c is the ECO revision built on rel18a's base with the ECO RTL of
+38c6932; its row is the flow's final report, which reads hold with the
+corners loaded together (the sign-off, one corner at a time, reads +1.0 ps
+at FF in signoff-eco-rel18c, as in the base).
 
 The run times of ``make signoff`` and of CI, the release notes of each
 version and the background of the open items are collected in `Run times

@@ -107,7 +107,7 @@ unless a training request waits in every one of them.
 RTL             Blocks accepted   Per cycle             Training granted   Run
 ==============  ================  ====================  =================  =====================================
 base            60,000            1.000                 0 cycles           own checks of signoff-rel18a
-ECO revision    56,471            0.941 (16/17)         3,529 cycles       own checks of signoff-eco-rel18a
+ECO revision    56,471            0.941 (16/17)         3,529 cycles       own checks of signoff-eco-rel18c
 ==============  ================  ====================  =================  =====================================
 
 The README's targets table gives both figures beside the workload's 1.000.
@@ -127,6 +127,10 @@ release-rel18a-final     the same in rel18a's tree at 9250c9d, with the present 
 ci1                      ``.ci/run`` with an empty HOME in a clean clone of 75cd46a
 eco-rel18a               ``make eco-revision`` in rel18a's tree, on rel18a's base, with the ECO scripts of 601a137
 signoff-eco-rel18a       ``make record-eco`` in rel18a's tree after the ECO views were committed (15498c2)
+eco-rel18c               ``make eco-trial``, then ``make views-eco check-eco-frozen``, in rel18a's tree at 38c6932
+                         (ECO RTL with the kept net), on rel18a's base; then ``make eco-frozen``
+signoff-eco-rel18c       ``make record-eco`` in rel18a's tree after the ECO views were committed (38c6932)
+release-eco-rel18c       ``signoff run signoff/bpu_eco.toml --release`` on eco-rel18c
 =======================  ===================================================================================
 
 rel17a stopped 19 min 36 s in, in the ECO trial after the clock tree (section 2).
@@ -185,7 +189,7 @@ routed base is not part of this release.
 7 ECO revision
 ==============
 
-The ECO revision was built four times on rel18a's base:
+The ECO revision was built five times on rel18a's base:
 
 ======================  ====================  ===================================================================
 ECO scripts             Signatures            Outcome
@@ -204,6 +208,11 @@ aeadefc                 4,096 patterns        guides of the routed nets above M6
                                               and ``make check-eco-frozen`` passed
 9516a9d (trial only)    65,536 patterns       69 spares, 50 base nets reused; the trial after the tree stops at
                                               -190.6 ps of setup into ``fetch.fetch_ready_q`` at SS
+38c6932 (eco-rel18c)    65,536 patterns       ECO RTL with ``fetch_ready_unlimited`` kept: 22 spares, 7 base nets
+                                              reused, 0 cells retired, 31 nets touched; trial +5.7 ps, revision
+                                              +9.5 ps into the changed and new registers at SS on the placement
+                                              estimate; route 0 violations, 0 of 52,632 held nets changed; M1 to
+                                              M5 and V1 to V4 changed
 ======================  ====================  ===================================================================
 
 signoff-eco-rel18a, the sign-off of eco-rel18a, ended::
@@ -224,19 +233,62 @@ signoff-eco-rel18a, the sign-off of eco-rel18a, ended::
 With 65,536 patterns the base nets are told apart more finely (46,319
 distinct functions over 53,515 nets, against 45,987), and the rebuilt cone's
 worst path runs from ``redirect_tag[0]`` through the input's hold delay
-cell (112 ps), a buffer and spares in two spread regions. No ECO revision
-is built on this base, the items stand in ``signoff/pending``, and the ECO
-views stay those of release 1.2.
+cell (112 ps), a buffer and spares in two spread regions.
+
+The script rebuilds a changed register's next state from the ECO netlist's
+cone and reuses a base net only where a net of that cone has the same
+function. Synthesis of the ECO RTL had restructured the whole
+``fetch_ready`` cone, so few of its nets had a counterpart in the base.
+The ECO RTL of 38c6932 writes the same function in two steps: the next
+state without the limit, its reset included, kept as
+``fetch_ready_unlimited`` (``(* keep *)``), and the register loading that
+net ANDed with the inverted starvation drop. The ECO netlist then has
+48,104 cells; the script finds ``fetch_ready_unlimited`` as the base's own next
+state, retires nothing, and builds only the starvation count, the drop and
+the gate after the kept net. The worst path into ``fetch.fetch_ready_q``
+in the trial runs from ``redirect_valid`` through the base's cone to the
+spare OA21x2 that applies the drop (+5.7 ps at SS after the tree).
 
 The base's global route had waited for the trial, so with the trial
 failing ``make signoff`` could not build the base. That order-only
 prerequisite now belongs to the ECO revision (9250c9d): in rel18a's tree
 at that commit ``make -n final`` finds nothing to do.
 
+signoff-eco-rel18c ended::
+
+   SIGNOFF PASS bpu_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+``equiv``, ``rtl`` and ``gatesim`` (24 of 24) pass, and every own check
+passed: ``check_floorplan.py``, ``check_vt_mix.py``, ``check_eco_clock.py``
+(4 spare flops used, each on its base leaf), ``skew_ports.py``,
+``scan_shift.py`` on 16 chains and 4,747 flops, ``four_state.py``,
+``reset_tear.py``, ``train_rate.py`` (0.941) and ``clock_gates.py``.
+``make check-eco-frozen`` first stopped the sign-off, since V5 and M6 were
+no longer changed; ``make eco-frozen`` added them to the held layers.
+release-eco-rel18c ended::
+
+   SIGNOFF PASS bpu_eco: 31 passed; not applicable: antenna, levels, faults
+
+==============================  ===========================  ===========================
+Figure                          signoff-rel18a (base)        signoff-eco-rel18c
+==============================  ===========================  ===========================
+Setup WNS, SS / TT / FF         +12.8 / +187.8 / +245.0 ps   +12.7 / +164.0 / +230.0 ps
+Hold WNS, SS / TT / FF          +24.1 / +13.4 / +1.0 ps      +24.1 / +13.4 / +1.0 ps
+Clock-pin slew at TT            41.2 ps                      41.2 ps
+Port registers, SS / TT / FF    47.9 / 37.7 / 32.6 ps        47.9 / 37.7 / 32.6 ps
+Static IR drop, VDD / VSS       0.816% / 0.675%              0.815% / 0.672%
+Power on the workload           98.0 mW                      97.4 mW
+Worst signal slew at FF         318.1 ps                     318.1 ps
+Mutants, all / control          29 of 30 / 18 of 20          29 of 30 / 18 of 20
+==============================  ===========================  ===========================
+
+The ECO revision's worst setup at TT and FF is ``redirect_valid`` and
+``redirect_tag[3]`` into ``fetch.fetch_ready_q``, through the new gate; at
+SS the worst path is the base's.
+
 8 Open
 ======
 
-- The ECO revision of the 1.3 base is not signed off (section 7).
 - Hold at FF keeps +1.0 ps inside the block, with 13 endpoints under 12 ps
   (section 6).
 - The worst signal slew is 318.1 ps at FF, 1.9 ps under the limit.

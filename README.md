@@ -13,8 +13,8 @@ a separate fabric clock.
 The block is one flat level, `bpu`, implemented in ASAP7 as a 5:1 strip between
 instruction fetch (north) and decode (south), with 13 SRAM macros and about
 48,000 standard cells at a history length of 32. The base and the ECO revision,
-which adds the training starvation limit, are built from one source tree;
-the ECO revision of release 1.3 is not signed off (section 1).
+which adds the training starvation limit, are built from one source tree
+and both are signed off (section 1).
 
 ![Routed layout](runs/layout_final.png)
 
@@ -30,31 +30,28 @@ edge, while the ports still stop at once when `rst_n` falls (specification,
 section 5.2). In release 1.2 a counter read during a core reset could return
 a word torn between its old and its reset value; the project's own
 torn-capture run (`scripts/reset_tear.py`) fails on the RTL of 1.2 and
-passes on this one. The base was laid out again on the new RTL (c5be244)
-and signed off; the ECO revision built on it was not.
+passes on this one. The base was laid out again on the new RTL (c5be244),
+and both revisions were built on that layout and signed off.
 
 The base was built twice from a clean checkout of e388742, by rel18a and
 rel18b, which wrote the same DEF, netlist and views byte for byte. Its views
 were committed from rel18a (aa07bbc), and in rel18a's tree the base then
 ended in SIGNOFF PASS with its own checks passing (signoff-rel18a), and
-`signoff run --release` passed, also again on the tree of 9250c9d with the
-present `signoff/pending` (release-rel18a, release-rel18a-final). Every hold path passes at
+`signoff run --release` passed, also again on the tree of 9250c9d
+(release-rel18a, release-rel18a-final). Every hold path passes at
 every corner, but the worst one at FF keeps only +1.0 ps, into a weight
 macro's write address (section 5).
 
-**The ECO revision of release 1.3 is not signed off.** Built on rel18a's
-base with the ECO script of 601a137, it was a metal-only change on M1 to M6
-and V1 to V5, but its sign-off failed (signoff-eco-rel18a): the rebuilt
-`fetch.fetch_ready_q` has a next state that differs from the ECO RTL
-(`equiv`, `rtl`, and `gatesim` in test=full_resume), and setup at SS misses
-by 13.5 ps on 26 endpoints. The script chooses the base nets that the cone
-reuses by signatures of random patterns, and its own check over the same
-4,096 patterns had passed the cone. With 65,536 patterns
-(9516a9d) the trial on the base after the clock tree rebuilds the cone
-differently and stops at -190.6 ps of setup into that flop, so `make
-signoff` now builds and signs off the base and builds no ECO revision. The
-items stand in `signoff/pending`, and `views/eco` are still release 1.2's.
-The release is recorded in [Release 1.3](runs/release_1_3.rst).
+The ECO revision was built on rel18a's base in rel18a's tree at 38c6932
+(eco-rel18c): a metal-only change on M1 to M5 and V1 to V4, with 22 spare
+cells used, 31 nets rerouted and no cell added, removed, moved or resized.
+Its ECO RTL keeps the next state of `fetch_ready` without the starvation
+limit as a net of its own, which the ECO script finds in the base, so the
+limit lands as one gate at the register's input. After its views were
+committed (38c6932) it ended in SIGNOFF PASS with its own checks passing
+(signoff-eco-rel18c), and `signoff run --release` passed
+(release-eco-rel18c). `signoff/pending` lists no item. The release is
+recorded in [Release 1.3](runs/release_1_3.rst).
 
 Release 1.2 (commit 9d661b6), the one before, was signed off from one clean
 build (rel16) with `signoff run --release` passing on both configurations;
@@ -70,18 +67,18 @@ releases and the background of the weaknesses are in
 ## 2 Targets and results
 
 The table compares the targets with the results of build rel18a and its
-sign-offs (signoff-rel18a, signoff-eco-rel18a), on the RTL of c5be244, where
+sign-offs (signoff-rel18a, signoff-eco-rel18c), on the RTL of c5be244, where
 they are given, and of release 1.1 elsewhere. `bpu` is one flat level, so
 the sign-off's timing is already the flat timing of the block.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1111 ps (900 MHz) | WNS +12.8 ps, extracted parasitics; +187.8 ps at TT, +245.0 ps at FF | signoff-rel18a |
+| Core clock, setup at SS with 5% OCV | 1111 ps (900 MHz) | WNS +12.8 ps, extracted parasitics; +187.8 ps at TT, +245.0 ps at FF; ECO revision +12.7 / +164.0 / +230.0 ps | signoff-rel18a, signoff-eco-rel18c |
 | Fabric clock | 4 ns (250 MHz) | met | signoff-rel18a |
 | Hold at every corner | no violation | +24.1 ps at SS, +13.4 ps at TT, +1.0 ps at FF (`datapath.bank[7].weight_bank.row_stage2[3]` into the macro pin `waddr_in[3]`, listed); the endpoints whose worst path starts at an input keep at least +13.6 ps at FF (`scan_in[7]`) | signoff-rel18a |
 | Clock-pin slew at TT | at most 60 ps | 41.2 ps (`datapath.checkpoint.quarter[0].data_q[182]`) | signoff-rel18a |
 | Port-register clocks | within 5% of the period of the tree's mean | 47.9 ps at SS, 37.7 ps at TT, 32.6 ps at FF against 55.6 ps; 0 of 195 over | signoff-rel18a |
-| Throughput | 1 fetch block per cycle | base 1.000, also with a training request always waiting; ECO revision 1.000 only with no training request waiting, since its workload window runs with `TRAIN_EN` at 0, and 0.941 (56,471 blocks in 60,000 cycles, `fetch_ready` low one cycle in 17) with a training request always waiting | bench test=workload; train_rate.py in the own checks of signoff-rel18a (base) and of signoff-eco-rel18a (ECO RTL) |
+| Throughput | 1 fetch block per cycle | base 1.000, also with a training request always waiting; ECO revision 1.000 only with no training request waiting, since its workload window runs with `TRAIN_EN` at 0, and 0.941 (56,471 blocks in 60,000 cycles, `fetch_ready` low one cycle in 17) with a training request always waiting | bench test=workload; train_rate.py in the own checks of signoff-rel18a (base) and of signoff-eco-rel18c (ECO RTL) |
 | Direction latency | at most 4 cycles after the fetch | 4, asserted on every block | bench, all runs |
 | Resume after a redirect | at most 5 cycles | 5 at full rate, with a full queue or 64 blocks in flight; 6 after back-to-back redirects with the reserve spent (listed) | bench test=redirect, test=tagwrap, test=full_resume |
 | Placed standard cells | about 48,000 functional | 52,529 after the tree, hold repair and routing (+9.4%); 696 spares (1.32%), fill, tap and decap counted apart | rel18a (check_floorplan.py) |
@@ -100,7 +97,7 @@ the sign-off's timing is already the flat timing of the block.
 | Coverage | 90% lines and branches | 100% of lines, 100% of branches | signoff-rel18a |
 | Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 90% (18 of 20) in control | signoff-rel18a |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | signoff-rel18a, release-rel18a |
-| ECO revision sign-off | SIGNOFF PASS, at most 300 cells added or moved, new flops on existing leaves and chains | **not met**: SIGNOFF FAIL, 26 checks passed; `equiv`, `rtl` and `gatesim` find `fetch.fetch_ready_q` wrong, setup at SS -13.5 ps; metal-only, 0 cells added, removed, moved or resized, 54 spares used, M1 to M6 and V1 to V5 changed. With the script's present signatures no revision is built (trial -190.6 ps) | signoff-eco-rel18a, rel18a's trial of 9516a9d |
+| ECO revision sign-off | SIGNOFF PASS, at most 300 cells added or moved, new flops on existing leaves and chains | SIGNOFF PASS, and the release bars pass; metal-only: 0 cells added, removed, moved or resized, 22 spares used, 31 nets rerouted, M1 to M5 and V1 to V4 changed; the 4 new flops on spare flops of a base `clk` leaf and of its chains | signoff-eco-rel18c, release-eco-rel18c |
 
 ## 3 Build and test
 
@@ -138,8 +135,10 @@ written.
 | `make -j2 signoff SIGNOFF_RECORD=--record` from a clean checkout: the base built and signed off (28 of 29, the committed views being 1.2's), the ECO revision built and stopped at `check-eco-frozen` | 1 h 49 min 1 s on 8 threads a flow step, beside rel18a | rel18b |
 | Within it: synthesis to the base's final database | 1 h 15 min 44 s, 47 min 1 s of it in the detailed route | rel18a |
 | `make record-base` on rel18a's final database: views, sign-off and own checks | 21 min 53 s on 7 threads, beside the ECO revision | signoff-rel18a |
-| `make eco-revision` on rel18a's final database, the trial included | 18 min 29 s on 8 threads, beside `make record-base` | eco-rel18a |
-| `make record-eco`: ECO views, sign-off and own checks | 29 min 26 s on 8 threads, beside `signoff run --release` | signoff-eco-rel18a |
+| `make eco-trial` in rel18a's tree after the ECO RTL changed: ECO synthesis and the trial after the tree | 4 min 47 s on 8 threads | eco-rel18c |
+| `make views-eco check-eco-frozen`: the ECO revision on rel18a's final database and its views | 12 min 34 s on 8 threads | eco-rel18c |
+| `make record-eco`: ECO views, sign-off and own checks | 25 min 57 s on 8 threads | signoff-eco-rel18c |
+| `signoff run signoff/bpu_eco.toml --release` | 22 min 59 s on 8 threads, its last 10 min beside rel19a | release-eco-rel18c |
 | `signoff run --release` on the base | 22 min 20 s on 7 threads | release-rel18a |
 | `make -j2 signoff SIGNOFF_RECORD=--record` from a clean checkout: both revisions built, signed off and recorded | 1 h 57 min 49 s on 8 threads a flow step, beside another build | rel16 |
 | Within it: synthesis to the base's final database | 1 h 15 min 33 s, 43 min 4 s of it in the detailed route | rel16 |
@@ -158,10 +157,11 @@ written.
 
 ## 4 Release notes
 
-### 1.3 (on the RTL of c5be244; the base only)
+### 1.3 (on the RTL of c5be244)
 
 - The core state's reset passes a two-flop synchronizer of its own and is asserted, as well as released, on a `clk` edge; the port outputs still fall when `rst_n` falls. A counter or `STATUS` read during a core reset can no longer return a word torn between its old and its reset value (`scripts/reset_tear.py`, which fails on the RTL of 1.2).
-- The base laid out again, with 696 spare cells: the `fetch_ready` region gains the functions of this RTL's ECO change list. The ECO revision of this base is not signed off (section 1).
+- The base laid out again, with 696 spare cells: the `fetch_ready` region gains the functions of this RTL's ECO change list.
+- The ECO RTL keeps the `fetch_ready` next state without the starvation limit as a kept net, so the metal-only ECO reuses the base's next state and adds the limit after it: 22 spares used, 31 nets rerouted, M1 to M5 and V1 to V4 changed (signoff-eco-rel18c).
 - The ECO route keeps the ECO's nets on M6 and below, so V6 and M7 to M9 stay the base's; the ECO script's signatures hold 65,536 patterns; the base no longer waits for the ECO trial.
 - `scripts/train_rate.py` measures the fetch rate with a training request always waiting: 1.000 in the base, 0.941 in the ECO revision.
 - Interface sections 2, 4.1, 8.1 to 8.3 and 9.2, and specification sections 5.2, 7.4 and 10.2, say what the design does.
@@ -196,13 +196,13 @@ Each weakness is given in one line below. The integration notes, section 11
 - A pulse on `rst_n` shorter than a `clk` cycle, which the integration notes (section 4) rule out, stops the ports for two cycles but may not reset the core state.
 - The worst signal slew is 318.1 ps at FF on `_80409_/A`, 1.9 ps under the 320 ps limit; the routed ECO stage could not speed up its driver (signoff-rel18a). Release 1.2 read 308.7 ps (signoff-rel16).
 - In release 1.1 the ECO revision renames 60 response-queue flops, which the sign-off counts as added and removed (signoff-eco-rel11); the base's synthesis now gives them the RTL's names.
-- The ECO revision of the 1.3 base is not signed off: with 4,096-pattern signatures its `fetch_ready` cone was wrong and its setup at SS missed by 13.5 ps (signoff-eco-rel18a); with 65,536 the trial misses setup into `fetch.fetch_ready_q` by 190.6 ps (rel18a). The change's loads on base nets cost the block 14.2 ps of setup on the placement estimate, and the script has no repeaters to isolate them.
+- The ECO script reuses a base net only where the ECO netlist has a net of the same function. The ECO RTL therefore keeps the unlimited `fetch_ready` next state as a net of its own; rebuilt from the ECO netlist's own restructured cone, the change took 69 spares and missed setup at SS by 190.6 ps in the trial on this base (rel18a). A later change that cannot be written as gates after a kept net of the base's function would meet the same limit.
 - The metal-only ECO rebuilds register inputs only, maps gates onto spares of the same function, inserts no repeaters and has no `hclk` spare flop (design review V2 to V5).
 - The SRAM macros have typical-only timing views and no layout, so macro timing, power and IR drop are estimates.
 - The sign-off's DRC samples 61 of the die's 304 windows (signoff-rel18a).
 - Predictions resume in 6 cycles after back-to-back redirects with the reserve spent, and a redirect on the newest of 64 blocks in flight waits for a retire (interface, section 5.2).
 - The two-branch update saturates once, unlike a per-branch predictor near a sum's limit (specification, section 2.4).
-- `redirect_tag` is the input with the least setup margin, +18.3 ps at SS (signoff-rel11) and +8.7 ps in the ECO revision (signoff-eco-rel11).
+- The inputs with the least setup margin at SS are `fetch_resp_ready`, +38.8 ps in the base (signoff-rel18a), and `redirect_valid`, +34.5 ps in the ECO revision, whose starvation gate sits on its path into `fetch.fetch_ready_q` (signoff-eco-rel18c); integration notes, section 7.2.
 - The router cannot reserve M6 tracks for the east-west trunks (design review R8), and the M5 grid raises its first pass to 20,412 markers (route-rel11).
 - The two training clock gates are clocked about 135 ps ahead of their flops and meet setup only through sizing (route-frz).
 - Three drawn mutants survive the bench: the checkpoint data gate's enable stuck at 1, `train.grant` stuck at 1 in the update of `train.head_up_q`, and the reset of `response.entry_q` lost (signoff-rel18a).
