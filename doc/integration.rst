@@ -32,7 +32,9 @@ second clean build of the same commit, rel18b, wrote the same base layout
 and views byte for byte. The ECO revision was built on that layout in
 rel18a's tree (eco-rel18c), and after its views were committed it was
 signed off in the same way (signoff-eco-rel18c), and ``signoff run
---release`` passed (release-eco-rel18c). Every figure names the run that
+--release`` passed (release-eco-rel18c). A clean build of the final tree,
+rel19a, wrote the same layouts and views of both revisions byte for byte
+and signed both off. Every figure names the run that
 made it, and every table whose title names a run is generated from that run's
 layout, reports and sign-off output (section 10.3).
 

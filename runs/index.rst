@@ -71,6 +71,7 @@ rel17a       CTS        32           not read        not read   not read       n
 rel18a       final      32           +12.8           0          +1.0           0         0          15,828 (56%)
 rel18b       final      32           +12.8           0          +1.0           0         0          15,828 (56%)
 eco-rel18c   final      32           +12.7           0          -0.5           0         0          15,828 (56%)
+rel19a       final      32           +12.8           0          +1.0           0         0          15,828 (56%)
 ===========  =========  ===========  ==============  =========  =============  ========  =========  ============
 
 The cts-trial row is after the tree with propagated clocks and its own
@@ -214,7 +215,9 @@ and views; their rows are read from the routed ECO stage after its swaps.
 eco-rel18c is the ECO revision built on rel18a's base with the ECO RTL of
 38c6932; its row is the flow's final report, which reads hold with the
 corners loaded together (the sign-off, one corner at a time, reads +1.0 ps
-at FF in signoff-eco-rel18c, as in the base).
+at FF in signoff-eco-rel18c, as in the base). rel19a is a clean checkout
+of bed8170, whose base and ECO revision equal rel18a's and eco-rel18c's
+byte for byte; its row is read like rel18a's.
 
 The run times of ``make signoff`` and of CI, the release notes of each
 version and the background of the open items are collected in `Run times

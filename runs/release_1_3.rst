@@ -131,6 +131,7 @@ eco-rel18c               ``make eco-trial``, then ``make views-eco check-eco-fro
                          (ECO RTL with the kept net), on rel18a's base; then ``make eco-frozen``
 signoff-eco-rel18c       ``make record-eco`` in rel18a's tree after the ECO views were committed (38c6932)
 release-eco-rel18c       ``signoff run signoff/bpu_eco.toml --release`` on eco-rel18c
+rel19a                   ``make -j2 signoff SIGNOFF_RECORD=--record`` in a clean clone of bed8170, 8 threads a flow step
 =======================  ===================================================================================
 
 rel17a stopped 19 min 36 s in, in the ECO trial after the clock tree (section 2).
@@ -286,7 +287,24 @@ The ECO revision's worst setup at TT and FF is ``redirect_valid`` and
 ``redirect_tag[3]`` into ``fetch.fetch_ready_q``, through the new gate; at
 SS the worst path is the base's.
 
-8 Open
+8 Clean build
+=============
+
+rel19a ran ``make -j2 signoff SIGNOFF_RECORD=--record`` in a clean clone of
+bed8170, the tree with the ECO RTL of 38c6932, its views and an empty
+``signoff/pending``. It took 2 h 10 min 2 s: the base reached its final
+database after 1 h 20 min 21 s, and the ECO trial and revision followed in
+14 min 32 s (118 s and 448 s of ECO script). Its summary ended::
+
+   Revision  Own checks  Sign-off
+   base      pass        SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   eco       pass        SIGNOFF PASS bpu_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The final DEF and netlist of both revisions, and both sets of views, equal
+those of rel18a and eco-rel18c byte for byte, and the record left
+``runs/signoff.csv`` unchanged.
+
+9 Open
 ======
 
 - Hold at FF keeps +1.0 ps inside the block, with 13 endpoints under 12 ps

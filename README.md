@@ -50,8 +50,14 @@ limit as a net of its own, which the ECO script finds in the base, so the
 limit lands as one gate at the register's input. After its views were
 committed (38c6932) it ended in SIGNOFF PASS with its own checks passing
 (signoff-eco-rel18c), and `signoff run --release` passed
-(release-eco-rel18c). `signoff/pending` lists no item. The release is
-recorded in [Release 1.3](runs/release_1_3.rst).
+(release-eco-rel18c). `signoff/pending` lists no item.
+
+A clean `make -j2 signoff SIGNOFF_RECORD=--record` of bed8170 (rel19a)
+then rebuilt both revisions from the committed files. Their final DEFs,
+netlists and views equal rel18a's and eco-rel18c's byte for byte, both
+sign-offs ended in SIGNOFF PASS (29 and 30 checks passed), every own check
+passed, and the recorded figures in `runs/signoff.csv` did not change. The
+release is recorded in [Release 1.3](runs/release_1_3.rst).
 
 Release 1.2 (commit 9d661b6), the one before, was signed off from one clean
 build (rel16) with `signoff run --release` passing on both configurations;
@@ -132,7 +138,8 @@ written.
 | Step | Wall time | Run |
 |---|---|---|
 | `.ci/run` on a clean checkout, against the 20 minutes that CI aims at | 13 min 54 s (834 s) with an empty HOME, beside a `--release` run of 8 threads; 13 min 10 s (790 s) for the landing of 9d661b6 | ci1 (a clean clone of 75cd46a), CI of 9d661b6 |
-| `make -j2 signoff SIGNOFF_RECORD=--record` from a clean checkout: the base built and signed off (28 of 29, the committed views being 1.2's), the ECO revision built and stopped at `check-eco-frozen` | 1 h 49 min 1 s on 8 threads a flow step, beside rel18a | rel18b |
+| `make -j2 signoff SIGNOFF_RECORD=--record` from a clean checkout: both revisions built, signed off and recorded | 2 h 10 min 2 s on 8 threads a flow step, its first 10 min beside `signoff run --release` | rel19a |
+| Within it: the base to its final database, and the ECO revision (trial included) after it | 1 h 20 min 21 s and 14 min 32 s | rel19a |
 | Within it: synthesis to the base's final database | 1 h 15 min 44 s, 47 min 1 s of it in the detailed route | rel18a |
 | `make record-base` on rel18a's final database: views, sign-off and own checks | 21 min 53 s on 7 threads, beside the ECO revision | signoff-rel18a |
 | `make eco-trial` in rel18a's tree after the ECO RTL changed: ECO synthesis and the trial after the tree | 4 min 47 s on 8 threads | eco-rel18c |
