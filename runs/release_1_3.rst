@@ -125,6 +125,7 @@ signoff-rel18a           ``make record-base`` in rel18a's tree after the base vi
 release-rel18a           ``signoff run signoff/bpu.toml --release`` on rel18a's base
 release-rel18a-final     the same in rel18a's tree at 9250c9d, with the present ``signoff/pending``
 ci1                      ``.ci/run`` with an empty HOME in a clean clone of 75cd46a
+ci2                      the same in a clean clone of 118f84f
 eco-rel18a               ``make eco-revision`` in rel18a's tree, on rel18a's base, with the ECO scripts of 601a137
 signoff-eco-rel18a       ``make record-eco`` in rel18a's tree after the ECO views were committed (15498c2)
 eco-rel18c               ``make eco-trial``, then ``make views-eco check-eco-frozen``, in rel18a's tree at 38c6932
@@ -159,7 +160,8 @@ and every own check passed: ``check_floorplan.py``, ``check_vt_mix.py``,
    SIGNOFF PASS bpu: 30 passed; not applicable: frozen, antenna, levels, faults
 
 and release-rel18a-final ended the same. ci1 passed in 834 s: pytest 163
-passed, the function checks and ``--early`` on the placed database.
+passed, the function checks and ``--early`` on the placed database. ci2,
+on the final tree, passed the same in 756 s.
 
 ==============================  ===========================  ===========================
 Figure                          signoff-rel16 (1.2)          signoff-rel18a

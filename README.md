@@ -137,7 +137,7 @@ written.
 
 | Step | Wall time | Run |
 |---|---|---|
-| `.ci/run` on a clean checkout, against the 20 minutes that CI aims at | 13 min 54 s (834 s) with an empty HOME, beside a `--release` run of 8 threads; 13 min 10 s (790 s) for the landing of 9d661b6 | ci1 (a clean clone of 75cd46a), CI of 9d661b6 |
+| `.ci/run` on a clean checkout, against the 20 minutes that CI aims at | 12 min 36 s (756 s) with an empty HOME, alone; 13 min 54 s (834 s) beside a `--release` run of 8 threads | ci2 (a clean clone of 118f84f), ci1 (of 75cd46a) |
 | `make -j2 signoff SIGNOFF_RECORD=--record` from a clean checkout: both revisions built, signed off and recorded | 2 h 10 min 2 s on 8 threads a flow step, its first 10 min beside `signoff run --release` | rel19a |
 | Within it: the base to its final database, and the ECO revision (trial included) after it | 1 h 20 min 21 s and 14 min 32 s | rel19a |
 | Within it: synthesis to the base's final database | 1 h 15 min 44 s, 47 min 1 s of it in the detailed route | rel18a |
